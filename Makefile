@@ -53,6 +53,7 @@ TILE_LEF    ?= $(BUILD)/match_tile/match_tile.lef
 TILE_LIB_SS ?= $(BUILD)/match_tile/match_tile.ss.lib
 TILE_LIB_FF ?= $(BUILD)/match_tile/match_tile.ff.lib
 TILE_LIB_TT ?= $(BUILD)/match_tile/match_tile.tt.lib
+TILE_GDS    ?= $(BUILD)/match_tile/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Settings shared by the stages
@@ -84,6 +85,8 @@ match_tile_MACRO_LIBS_SS   :=
 match_engine_MACRO_LIBS_SS := $(SRAM_LIBS) $(TILE_LIB_SS)
 match_tile_MACRO_LIBS_FF   :=
 match_engine_MACRO_LIBS_FF := $(SRAM_LIBS) $(TILE_LIB_FF)
+match_tile_MACRO_LIBS_TT   :=
+match_engine_MACRO_LIBS_TT := $(SRAM_LIBS) $(TILE_LIB_TT)
 match_tile_SYNTH_MACROS    :=
 match_engine_SYNTH_MACROS  := $(SRAM_LIBS)
 match_tile_FLOORPLAN       := flow/tile_floorplan.py
@@ -92,6 +95,10 @@ match_tile_FLOORPLAN_DEPS  :=
 match_engine_FLOORPLAN_DEPS := flow/top_pins.py
 match_tile_PDN             := flow/tile_pdn.tcl
 match_engine_PDN           := flow/top_pdn.tcl
+match_tile_CLOCK_SCRIPT    :=
+match_engine_CLOCK_SCRIPT  := flow/top_clock.tcl
+match_tile_MACRO_GDS       :=
+match_engine_MACRO_GDS     := $(TILE_GDS)
 
 upper = $(subst ss,SS,$(subst ff,FF,$(subst tt,TT,$(1))))
 
@@ -105,7 +112,7 @@ level_env = DESIGN=$(1) OUT=$(BUILD)/$(1) \
   place-top tile-views check-floorplan check-floorplan-selftest ci-flow \
   ci-flow-selftest ci-folder pictures check-floorplan-selftest-tile \
   check-floorplan-selftest-top clean-tile clean-top
-.PHONY: route-tile final-tile
+.PHONY: route-tile final-tile cts-top route-top final-top
 
 all: place-tile
 
@@ -118,6 +125,9 @@ place-top:      $(BUILD)/match_engine/3_place.odb
 route-tile:     $(BUILD)/match_tile/5_route.odb
 final-tile:     $(BUILD)/match_tile/6_final.odb $(BUILD)/match_tile/6_final.gds
 tile-views:     $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF) $(TILE_LIB_TT)
+cts-top:        $(BUILD)/match_engine/4_cts.odb
+route-top:      $(BUILD)/match_engine/5_route.odb
+final-top:      $(BUILD)/match_engine/6_final.odb $(BUILD)/match_engine/6_final.gds
 
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
@@ -175,8 +185,10 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_2_stitch.odb flow/place.tcl \
 # ----------------------------------------------------------------------------
 
 $(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.timing.txt: $(BUILD)/%/3_place.odb flow/cts.tcl \
-    constraints/%.func.sdc $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
+    $$($$*_CLOCK_SCRIPT) constraints/%.func.sdc $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
 	$(call level_env,$*) IN_DB=$< OUT_DB=$(@D)/4_cts.odb \
+	  $(if $($*_CLOCK_SCRIPT),TOP_CLOCK_SCRIPT=$($*_CLOCK_SCRIPT) \
+	  CTS_SRAM_MASTERS="$(SRAM_MACROS)" CTS_BLOCK_MASTERS=match_tile) \
 	  TIMING_REPORT=$(@D)/4_cts.timing.txt \
 	  $(OPENROAD) -exit -threads $(THREADS) -log $(@D)/4_cts.log flow/cts.tcl
 
@@ -208,9 +220,9 @@ FILL_CELLS := $(foreach vt,$(VT),$(addsuffix _ASAP7_75t_$(call vt_tag,$(vt)),FIL
 CELL_GDS   := $(foreach vt,$(VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.gds $(BUILD)/%/6_final.v: \
-    $(BUILD)/%/5_route.odb flow/final.tcl
+    $(BUILD)/%/5_route.odb flow/final.tcl $$($$*_MACRO_GDS)
 	$(call level_env,$*) IN_DB=$< OUT_STEM=$(@D)/6_final \
-	  FILL_CELLS="$(FILL_CELLS)" CELL_GDS="$(CELL_GDS)" \
+	  FILL_CELLS="$(FILL_CELLS)" CELL_GDS="$(CELL_GDS)" MACRO_GDS="$($*_MACRO_GDS)" \
 	  MERGE_SCRIPT=$(FLOW_HOME)/util/def2stream.py \
 	  $(OPENROAD) -exit -threads $(THREADS) -log $(@D)/6_final.log flow/final.tcl
 
@@ -218,18 +230,23 @@ $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.gds $(BUILD)/%/6_final.v: \
 # Tile views for the top
 # ----------------------------------------------------------------------------
 
-TILE_DB := $(BUILD)/match_tile/3_place.odb
+# The top reads the routed tile: its abstract, and a timing view a corner
+# from the tile's own parasitics, each corner in a session of its own.
+TILE_DB   := $(BUILD)/match_tile/6_final.odb
+TILE_SPEF := $(BUILD)/match_tile/5_route.spef
 
-$(TILE_LEF): $(TILE_DB) flow/tile_abstract.tcl
+# The abstract closes M1 to M6 over the whole outline and keeps the pins that
+# the floorplan placed, so it is the same from the floorplan on and lets the
+# top start while the tile is routed.
+$(TILE_LEF): $(BUILD)/match_tile/2_floorplan.odb flow/tile_abstract.tcl
 	TILE_ABSTRACT_SOURCE=$< TILE_LEF=$@ $(OPENROAD) -exit -threads $(THREADS) \
-	  -log $(@D)/4_abstract.log flow/tile_abstract.tcl
+	  -log $(@D)/2_abstract.log flow/tile_abstract.tcl
 
-# One corner a session
-$(BUILD)/match_tile/match_tile.%.lib: $(TILE_DB) flow/tile_views.tcl \
+$(BUILD)/match_tile/match_tile.%.lib: $(TILE_DB) $(TILE_SPEF) flow/views.tcl \
     constraints/match_tile.func.sdc
-	$(call level_env,match_tile) IN_DB=$< OUT_LIB=$@ VIEW_CORNER=$* \
-	  VIEW_LIBS="$(LIBS_$(call upper,$*))" $(OPENROAD) -exit \
-	  -threads $(THREADS) -log $(@D)/4_view_$*.log flow/tile_views.tcl
+	$(call level_env,match_tile) IN_DB=$< IN_SPEF=$(TILE_SPEF) OUT_LIB=$@ \
+	  VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$(call upper,$*))" VIEW_MACRO_LIBS= \
+	  $(OPENROAD) -exit -threads $(THREADS) -log $(@D)/6_view_$*.log flow/views.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan checks
@@ -366,3 +383,4 @@ clean-top:
 
 include ci.mk
 include checks.mk
+include signoff.mk

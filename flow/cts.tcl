@@ -40,7 +40,7 @@ unset_case_analysis [get_ports scan_en]
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -verbose
+repair_design -slew_margin 15 -cap_margin 10 -verbose
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -49,11 +49,21 @@ detailed_placement
 
 repair_clock_inverters
 
+# At the top, the SRAM and tile clock pins are handled around the tree
+if {[info exists ::env(TOP_CLOCK_SCRIPT)]} {
+  source $::env(TOP_CLOCK_SCRIPT)
+  take_clock_pins
+}
+
 # Dummy loads are left out, because the tree builder finds no physical
 # master for the LVT inverter that it picks (CTS-0118).
 set clock_buffer BUFx12_ASAP7_75t_R
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+if {[info exists ::env(TOP_CLOCK_SCRIPT)]} {
+  place_clock_pins
+}
 
 estimate_parasitics -placement
 detailed_placement

@@ -56,10 +56,16 @@ puts -nonewline $handle $technology
 close $handle
 
 # The merge exits with the count of cells that found no GDS, so any such cell
-# stops the stage.
+# stops the stage. The platform's SRAMs are abstracts without a layout, so
+# their cells are let through empty.
+set in_files $::env(CELL_GDS)
+if {[info exists ::env(MACRO_GDS)]} {
+  lappend in_files {*}$::env(MACRO_GDS)
+}
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz -rd design_name=$::env(DESIGN) \
   -rd in_def=[file normalize $stem.def] \
-  -rd in_files=$::env(CELL_GDS) \
+  -rd in_files=$in_files \
   -rd seal_file= -rd layer_map= \
   -rd out_file=[file normalize $stem.gds] \
   -rd tech_file=[file normalize $stem.lyt] \

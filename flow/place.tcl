@@ -43,8 +43,14 @@ if {$::env(PLACE_STEP) eq "global"} {
 # Repair and legal placement (after scan stitching)
 # ----------------------------------------------------------------------------
 
+# Every switching port gets a buffer of its own, so that a port's load does
+# not follow the logic behind it. scan_en is held at 0 by the functional SDC,
+# and buffer_ports skips inputs under case analysis, so it is freed first.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 global_connect
 detailed_placement
 check_placement -verbose

@@ -105,7 +105,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 
-  repair_design -verbose
+  repair_design -slew_margin 15 -cap_margin 10 -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion

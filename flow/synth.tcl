@@ -34,6 +34,17 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
+# Register arrays become one flop per bit under the RTL's own names, before
+# the generic script can infer memories: widened words (products[1] holding
+# two products) or a case table turned into a ROM with its address register
+# moved behind it leave registers that sign-off's rtl check cannot match to
+# the RTL.
+yosys proc -norom
+flatten
+opt_expr
+opt_clean
+memory -nowiden -nordff -norom
+
 # Booth multipliers and Kogge-Stone carry chains, because ABC maps ripple
 # adders left by the generic map into long paths at the slow corner.
 synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v

@@ -1,0 +1,286 @@
+# ============================================================================
+# top_clock.tcl : SRAM and tile clock pins around the top's clock tree
+# ============================================================================
+
+# Sourced by cts.tcl at the top: take_clock_pins before the tree is built,
+# place_clock_pins after it.
+
+# ----------------------------------------------------------------------------
+# Pins taken off before the tree
+# ----------------------------------------------------------------------------
+
+proc take_clock_pins {} {
+  global block srams tiles clock_net
+  # The tree builder puts SRAMs and hardened blocks on one macro tree, balanced
+  # coarsely by the blocks' insertion delay, which clocked the top's registers
+  # 300 ps after the tiles. At the top, the SRAM and tile clock pins are taken
+  # off first: the SRAMs go onto the register tree after it is built, and the
+  # tiles onto a trunk of their own that is matched to the registers.
+  set block [ord::get_db_block]
+  set srams {}
+  set tiles {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[info exists ::env(CTS_SRAM_MASTERS)] && $master in $::env(CTS_SRAM_MASTERS)} {
+      lappend srams [$inst findITerm clk]
+    } elseif {[info exists ::env(CTS_BLOCK_MASTERS)] && $master in $::env(CTS_BLOCK_MASTERS)} {
+      lappend tiles [$inst findITerm clk]
+    }
+  }
+  set clock_net [[$block findBTerm clk] getNet]
+  foreach clock_pin [concat $srams $tiles] {
+    $clock_pin disconnect
+  }
+}
+
+proc place_clock_pins {} {
+  global block srams tiles clock_net clock_buffer
+
+  # ----------------------------------------------------------------------------
+  # SRAM clock pins on the register tree
+  # ----------------------------------------------------------------------------
+
+  # Each SRAM gets a buffer of its own at its clock pin, fed from the net two
+  # levels above the nearest leaf of the free-running register tree, so that
+  # it is never clocked through a clock gate. A leaf's own net clocked the
+  # SRAMs 100 ps after their registers, which turns into hold buffers on every
+  # SRAM input, while the read paths have over 300 ps to spare.
+  proc manhattan {first second} {
+    expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+  }
+
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_\d+_clk(_regs)?$} [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  set index 0
+  foreach clock_pin $srams {
+    set sram [$clock_pin getInst]
+    set pin_location [lrange [$clock_pin getAvgXY] 1 2]
+    set nearest ""
+    foreach leaf $leaves {
+      set distance [manhattan [$leaf getLocation] $pin_location]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} {
+      error "no leaf of the clk register tree for [$sram getName]"
+    }
+    set driver [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+    $driver setLocation {*}$pin_location
+    $driver setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block clknet_sram_$index]
+    $sram_net setSigType CLOCK
+    set feed [[$nearest findITerm A] getNet]
+    set upper [$feed getFirstOutput]
+    if {$upper ne "NULL" && $upper ne ""} {
+      set feed [[[$upper getInst] findITerm A] getNet]
+    }
+    [$driver findITerm A] connect $feed
+    [$driver findITerm Y] connect $sram_net
+    $clock_pin connect $sram_net
+    puts "[$sram getName] clocked beside [$nearest getName]"
+    incr index
+  }
+
+  # ----------------------------------------------------------------------------
+  # Tile trunk
+  # ----------------------------------------------------------------------------
+
+  # One buffer at the clock port drives a buffer at each group's mouth, which
+  # drives that group's four tile clock pins.
+  if {[llength $tiles] > 0} {
+    set buffer_master [[ord::get_db] findMaster $clock_buffer]
+    set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [$port_box yMax]
+    set die [$block getDieArea]
+
+    # A strong buffer at the port feeds both trees, so that the port's weak
+    # driver sees one load and neither tree's delay moves the other's.
+    set root [odb::dbInst_create $block $buffer_master clk_root]
+    $root setLocation $port_x [expr {$port_y + 1000}]
+    $root setPlacementStatus PLACED
+    set root_net [odb::dbNet_create $block clk_root]
+    $root_net setSigType CLOCK
+    foreach iterm [$clock_net getITerms] {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+    [$root findITerm A] connect $clock_net
+    [$root findITerm Y] connect $root_net
+    set clock_net $root_net
+
+    set trunk_root [odb::dbInst_create $block $buffer_master clk_tile_root]
+    $trunk_root setLocation $port_x [expr {$port_y + 2000}]
+    $trunk_root setPlacementStatus PLACED
+    set trunk_net [odb::dbNet_create $block clk_tile_trunk]
+    $trunk_net setSigType CLOCK
+    [$trunk_root findITerm A] connect $clock_net
+    [$trunk_root findITerm Y] connect $trunk_net
+
+    foreach side {west east} {
+      set group_pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach clock_pin $tiles {
+        set box [[$clock_pin getInst] getBBox]
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {($centre_x < [$die xMax] / 2) == ($side eq "west")} {
+          lappend group_pins $clock_pin
+          set location [$clock_pin getAvgXY]
+          incr sum_x [lindex $location 1]
+          incr sum_y [lindex $location 2]
+        }
+      }
+      if {[llength $group_pins] == 0} {
+        continue
+      }
+      set count [llength $group_pins]
+      set mouth [odb::dbInst_create $block $buffer_master clk_tile_$side]
+      $mouth setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $mouth setPlacementStatus PLACED
+      set group_net [odb::dbNet_create $block clk_tile_$side]
+      $group_net setSigType CLOCK
+      [$mouth findITerm A] connect $trunk_net
+      [$mouth findITerm Y] connect $group_net
+      foreach clock_pin $group_pins {
+        $clock_pin connect $group_net
+      }
+      puts "clk_tile_$side drives $count tile clock pins"
+    }
+
+    # The trunk runs over 200 um from the port to each mouth, so its long
+    # wires get repeaters before the trunk is matched.
+    detailed_placement
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length 60
+    detailed_placement
+
+    # The tiles' flops sit a whole tile tree behind their pins, which the
+    # timer leaves to the view's arcs and does not add to the pin's arrival.
+    # The tree's mean, halfway between its clock tree path groups at the slow
+    # corner, is added to the pins' arrival, and buffers go into the trunk or
+    # ahead of the register tree until the mean late arrival at the tiles'
+    # flops is within 5 ps of that at the top's registers.
+    set ::tree_mean ""
+    foreach lib $::env(MACRO_LIBS_SS) {
+      set handle [open $lib r]
+      set text [read $handle]
+      close $handle
+      if {[regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]+)"\)} $text -> shortest]
+          && [regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]+)"\)} $text -> longest]} {
+        set ::tree_mean [expr {($longest + $shortest) / 2.0}]
+      }
+    }
+    if {$::tree_mean eq ""} {
+      error "no clock tree path groups in the block views $::env(MACRO_LIBS_SS)"
+    }
+    puts [format "tile clock tree mean %.1f ps at the slow corner" $::tree_mean]
+
+    set_propagated_clock [all_clocks]
+    set register_pins {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+      if {([string match SDFH* $cell_name] || [string match DFF* $cell_name])
+          && [lsearch [get_name [get_property $pin clocks]] clk] >= 0} {
+        lappend register_pins $pin
+      }
+    }
+
+    # With both corners loaded the late arrival is the slow corner's
+    proc mean_arrival {pins {offset 0.0}} {
+      set sum 0.0
+      set count 0
+      foreach pin $pins {
+        set late [get_property $pin arrival_max_rise]
+        if {[string is double -strict $late] && abs($late) < 1e6} {
+          set sum [expr {$sum + $late - $offset}]
+          incr count
+        }
+      }
+      if {$count < 0.99 * [llength $pins]} {
+        error "only $count of [llength $pins] pins have a clock arrival"
+      }
+      expr {$sum / $count}
+    }
+    set tile_pins {}
+    foreach clock_pin $tiles {
+      lappend tile_pins [get_pins "[[$clock_pin getInst] getName]/clk"]
+    }
+
+    # The register tree's own root pins, taken before any buffer goes in
+    set register_roots {}
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_tile_root"} {
+        lappend register_roots $iterm
+      }
+    }
+    proc arrival_gap {register_pins tile_pins} {
+      estimate_parasitics -placement
+      set registers [mean_arrival $register_pins]
+      set tile_flops [mean_arrival $tile_pins [expr {-$::tree_mean}]]
+      list [expr {$registers - $tile_flops}] $registers $tile_flops
+    }
+
+    # Each step tries every buffer size and keeps the one nearest to zero gap,
+    # and stops once no size improves on the step before.
+    set sizes {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+      BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+    lassign [arrival_gap $register_pins $tile_pins] gap registers tile_flops
+    for {set step 0} {$step < 40 && abs($gap) > 5.0} {incr step} {
+      puts [format "trunk step %d: registers %.1f ps, tile flops %.1f ps" \
+        $step $registers $tile_flops]
+
+      # Delay goes ahead of whichever side is early
+      if {$gap > 0} {
+        set loads [list [$trunk_root findITerm A]]
+      } else {
+        set loads $register_roots
+      }
+      set driven [[lindex $loads 0] getNet]
+      set delay [odb::dbInst_create $block $buffer_master clk_delay_$step]
+      $delay setLocation $port_x [expr {$port_y + 2000}]
+      $delay setPlacementStatus PLACED
+      set delayed [odb::dbNet_create $block clk_delay_$step]
+      $delayed setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $delayed
+      }
+      [$delay findITerm A] connect $driven
+      [$delay findITerm Y] connect $delayed
+
+      set best ""
+      foreach size $sizes {
+        $delay swapMaster [[ord::get_db] findMaster $size]
+        set trial [lindex [arrival_gap $register_pins $tile_pins] 0]
+        if {$best eq "" || abs($trial) < abs($best_gap)} {
+          set best $size
+          set best_gap $trial
+        }
+      }
+      if {abs($best_gap) >= abs($gap)} {
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $driven
+        }
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delayed
+        break
+      }
+      $delay swapMaster [[ord::get_db] findMaster $best]
+      lassign [arrival_gap $register_pins $tile_pins] gap registers tile_flops
+    }
+    puts [format "trunk matched: registers %.1f ps, tile flops %.1f ps" $registers $tile_flops]
+    detailed_placement
+  }
+
+  estimate_parasitics -placement
+  detailed_placement
+}

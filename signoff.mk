@@ -1,0 +1,144 @@
+# ============================================================================
+# signoff.mk : full build, hand-off views, sign-off and own checks
+# ============================================================================
+
+SIGNOFF ?= signoff
+HANDOFF := $(BUILD)/handoff
+CORNERS := ss ff tt
+LEVELS  := match_tile match_engine
+
+.PHONY: signoff signoff-build signoff-runs own-checks handoff check-keep-out \
+  check-keep-out-selftest check-floorplan-final
+
+# ----------------------------------------------------------------------------
+# Hand-off views of both levels
+# ----------------------------------------------------------------------------
+
+handoff: $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level),\
+  .gds .lef .v .spef .sdc $(addprefix .,$(addsuffix .lib,$(CORNERS)))))
+
+$(HANDOFF)/%.gds: $(BUILD)/$$(*D)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.v: $(BUILD)/$$(*D)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.spef: $(BUILD)/$$(*D)/5_route.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/match_tile/match_tile.lef: $(TILE_LEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/match_tile/match_tile.%.lib: $(BUILD)/match_tile/match_tile.%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+# The top's abstract keeps the tool's own obstructions, since nothing routes
+# over it at a further level.
+$(HANDOFF)/match_engine/match_engine.lef: $(BUILD)/match_engine/6_final.odb
+	mkdir -p $(@D)
+	printf '%s\n' "read_db $<" "write_abstract_lef -bloat_occupied_layers $@" \
+	  | $(OPENROAD) -no_init -exit -threads $(THREADS) > $(@D)/lef.log 2>&1 \
+	  || { cat $(@D)/lef.log; exit 1; }
+
+# One corner a session, like the tile's views
+$(HANDOFF)/match_engine/match_engine.%.lib: $(BUILD)/match_engine/6_final.odb \
+    $(BUILD)/match_engine/5_route.spef flow/views.tcl constraints/match_engine.func.sdc
+	mkdir -p $(@D)
+	$(call level_env,match_engine) IN_DB=$< IN_SPEF=$(BUILD)/match_engine/5_route.spef \
+	  OUT_LIB=$@ VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$(call upper,$*))" \
+	  VIEW_MACRO_LIBS="$(match_engine_MACRO_LIBS_$(call upper,$*))" \
+	  $(OPENROAD) -exit -threads $(THREADS) -log $(@D)/view_$*.log flow/views.tcl
+
+$(HANDOFF)/%.sdc: $(BUILD)/$$(*D)/6_final.odb $(BUILD)/$$(*D)/5_route.spef \
+    flow/views.tcl constraints/$$(*D).func.sdc
+	mkdir -p $(@D)
+	$(call level_env,$(*D)) IN_DB=$< IN_SPEF=$(BUILD)/$(*D)/5_route.spef OUT_SDC=$@ \
+	  VIEW_LIBS="$(LIBS_SS)" VIEW_MACRO_LIBS="$($(*D)_MACRO_LIBS_SS)" \
+	  $(OPENROAD) -exit -threads $(THREADS) -log $(@D)/sdc.log flow/views.tcl
+
+# ----------------------------------------------------------------------------
+# Keep-out in the top's GDS
+# ----------------------------------------------------------------------------
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_GDS        ?= $(BUILD)/match_engine/6_final.gds
+
+check-keep-out: $(TOP_GDS) flow/check_keep_out.py
+	$(KLAYOUT_PYTHON) flow/check_keep_out.py $(TOP_GDS)
+
+# A copy of the top's GDS with one M3 wire drawn across the keep-out must fail
+check-keep-out-selftest: $(TOP_GDS) flow/check_keep_out.py
+	mkdir -p $(BUILD)/checks/keep_out
+	$(KLAYOUT_PYTHON) -c "import klayout.db as k; l = k.Layout(); l.read('$(TOP_GDS)'); \
+	  t = l.cell('match_engine'); b = t.bbox(); x = b.left + b.width() // 3; \
+	  y = b.bottom + b.height() // 2; s = int(0.024 / l.dbu); \
+	  t.shapes(l.layer(30, 0)).insert(k.Box(x - 40000, y - s, x + 40000, y + s)); \
+	  l.write('$(BUILD)/checks/keep_out/wire_across.gds')"
+	if $(KLAYOUT_PYTHON) flow/check_keep_out.py $(BUILD)/checks/keep_out/wire_across.gds; then \
+	  echo "selftest: the wire across the keep-out was not caught"; exit 1; \
+	else \
+	  echo "selftest: the wire across the keep-out was caught"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Floorplan targets on the final databases
+# ----------------------------------------------------------------------------
+
+check-floorplan-final: $(BUILD)/match_tile/6_final.odb $(BUILD)/match_engine/6_final.odb \
+    flow/check_floorplan.py
+	$(call check_env,match_tile) $(OPENROAD) -python -exit \
+	  flow/check_floorplan.py $(BUILD)/match_tile/6_final.odb
+	$(call check_env,match_engine) $(OPENROAD) -python -exit \
+	  flow/check_floorplan.py $(BUILD)/match_engine/6_final.odb
+
+# ----------------------------------------------------------------------------
+# Full run
+# ----------------------------------------------------------------------------
+
+OWN_CHECKS := check-floorplan-final check-keep-out check-keep-out-selftest \
+  check-scan-shift check-scan-shift-selftest check-reset-x check-reset-x-selftest \
+  check-flat-timing check-clock-skew check-slvt check-own-selftest
+
+signoff-build:
+	$(MAKE) --no-print-directory final-tile tile-views final-top handoff
+
+# Each level's run, its verdict line kept; only SIGNOFF PASS counts
+signoff-runs:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml > $(BUILD)/signoff.$$level.log 2>&1; \
+	  verdict=$$(tail -n 1 $(BUILD)/signoff.$$level.log); \
+	  echo "$$level: $$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own.$$check.log 2>&1; then \
+	    echo "PASS  $$check"; \
+	  else \
+	    echo "FAIL  $$check (see $(BUILD)/own.$$check.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The sign-off configurations name build/, so the full run builds there. A
+# stage that fails stops only what depends on it, and the run still judges
+# the rest.
+signoff:
+	@if [ "$(BUILD)" != build ]; then \
+	  echo "signoff: the sign-off configurations read build/, so BUILD must be build"; \
+	  exit 1; fi
+	@status=0; \
+	$(MAKE) --no-print-directory -k signoff-build || status=1; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: not signed off"; exit 1; fi; \
+	echo "signoff: every level passed and every own check passed"
