@@ -48,20 +48,30 @@ module broadcast (
   // Stall copies and tile resets
   // --------------------------------------------------------------------------
 
+  // Each copy is a process of its own with keep, because synthesis
+  // otherwise merges equal registers into one flop that drives both mouths.
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (reset) begin
-      stall      <= 1'b0;
-      west_stall <= 1'b0;
-      east_stall <= 1'b0;
-    end else begin
-      stall      <= stall_request;
-      west_stall <= stall_request;
-      east_stall <= stall_request;
-    end
+    stall <= ~reset && stall_request;
   end
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    west_stall <= ~reset && stall_request;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    east_stall <= ~reset && stall_request;
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
     west_rst_n <= ~reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     east_rst_n <= ~reset;
   end
 
