@@ -383,4 +383,5 @@ clean-top:
 
 include ci.mk
 include checks.mk
+include own_checks.mk
 include signoff.mk

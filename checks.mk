@@ -15,31 +15,66 @@ CHECKS_BUILD := $(BUILD)/checks
   check-reset-x-selftest
 
 # ----------------------------------------------------------------------------
-# Scan shift through every chain of the placed tile
+# Scan shift through every chain of the tile and the top
 # ----------------------------------------------------------------------------
 
-SCAN_DB     ?= $(BUILD)/match_tile/3_place.odb
-SCAN_CHAINS := $(BUILD)/match_tile/scan_chains.txt
+SCAN_DB           ?= $(BUILD)/match_tile/6_final.odb
+SCAN_CHAINS       ?= $(BUILD)/match_tile/scan_chains.txt
+SCAN_TOP          ?= $(BUILD)/match_engine/6_final.v
+SCAN_TOP_CHAINS   ?= $(BUILD)/match_engine/scan_chains.txt
+SCAN_TILE_NETLIST ?= $(BUILD)/match_tile/6_final.v
+SCAN_MODELS       ?= tb/fakeram7_256x256.sv tb/fakeram_256x128.sv
 
-scan_shift = FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/check_scan_shift.py $(SCAN_DB) \
+# The inputs are not prerequisites, because make would otherwise start a flow
+# stage for a stale database. The script fails on a missing input instead.
+scan_tile = FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/check_scan_shift.py $(SCAN_DB) \
   $(SCAN_CHAINS) --work $(CHECKS_BUILD)/$(1)
+scan_top = FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/check_scan_shift.py $(or $(2),$(SCAN_TOP)) \
+  $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_CHAINS) --tile-netlist $(SCAN_TILE_NETLIST) \
+  --tile-database $(SCAN_DB) $(addprefix --model ,$(SCAN_MODELS)) --work $(CHECKS_BUILD)/$(1)
 
-check-scan-shift: $(SCAN_DB) flow/check_scan_shift.py
-	$(call scan_shift,scan_shift)
+# Run command $(2) on a faulty copy into folder $(1). It must fail on chain
+# $(3) alone and for reason $(4).
+scan_fault = mkdir -p $(CHECKS_BUILD)/$(1) && \
+  if $(2) > $(CHECKS_BUILD)/$(1)/check.log 2>&1; then \
+    cat $(CHECKS_BUILD)/$(1)/check.log; echo "selftest: $(1) was not caught"; exit 1; fi; \
+  grep -E '^(scan_shift|FAIL)|FAIL  ' $(CHECKS_BUILD)/$(1)/check.log; \
+  test "$$(grep -E '^chain .* FAIL  ' $(CHECKS_BUILD)/$(1)/check.log | awk '{print $$2}' | xargs)" = "$(3)" || \
+    { echo "selftest: $(1) does not fail on chain $(3) alone"; exit 1; }; \
+  grep -Eq '^chain $(3) .* FAIL  .*$(4)' $(CHECKS_BUILD)/$(1)/check.log || \
+    { echo "selftest: chain $(3) of $(1) does not fail for: $(4)"; exit 1; }; \
+  echo "selftest: $(1) caught on chain $(3)"
 
-# A copy with the scan input of one flop of chain 2 left open must fail, and
-# only on chain 2
-check-scan-shift-selftest: $(SCAN_DB) flow/check_scan_shift.py
-	mkdir -p $(CHECKS_BUILD)
-	if $(call scan_shift,scan_shift_open) --break-chain 2 \
-	    > $(CHECKS_BUILD)/scan_shift_open.log 2>&1; then \
-	  cat $(CHECKS_BUILD)/scan_shift_open.log; \
-	  echo "selftest: the open chain was not caught"; exit 1; fi
-	@grep -E '^(scan_shift|SCAN|FAIL)' $(CHECKS_BUILD)/scan_shift_open.log
-	@grep -q '^chain 2:' $(CHECKS_BUILD)/scan_shift_open.log && \
-	  ! grep '^chain' $(CHECKS_BUILD)/scan_shift_open.log | grep -qv '^chain 2:' || \
-	  { echo "selftest: the failure is not on chain 2 alone"; exit 1; }
-	@echo "selftest: the open chain was caught"
+.PHONY: check-scan-shift-tile check-scan-shift-top check-scan-shift-selftest-tile \
+  check-scan-shift-selftest-top
+
+check-scan-shift: check-scan-shift-tile check-scan-shift-top
+
+check-scan-shift-tile:
+	$(call scan_tile,scan_shift)
+
+check-scan-shift-top:
+	$(call scan_top,scan_shift_top)
+
+check-scan-shift-selftest: check-scan-shift-selftest-tile check-scan-shift-selftest-top
+
+# Tile chain 2 with one scan input open, then one flop short
+check-scan-shift-selftest-tile:
+	@$(call scan_fault,scan_shift_open,$(call scan_tile,scan_shift_open) --open-chain 2,2,does not shift)
+	@$(call scan_fault,scan_shift_skip,$(call scan_tile,scan_shift_skip) --skip-chain 2,2,shifts through [0-9]+ flops.*the lists give)
+
+# Chain 2 of g_tile[5] with one scan input open, which is top chain 22, and a
+# top netlist that is not there
+check-scan-shift-selftest-top:
+	@$(call scan_fault,scan_shift_top_open,$(call scan_top,scan_shift_top_open) --open-chain 2 --in-tile 5,22,does not shift)
+	@mkdir -p $(CHECKS_BUILD)/scan_shift_missing
+	@if $(call scan_top,scan_shift_missing,$(CHECKS_BUILD)/scan_shift_missing/6_final.v) \
+	    > $(CHECKS_BUILD)/scan_shift_missing/check.log 2>&1; then \
+	  echo "selftest: a missing top netlist was not caught"; exit 1; fi
+	@grep '^FAIL' $(CHECKS_BUILD)/scan_shift_missing/check.log
+	@grep -q '^FAIL  scan shift     missing input' $(CHECKS_BUILD)/scan_shift_missing/check.log || \
+	  { echo "selftest: the missing top netlist failed for another reason"; exit 1; }
+	@echo "selftest: the missing top netlist was caught"
 
 # ----------------------------------------------------------------------------
 # Control outputs after both resets, four-state RTL simulation

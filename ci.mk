@@ -47,5 +47,5 @@ ci-reset-x:
 
 # The scan shift runs on the stitched database of the CI's own placement
 ci-scan-shift: ci-folder $(BUILD)/match_tile/3_2_stitch.odb
-	$(MAKE) --no-print-directory check-scan-shift check-scan-shift-selftest \
+	$(MAKE) --no-print-directory check-scan-shift-tile check-scan-shift-selftest-tile \
 	  SCAN_DB=$(BUILD)/match_tile/3_2_stitch.odb
