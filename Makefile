@@ -134,16 +134,34 @@ final-top:      $(BUILD)/match_engine/6_final.odb $(BUILD)/match_engine/6_final.
 .SECONDARY:
 
 # ----------------------------------------------------------------------------
+# Source stamps
+# ----------------------------------------------------------------------------
+
+# Stages depend on a checksum of each source file, rewritten only when the
+# file's content changes, so that a fresh checkout beside a kept build folder
+# redoes only the stages whose inputs changed.
+STAMPS := $(BUILD)/stamps
+src = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
 # 1 Synthesis and scan replacement
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/1_synth.v: $$($$*_RTL) flow/synth.tcl
+$(BUILD)/%/1_synth.v: $$(call src,$$($$*_RTL)) $(call src,flow/synth.tcl)
 	mkdir -p $(@D)
 	$(call level_env,$*) SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
 	  MACRO_LIBS="$($*_SYNTH_MACROS)" RTL_FILES="$($*_RTL)" \
 	  $(YOSYS) -q -l $(@D)/1_synth.log -c flow/synth.tcl
 
-$(BUILD)/%/1_synth.odb: $(BUILD)/%/1_synth.v flow/scan_swap.py $$($$*_MACRO_LEFS)
+$(BUILD)/%/1_synth.odb: $(BUILD)/%/1_synth.v $(call src,flow/scan_swap.py) $$($$*_MACRO_LEFS)
 	$(call level_env,$*) $(OPENROAD) -python -exit -threads $(THREADS) \
 	  -log $(@D)/1_scan_swap.log flow/scan_swap.py $< $@
 
@@ -151,11 +169,11 @@ $(BUILD)/%/1_synth.odb: $(BUILD)/%/1_synth.v flow/scan_swap.py $$($$*_MACRO_LEFS
 # 2 Floorplan and power grid
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/1_synth.odb $$($$*_FLOORPLAN) $$($$*_FLOORPLAN_DEPS)
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/1_synth.odb $$(call src,$$($$*_FLOORPLAN)) $$(call src,$$($$*_FLOORPLAN_DEPS))
 	$(call level_env,$*) $(OPENROAD) -python -exit -threads $(THREADS) \
 	  -log $(@D)/2_1_floorplan.log $($*_FLOORPLAN) $< $@
 
-$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_1_floorplan.odb $$($$*_PDN)
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_1_floorplan.odb $$(call src,$$($$*_PDN))
 	$(call level_env,$*) IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit \
 	  -threads $(THREADS) -log $(@D)/2_2_pdn.log $($*_PDN)
 
@@ -163,18 +181,18 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_1_floorplan.odb $$($$*_PDN)
 # 3 Placement and scan stitching
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/3_1_gplace.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl \
-    constraints/%.func.sdc $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
+$(BUILD)/%/3_1_gplace.odb: $(BUILD)/%/2_floorplan.odb $(call src,flow/place.tcl) \
+    $(call src,constraints/%.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
 	$(call level_env,$*) PLACE_STEP=global IN_DB=$< OUT_DB=$@ \
 	  $(OPENROAD) -exit -threads $(THREADS) -log $(@D)/3_1_gplace.log \
 	  flow/place.tcl
 
-$(BUILD)/%/3_2_stitch.odb: $(BUILD)/%/3_1_gplace.odb flow/scan_stitch.py $(RTL_PKG)
+$(BUILD)/%/3_2_stitch.odb: $(BUILD)/%/3_1_gplace.odb $(call src,flow/scan_stitch.py) $(call src,$(RTL_PKG))
 	$(call level_env,$*) $(OPENROAD) -python -exit -threads $(THREADS) \
 	  -log $(@D)/3_2_stitch.log flow/scan_stitch.py $< $@
 
-$(BUILD)/%/3_place.odb: $(BUILD)/%/3_2_stitch.odb flow/place.tcl \
-    constraints/%.func.sdc $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_2_stitch.odb $(call src,flow/place.tcl) \
+    $(call src,constraints/%.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
 	$(call level_env,$*) PLACE_STEP=detail IN_DB=$< OUT_DB=$@ \
 	  TIMING_REPORT=$(@D)/3_place.timing.txt \
 	  $(OPENROAD) -exit -threads $(THREADS) -log $(@D)/3_3_place.log \
@@ -184,8 +202,8 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_2_stitch.odb flow/place.tcl \
 # 4 Clock tree and timing repair
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.timing.txt: $(BUILD)/%/3_place.odb flow/cts.tcl \
-    $$($$*_CLOCK_SCRIPT) constraints/%.func.sdc $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
+$(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.timing.txt: $(BUILD)/%/3_place.odb $(call src,flow/cts.tcl) \
+    $$(call src,$$($$*_CLOCK_SCRIPT)) $(call src,constraints/%.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
 	$(call level_env,$*) IN_DB=$< OUT_DB=$(@D)/4_cts.odb \
 	  $(if $($*_CLOCK_SCRIPT),TOP_CLOCK_SCRIPT=$($*_CLOCK_SCRIPT) \
 	  CTS_SRAM_MASTERS="$(SRAM_MACROS)" CTS_BLOCK_MASTERS=match_tile) \
@@ -199,13 +217,13 @@ $(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.timing.txt: $(BUILD)/%/3_place.odb flow/ct
 # Detailed routing takes most of the run, so it gets more threads
 ROUTE_THREADS ?= 8
 
-$(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_1_grt.timing.txt: $(BUILD)/%/4_cts.odb flow/route.tcl \
-    constraints/%.func.sdc $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
+$(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_1_grt.timing.txt: $(BUILD)/%/4_cts.odb $(call src,flow/route.tcl) \
+    $(call src,constraints/%.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
 	$(call level_env,$*) ROUTE_STEP=global IN_DB=$< OUT_DB=$(@D)/5_1_grt.odb \
 	  TIMING_REPORT=$(@D)/5_1_grt.timing.txt \
 	  $(OPENROAD) -exit -threads $(THREADS) -log $(@D)/5_1_grt.log flow/route.tcl
 
-$(BUILD)/%/5_route.odb $(BUILD)/%/5_route.timing.txt: $(BUILD)/%/5_1_grt.odb flow/route.tcl
+$(BUILD)/%/5_route.odb $(BUILD)/%/5_route.timing.txt: $(BUILD)/%/5_1_grt.odb $(call src,flow/route.tcl)
 	$(call level_env,$*) ROUTE_STEP=detail THREADS=$(ROUTE_THREADS) IN_DB=$< \
 	  OUT_DB=$(@D)/5_route.odb TIMING_REPORT=$(@D)/5_route.timing.txt \
 	  $(OPENROAD) -exit -threads $(ROUTE_THREADS) -log $(@D)/5_2_route.log \
@@ -220,7 +238,7 @@ FILL_CELLS := $(foreach vt,$(VT),$(addsuffix _ASAP7_75t_$(call vt_tag,$(vt)),FIL
 CELL_GDS   := $(foreach vt,$(VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.gds $(BUILD)/%/6_final.v: \
-    $(BUILD)/%/5_route.odb flow/final.tcl $$($$*_MACRO_GDS)
+    $(BUILD)/%/5_route.odb $(call src,flow/final.tcl) $$($$*_MACRO_GDS)
 	$(call level_env,$*) IN_DB=$< OUT_STEM=$(@D)/6_final \
 	  FILL_CELLS="$(FILL_CELLS)" CELL_GDS="$(CELL_GDS)" MACRO_GDS="$($*_MACRO_GDS)" \
 	  MERGE_SCRIPT=$(FLOW_HOME)/util/def2stream.py \
@@ -238,12 +256,12 @@ TILE_SPEF := $(BUILD)/match_tile/5_route.spef
 # The abstract closes M1 to M6 over the whole outline and keeps the pins that
 # the floorplan placed, so it is the same from the floorplan on and lets the
 # top start while the tile is routed.
-$(TILE_LEF): $(BUILD)/match_tile/2_floorplan.odb flow/tile_abstract.tcl
+$(TILE_LEF): $(BUILD)/match_tile/2_floorplan.odb $(call src,flow/tile_abstract.tcl)
 	TILE_ABSTRACT_SOURCE=$< TILE_LEF=$@ $(OPENROAD) -exit -threads $(THREADS) \
 	  -log $(@D)/2_abstract.log flow/tile_abstract.tcl
 
-$(BUILD)/match_tile/match_tile.%.lib: $(TILE_DB) $(TILE_SPEF) flow/views.tcl \
-    constraints/match_tile.func.sdc
+$(BUILD)/match_tile/match_tile.%.lib: $(TILE_DB) $(TILE_SPEF) $(call src,flow/views.tcl) \
+    $(call src,constraints/match_tile.func.sdc)
 	$(call level_env,match_tile) IN_DB=$< IN_SPEF=$(TILE_SPEF) OUT_LIB=$@ \
 	  VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$(call upper,$*))" VIEW_MACRO_LIBS= \
 	  $(OPENROAD) -exit -threads $(THREADS) -log $(@D)/6_view_$*.log flow/views.tcl
