@@ -97,6 +97,12 @@ match_tile_PDN             := flow/tile_pdn.tcl
 match_engine_PDN           := flow/top_pdn.tcl
 match_tile_CLOCK_SCRIPT    :=
 match_engine_CLOCK_SCRIPT  := flow/top_clock.tcl
+
+# The top's key-read channel crowds the horizontal layers over the SRAM
+# stacks (416 gcells over at 0.25 on every layer), and M4 to M7 are under
+# 15% used, so the top derates them less.
+match_tile_GRT_ADJUSTMENTS   :=
+match_engine_GRT_ADJUSTMENTS := M2-M3 0.25 M4-M7 0.10
 match_tile_MACRO_GDS       :=
 match_engine_MACRO_GDS     := $(TILE_GDS)
 
@@ -220,6 +226,7 @@ ROUTE_THREADS ?= 8
 $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_1_grt.timing.txt: $(BUILD)/%/4_cts.odb $(call src,flow/route.tcl) \
     $(call src,constraints/%.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
 	$(call level_env,$*) ROUTE_STEP=global IN_DB=$< OUT_DB=$(@D)/5_1_grt.odb \
+	  $(if $($*_GRT_ADJUSTMENTS),GRT_ADJUSTMENTS="$($*_GRT_ADJUSTMENTS)") \
 	  TIMING_REPORT=$(@D)/5_1_grt.timing.txt \
 	  $(OPENROAD) -exit -threads $(THREADS) -log $(@D)/5_1_grt.log flow/route.tcl
 

@@ -21,11 +21,11 @@ ci-model:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTEST) -q -p no:cacheprovider model
 
 ci-signoff-top:
-	$(SIGNOFF) run signoff/match_engine.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/match_engine.toml --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff/match_engine
 
 ci-signoff-tile:
-	$(SIGNOFF) run signoff/match_tile.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/match_tile.toml --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff/match_tile
 
 # Constraints and taps before routing, on the database that CI placed

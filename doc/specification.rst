@@ -567,9 +567,9 @@ top, APB clock        1       top ``scan_in[36]``
 
 Tile i's chains are joined to top ports ``scan_in[4i + 3:4i]`` and
 ``scan_out[4i + 3:4i]``, 37 chains in all. The chains are stitched by
-placement after global placement. At ``LANES`` = 1 a tile's chains hold 597
-or 598 flops, the top's compute chains 1,060 each and the APB chain 83 (the
-placed databases of runs P03 and P05), so the longest shift takes 1,060
+placement after global placement. At ``LANES`` = 1 a tile's chains hold 592
+or 593 flops, the top's compute chains 1,060 each and the APB chain 83 (the
+placed databases of runs P09 and P10), so the longest shift takes 1,060
 cycles of 10 ns.
 
 The clock gates are ASAP7 ``ICGx*`` cells behind the wrapper ``clock_gate``,
@@ -624,13 +624,27 @@ SRAM gets M5 straps over its M4 supply pins.
 10. Clock structure
 ===================
 
-The compute clock enters on the south edge. A balanced trunk takes it to the
-two group mouths and the key buffer cluster, and from the mouths to each
-tile's ``clk`` pin. Each tile has its own tree, so all eight tiles have the
-same insertion delay, and the top balances its own registers against the
-tile's latency. The SRAM clock pins hang on the register tree. The skew
-target is 100 ps across all tiles and the top, measured flat. The APB clock
-has a tree of its own.
+The compute clock enters on the south edge and drives one root buffer beside
+the port, which feeds two trees. The register tree is built by the tree
+builder over the top's registers and its four clock gates. Each SRAM clock
+pin has a buffer of its own beside the pin, fed from the net two levels above
+the nearest leaf of the free-running part of the register tree, so that no
+SRAM is clocked through a gate. The tile trunk is one buffer at the port,
+repeaters, and a buffer at each group mouth that drives the four ``clk`` pins
+of its group. Each tile has its own tree inside.
+
+The two trees are matched at the SS corner. A tile's flops lie a whole tile
+tree behind its pin, which the timer takes from the view's arcs and does not
+add to the pin's arrival, so the tile side is measured as the pin's late
+arrival plus the mean of the view's shortest and longest clock tree paths.
+Buffers are added ahead of whichever tree is earlier, each of the size that
+brings the two means closest, until they are within 5 ps or no size brings
+them closer. In run P11 the tile tree's mean is 264.6 ps and the trunk brings
+the tile pins to 341 ps, so the register tree is delayed from 471 ps to
+612 ps, which leaves the two means 6 ps apart.
+
+The skew target is 100 ps across all tiles and the top, measured flat on the
+registers' clock pins. The APB clock has a tree of its own.
 
 11. Budgets
 ===========
@@ -697,6 +711,11 @@ top's own logic              24,000        4,439         14,000
 ``LANES`` = 1 comes nearest 27,000 cells a tile, so ``LANES`` is 1 and a
 group has 8 queries. The whole engine is then about 8 x 21,900 + 24,000 =
 199,000 cells before placement, against the planned 230,000.
+
+The current netlists (commit bd4a0af) keep every register array one flop
+per bit under its RTL name and one stall register per mouth. The tile then
+has 21,863 cells and 2,369 flops, and the top's own logic 23,529 cells and
+4,332 flops.
 
 The top's own logic is 24,000 cells, not the planned 14,000. The plan left
 out the storage that the stream and state paths need: the input queue (four

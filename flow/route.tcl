@@ -29,7 +29,14 @@ unset_case_analysis [get_ports scan_en]
 
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment M2-$max_layer 0.25
+# A level may set its own adjustments as pairs of layer range and value
+if {[info exists ::env(GRT_ADJUSTMENTS)]} {
+  foreach {layers value} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $value
+  }
+} else {
+  set_global_routing_layer_adjustment M2-$max_layer 0.25
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,15 @@
+name,figure,value
+match_tile,bench_cycles,132492
+match_tile,bench_pairs_per_cycle,7.91
+match_tile,cell_area_um2,3192.01
+match_tile,core_area_um2,5257.84
+match_tile,die_area_um2,5594.81
+match_tile,excepted_endpoints,0
+match_tile,exceptions,2
+match_tile,hold_slack_ns,0.001274
+match_tile,period_ns,1.111
+match_tile,power_mw,10.4152
+match_tile,setup_slack_ns,0.018531
+match_tile,synth_cells,21863
+match_tile,timed_endpoints,9528
+match_tile,wire_length_um,98322.5
