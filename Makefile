@@ -382,7 +382,20 @@ ci-flow-selftest: ci-folder $(CI_DB) flow/ci_checks.tcl flow/ci_faults.tcl
 
 PICTURE_LIMIT := 307200
 
-pictures: doc/images/match_tile_placed.png doc/images/match_engine_placed.png
+pictures: doc/images/match_tile_placed.png doc/images/match_engine_placed.png \
+  doc/images/match_tile_routed.png doc/images/match_engine_routed.png
+
+# Routed views show the signal layers only, under the power straps
+doc/images/match_tile_routed.png: $(BUILD)/match_tile/6_final.odb flow/picture.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/picture.py $< $@ --width 700 --layers M2,M3,M4,M5
+	test $$(stat -c %s $@) -lt $(PICTURE_LIMIT)
+
+doc/images/match_engine_routed.png: $(BUILD)/match_engine/6_final.odb $(TILE_LEF) \
+    flow/picture.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/picture.py $< $@ --lef $(TILE_LEF) --width 1600 --layers M4,M5,M6,M7
+	test $$(stat -c %s $@) -lt $(PICTURE_LIMIT)
 
 doc/images/match_tile_placed.png: $(BUILD)/match_tile/3_place.odb flow/picture.py
 	mkdir -p $(@D)

@@ -725,3 +725,10 @@ register, the read register and the two mouth feeders (three copies of the
 the two dividers. These hold about 2,900 of the 4,439 flops. The planned size
 of the top's own logic is therefore 24,000 cells, within the locked ceiling
 of 28,000.
+
+14. RTL freeze
+==============
+
+The RTL is frozen at commit bd4a0af, after the first full pass of both
+levels through layout and sign-off. A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, and the run record that gives it.
