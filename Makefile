@@ -151,8 +151,7 @@ src = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
 
 $(STAMPS)/%.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum $* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $* > $@.$$$$; if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 
 .PHONY: FORCE
 FORCE:

@@ -96,7 +96,8 @@ The tile's behaviour per cycle:
 ============
 
 The registers sit on APB at byte addresses below. Reads and writes are 32
-bits. The following table gives the map.
+bits, and every field lies in bits 15 to 0, so bits 31 to 16 read as 0 and
+are ignored on writes. The following table gives the map.
 
 =======  ==========  ====  ===============================================
 Offset   Name        Type  Fields

@@ -585,7 +585,7 @@ pipeline stage, and each shadow register has the gate of its load strobe.
 The tile is a 1:2 rectangle whose core is sized from the cell area after
 scan mapping, with room for taps, the clock tree and hold buffers, so that the
 placed utilization lands at 58%. At ``LANES`` = 1 the scan-mapped cells take
-about 3,020 um2, so the core is about 5,290 um2 and the die 53.6 x 105.0 um. Its signal pins lie on the south edge, on
+about 3,040 um2, so the core is about 5,260 um2 and the die 53.4 x 104.8 um (run P09). Its signal pins lie on the south edge, on
 M5 and M3, because that edge faces the group's channel in the R0 copies; the
 MX copies face north. It routes on M1 to M6, and its supply pins are M6
 straps.
@@ -594,7 +594,7 @@ straps.
 -------
 
 The top is a 2:1 rectangle whose width follows from the two tile groups and
-the center column, 454.9 x 227.3 um with the tile above. The tiles form a west
+the center column, 453.6 x 226.8 um with the tile above (run P10). The tiles form a west
 group and an east group of two by two, with the north row R0 and the south row MX, so every tile's pins
 face its group's horizontal channel. Channels are at most 12 um wide and hold
 no cells but repeaters.

@@ -33,11 +33,18 @@ def check(name, passed, detail):
 # Utilization and outline
 # ----------------------------------------------------------------------------
 
+# The 58% target is the placed utilization. A final database, known by its
+# fillers, adds the clock tree and repair, and its figure is only reported.
 if is_tile:
+    fillers = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("FILLER")]
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
-                    for inst in block.getInsts())
+                    for inst in block.getInsts()
+                    if not inst.getMaster().getName().startswith("FILLER"))
     utilization = 100.0 * cell_area / (core.dx() * core.dy())
-    check("utilization", abs(utilization - 58.0) <= 3.0, f"{utilization:.1f}% (58 +- 3)")
+    if fillers:
+        print(f"INFO  utilization    {utilization:.1f}% after routing; the placed target is checked on 3_place.odb")
+    else:
+        check("utilization", abs(utilization - 58.0) <= 3.0, f"{utilization:.1f}% (58 +- 3)")
 
 target_ratio = 0.5 if is_tile else 2.0
 ratio = die.dx() / die.dy()

@@ -33,6 +33,8 @@ proc take_clock_pins {} {
   }
 }
 
+# Nets take a clknet_ prefix, because a Verilog module holds nets and
+# instances in one name space.
 proc place_clock_pins {} {
   global block srams tiles clock_net clock_buffer
 
@@ -106,7 +108,7 @@ proc place_clock_pins {} {
     set root [odb::dbInst_create $block $buffer_master clk_root]
     $root setLocation $port_x [expr {$port_y + 1000}]
     $root setPlacementStatus PLACED
-    set root_net [odb::dbNet_create $block clk_root]
+    set root_net [odb::dbNet_create $block clknet_root]
     $root_net setSigType CLOCK
     foreach iterm [$clock_net getITerms] {
       $iterm disconnect
@@ -119,7 +121,7 @@ proc place_clock_pins {} {
     set trunk_root [odb::dbInst_create $block $buffer_master clk_tile_root]
     $trunk_root setLocation $port_x [expr {$port_y + 2000}]
     $trunk_root setPlacementStatus PLACED
-    set trunk_net [odb::dbNet_create $block clk_tile_trunk]
+    set trunk_net [odb::dbNet_create $block clknet_tile_trunk]
     $trunk_net setSigType CLOCK
     [$trunk_root findITerm A] connect $clock_net
     [$trunk_root findITerm Y] connect $trunk_net
@@ -145,7 +147,7 @@ proc place_clock_pins {} {
       set mouth [odb::dbInst_create $block $buffer_master clk_tile_$side]
       $mouth setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
       $mouth setPlacementStatus PLACED
-      set group_net [odb::dbNet_create $block clk_tile_$side]
+      set group_net [odb::dbNet_create $block clknet_tile_$side]
       $group_net setSigType CLOCK
       [$mouth findITerm A] connect $trunk_net
       [$mouth findITerm Y] connect $group_net
@@ -247,7 +249,7 @@ proc place_clock_pins {} {
       set delay [odb::dbInst_create $block $buffer_master clk_delay_$step]
       $delay setLocation $port_x [expr {$port_y + 2000}]
       $delay setPlacementStatus PLACED
-      set delayed [odb::dbNet_create $block clk_delay_$step]
+      set delayed [odb::dbNet_create $block clknet_delay_$step]
       $delayed setSigType CLOCK
       foreach iterm $loads {
         $iterm disconnect

@@ -10,10 +10,13 @@ Runs
 ================
 
 The following table lists the runs that decided something. Timing is at the
-SS corner (setup) and FF corner (hold) with ideal clocks, 5% OCV derates,
-33 ps setup and 10 ps hold uncertainty, and placement wire estimates; figures
-that rest on the typical-only SRAM views are estimates. No run has reached
-global or detailed routing, so overflow and DRC counts do not exist yet (n/a).
+SS corner (setup) and FF corner (hold) with 5% OCV derates, 33 ps setup and
+10 ps hold uncertainty. Placement runs use ideal clocks and wire estimates,
+tree and global-route runs propagated clocks and estimates, route runs
+extracted parasitics, and sign-off runs (S) the command's own extraction.
+Figures that rest on the typical-only SRAM views are estimates. The flow's
+own timing leaves ``scan_en`` free (shift paths at the functional period),
+while sign-off holds it at 0 in ``func``.
 
 ====  ============  =========  ========  ========  ========  ========  =====  ===========  =======  ===============
 Run   Level         Stage      WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)   Commit   Record
@@ -29,6 +32,17 @@ C01   both          coverage   pass      \-        \-        \-        \-     \-
 P06   match_tile    tree       +2.6      0         +6.0      \-        \-     n/a          121499d  p06_tile_route
 P07   match_tile    groute     -1.5      -1.5      +6.0      0         \-     n/a          121499d  p06_tile_route
 P08   match_tile    route      +13.9     0         -0.2      \-        0      n/a          121499d  p06_tile_route
+P09   match_tile    route      -2.7      -24.7     +0.6      \-        0      3,225        f06f19c  p09_first_full_pass
+S01   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        f06f19c  p09_first_full_pass
+S02   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        f06f19c  p09_first_full_pass
+T01   match_engine  tree       \-        \-        RSZ-0060  \-        \-     n/a          scratch  p09_first_full_pass
+T02   match_engine  tree       \-        \-        RSZ-0060  \-        \-     n/a          scratch  p09_first_full_pass
+T03   match_engine  tree       +3.4      0         +6.0      \-        \-     62,826       scratch  p09_first_full_pass
+P10   match_engine  placement  +15.3     0         -6.7      n/a       n/a    62,347       bd4a0af  p09_first_full_pass
+P11   match_engine  tree       +1.8      0         +6.0      \-        \-     62,534       bd4a0af  p09_first_full_pass
+P12   match_engine  groute     +1.1      0         +5.2      0         \-     62,564       41227cb  p09_first_full_pass
+P13   match_engine  route      -21.2     -206.6    -14.3     \-        0      62,564       41227cb  p09_first_full_pass
+S03   match_engine  sign-off   -12.1     -133.5    -8.7      \-        XDRC   62,564       41227cb  p09_first_full_pass
 ====  ============  =========  ========  ========  ========  ========  =====  ===========  =======  ===============
 
 Area is the placed cell area (standard cells; at the top also the tiles and
@@ -37,17 +51,16 @@ SRAMs as macros). P03 and P05 are the current placed databases.
 2. Current state
 ================
 
-At commit 6ea48b4 both levels are placed on their designed floorplans and are
-within the placement goal of 5% of the period (worst setup slack no worse
-than -56 ps at SS):
+The tile is signed off: run S02 gives SIGNOFF PASS on the database of run
+P09. The top is routed (P13) with no router marker, and its first full
+sign-off run (S03) fails on the items in signoff/pending. The RTL is frozen
+at commit bd4a0af.
 
-- match_tile: 22,060 cells (2,390 scan flops, 7 clock gates, 1,145 taps),
-  57.0% utilization on a 53.6 x 105.0 um die, worst setup +13.2 ps, no SLVT.
-- match_engine: 32,774 cells with taps, 4,332 flops of its own, die
-  454.9 x 227.3 um, worst setup -8.6 ps (one endpoint, ``scan_out[31]``),
-  worst hold -7.9 ps at one state SRAM data pin, before any hold repair.
-
-Hold has not been repaired at either level, since no clock tree exists yet.
+- match_tile: 24,140 cells after routing, 61.3% utilization (58.1% placed) on
+  a 53.4 x 104.8 um die, sign-off setup +18.5 ps and hold +1.3 ps, no SLVT.
+- match_engine: 34,411 cells of its own after routing, die 453.6 x 226.8 um,
+  sign-off setup -12.1 ps and hold -8.7 ps, clock-pin slew over the limit at
+  33 pins; flat skew of the compute clock 157 to 180 ps at SS.
 
 3. Own checks seen failing
 ==========================
@@ -74,6 +87,17 @@ testbench                one bit changed in the expected      ``+test=small`` fa
 scan shift               one scan input of chain 2 left open  129 of 514 bits wrong, all on chain 2
 reset X check            reset of ``m_axis_tvalid`` removed   ``XCHECK FAIL m_axis_tvalid is X or Z``
                          (a copy outside ``rtl/``)
+scan shift, top          one scan input opened inside         only top chain 22 fails, ``scan_out`` X from
+                         ``g_tile[5]``, chain 2               cycle 597 (development inputs)
+scan shift, length       one flop of chain 2 bypassed         ``shifts through 591 flops, the lists give 592``
+keep-out in the GDS      an M3 wire drawn across it           ``FAIL keep-out 1 on M3 inside the 30.0 um
+                                                              square``
+flat timing              clock period cut to 1000 ps          tile setup fails at SS, -81.9 ps
+flat annotation          10 nets cut from the tile SPEF       each of the 8 tiles fails, ``10 tile nets not
+                                                              fully annotated``
+clock skew               300 ps added ahead of ``g_tile[3]``  fails with ``g_tile[3]`` holding the latest sink
+SLVT share               every RVT cell of the tile renamed   tile fails at 85.5%, overall at 75.9%
+                         to SLVT
 =======================  ===================================  ==============================================
 
 The ci-flow, scan shift and reset X self-tests run in every CI run; the
@@ -81,6 +105,8 @@ floorplan self-tests are ``make check-floorplan-selftest``.
 
 The reset X check first failed on the RTL itself: ``m_axis_tlast`` had no
 reset and read X after both resets. The specification resets every control
-flop, so ``stream_output`` now resets it (commit e9a12f5). The scan
-shift check passes on the four chains of the placed tile (597 and 598 flops);
-it does not yet run on the top.
+flop, so ``stream_output`` now resets it (commit e9a12f5).
+
+The scan shift, flat timing, skew and SLVT self-tests were first run on
+development inputs (the tile of P08 and the placed top of P05); ``make
+own-checks`` repeats them on the final databases.
