@@ -13,8 +13,10 @@ The plan was reviewed before design work, and a second reading of the plan
 added the cases N1 to N3. Each row gives the failing case, its severity, the
 fix, and the testbench run (``+test=NAME``) or flow run that covers it.
 "passes" means that the named runs passed in run B01 and in the CI run of
-commit 6ea48b4; "met" names the placement run; "open" means that the run
-that covers it (global route, the power grid) has not been made yet.
+commit 6ea48b4; "met" names the placement or global-route run; B4 passes
+the grid and drop checks of the top's first full sign-off run (S03). The top's
+global route (P12) has no overflow at the mouths; its only crowding, at a
+uniform 0.25 adjustment, lay over the key SRAM stacks.
 
 2. Ordinary operation
 =====================
@@ -97,13 +99,13 @@ ID    Severity  Failing case                     Fix                          Co
 ====  ========  ===============================  ===========================  ========================  ===========
 B1    high      State buffers above the key      State buffers east of the    top floorplan run and     passes
                 stacks leave no south band.      key stacks.                  the floorplan check
-B2    high      About 1,074 nets reach a 12 um   16-bit serial buses for      top global route          open
+B2    high      About 1,074 nets reach a 12 um   16-bit serial buses for      top global route          met (P12)
                 mouth with 749 tracks.           queries and states (about
                                                  450 nets a mouth).
 B3    medium    The planned softmax loop takes   The maximum runs one stage   tile placement run at SS  met (P03)
                 about 1,466 ps.                  ahead; only the shifter and
                                                  adder stay in the loop.
-B4    medium    Tile supply pins on M6 and top   Vertical M7 straps over      sign-off grid and drop    open
+B4    medium    Tile supply pins on M6 and top   Vertical M7 straps over      sign-off grid and drop    passes (S03)
                 straps on M8 cannot meet.        each tile.                   of the top
 B5    low       27,000 cells in 64 x 127 um      The core is sized from the   tile placement run and    met (P03)
                 land near 62% utilization.       area after scan mapping.     the floorplan check

@@ -92,11 +92,11 @@ scan shift, top          one scan input opened inside         only top chain 22 
 scan shift, length       one flop of chain 2 bypassed         ``shifts through 591 flops, the lists give 592``
 keep-out in the GDS      an M3 wire drawn across it           ``FAIL keep-out 1 on M3 inside the 30.0 um
                                                               square``
-flat timing              clock period cut to 1000 ps          tile setup fails at SS, -81.9 ps
+flat timing              clock period cut to 1000 ps          tile setup fails at SS, -92.5 ps
 flat annotation          10 nets cut from the tile SPEF       each of the 8 tiles fails, ``10 tile nets not
                                                               fully annotated``
 clock skew               300 ps added ahead of ``g_tile[3]``  fails with ``g_tile[3]`` holding the latest sink
-SLVT share               every RVT cell of the tile renamed   tile fails at 85.5%, overall at 75.9%
+SLVT share               every RVT cell of the tile renamed   tile fails at 81.5%, overall at 72.0%
                          to SLVT
 =======================  ===================================  ==============================================
 
@@ -107,6 +107,7 @@ The reset X check first failed on the RTL itself: ``m_axis_tlast`` had no
 reset and read X after both resets. The specification resets every control
 flop, so ``stream_output`` now resets it (commit e9a12f5).
 
-The scan shift, flat timing, skew and SLVT self-tests were first run on
+The flat timing, annotation, skew and SLVT rows are from the final databases
+of P09 and P13 (commit 1e971ff). The scan shift rows of the top are from
 development inputs (the tile of P08 and the placed top of P05); ``make
 own-checks`` repeats them on the final databases.

@@ -139,3 +139,96 @@ synthesis had merged the three equal stall registers, which the
 specification's stall section places one per mouth, and the two tile reset
 copies. Each copy is now an ``always_ff`` of its own with ``keep``
 (commit bd4a0af); the bench passes, 15 of 15 items.
+
+6. Top, detailed route and a rename
+===================================
+
+Detailed routing of P12 (ten threads, 58 minutes) ended with no marker
+(P13). The flow's own timing, which leaves ``scan_en`` free, read -21.2 ps
+setup (``scan_out[23]`` at its functional budget) and -14.3 ps hold.
+
+The scan shift check then could not build the top's netlist::
+
+  design.v:79391: error: 'clk_root' has already been declared in this scope.
+
+``flow/top_clock.tcl`` had given the root buffer, the mouth buffers and the
+delay buffers the names of the nets that they drive, and a Verilog module
+holds nets and instances in one name space. The script now names the nets
+``clknet_*``. The routed database was not routed again: the eight nets were
+renamed in ``5_route.odb``, the parasitics extracted again, and the final
+stage rerun, by a one-time script (kept outside the repository) with these
+commands::
+
+  [$block findNet clk_root] rename clknet_root        ;# and the 7 others
+  write_db build/match_engine/5_route.odb
+  extract_parasitics -ext_model_file rcx_patterns.rules
+  write_spef build/match_engine/5_route.spef
+
+A make that ran in parallel at that time rebuilt the top from synthesis to
+the tree with the renamed script; its placement (32,715 cells, +15.3 ps) and
+tree (34,098 cells, +1.8 ps, the same trunk steps) came out as in P10 and P11.
+
+7. Top, full sign-off run
+=========================
+
+``signoff run signoff/match_engine.toml --record`` on P13 (run S03)::
+
+  FAIL  structure    4 of 6 items passed
+          fail constant_output: 16 constant outputs not listed: apb_prdata[16] ...
+          fail unread_input: 16 unread inputs not listed: apb_pwdata[16] ...
+  FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 33 pins over; worst u_broadcast.west_data[171]_reg/D 0.3766 ns (at most 0.32)
+  FAIL  slack        29 of 36 items passed
+          fail setup/func/SS: -0.012097 ns, frame_positions_m1[10]_reg/QN to u_query_loader.shifter[4]_reg/D; 24 of 12666 endpoints miss
+          fail hold/func/FF: -0.008707 ns, result_valid_reg/QN to u_finisher.flow_y[0]_reg/SI; 26 of 12654 endpoints miss
+          fail hold/func/SS: -0.002572 ns, scan_in[35] to m_axis_tdata[68]_reg/SI; 1 of 12654 endpoints miss
+  FAIL  crossings    2 of 3 items passed
+          fail unlisted/func: 140 crossings with no [[crossing]] entry
+
+Structure and crossings were configuration gaps. The register map keeps
+every field in bits 15 to 0, and the configuration now lists the 16 unused
+bits each way with that reason; the crossings are listed as the
+specification's crossing table gives them (toggle synchronizers, held
+configuration, held status). ``--only crossings,structure`` then passed
+(run S04).
+
+The slack and slew misses are layout misses of the routed top. The slew
+misses sit on the long feeder nets from the broadcast read register to the
+mouth feeders, and the setup misses on the query loader's shifter behind the
+frame configuration. They stand in signoff/pending and call for an ECO on the
+routed database.
+
+8. Own checks on the final databases
+====================================
+
+===========================  ==============================================
+Check                        Result
+===========================  ==============================================
+floorplan, placed and final  pass; tile 58.1% placed, 61.3% routed
+scan shift                   pass; tile 4 chains, top 37 chains (32 through
+                             the tiles), 1,188 cycles
+keep-out in the GDS          pass, no M1 to M5 shape
+SLVT share                   pass, 0% at both levels
+reset X                      pass, 1,101 samples of five outputs
+flat timing, SS setup        fail, -37.4 ps, 270 endpoints
+flat timing, FF hold         fail, -8.7 ps, 24 endpoints
+compute-clock skew           fail, SS 157.0 ps early and 180.4 ps late,
+                             FF 104.6 and 120.7 ps (100 ps)
+===========================  ==============================================
+
+Flat timing reads both levels' final netlists and SPEF with every tile
+instance annotated. The broadcast paths (+290.7 ps setup, +17.4 ps hold at
+FF), the stall paths (+186.7 and +148.4 ps) and the tile's own paths (+18.5
+and +1.7 ps) meet; the setup misses are ``s_axis_*`` input paths into the
+stream input's queue, and the hold misses scan inputs in the finisher.
+
+The skew table at SS (late arrival, ps) shows where the 100 ps goes::
+
+  sinks                 count  late min  late max  late mean
+  top                    4252     531.3     671.3      595.8
+  g_tile[0].u_tile       2369     632.4     675.5      649.7
+  g_tile[4].u_tile       2369     668.6     711.7      685.9
+
+The trunk was matched on placement estimates to within 6 ps, but after
+routing the west tiles' flops sit 54 ps and the east tiles' 90 ps after the
+top's mean, and the top's own registers spread over 140 ps.

@@ -14,49 +14,54 @@ clock gating. `LANES` is 1, so a group holds 8 queries.
 
 ## Status
 
-Not signed off. The design has reached its trial netlist: specification,
-reference model, full RTL, the top-level testbench, constraints for both
-modes, and both levels placed on their designed floorplans. The tile has also
-been taken through clock tree and routing to a GDS (runs P06 to P08); the top
-has not. The hand-off views and a full `signoff run` of the top have not been
-made.
+Not signed off. Both levels have been through the whole flow to a GDS, and
+the RTL is frozen at commit bd4a0af.
 
-The following table compares the targets with the measured results. Timing
-is at placement with ideal clocks, 5% OCV and the specified uncertainty; runs
-are described in runs/README.rst.
+- `match_tile` gives SIGNOFF PASS (run S02, flow scripts of commit f06f19c).
+- `match_engine` is routed with no DRC marker and its full sign-off run (S03,
+  commit 41227cb with the top's clock nets renamed, see the run record)
+  fails on setup and hold by a few ps, on clock-pin slew at 33 pins and on
+  items listed in signoff/pending. Its flat timing misses setup at input
+  ports and hold at 24 endpoints, and the compute clock's skew across the
+  tiles and the top is 157 to 180 ps against 100 ps.
+
+The following table compares the targets with the measured results. Runs are
+described in runs/README.rst and runs/p09_first_full_pass.rst.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile setup at SS, placed | slack no worse than -56 ps (5% of 1.111 ns) | +13.2 ps | P03, 1751b70 |
-| Tile setup and hold, routed and extracted | met | setup +13.9 ps at SS, hold -0.2 ps at FF (one endpoint), 0 DRC | P08, 121499d |
-| Top setup at SS, placed | slack no worse than -56 ps | -8.6 ps, one endpoint (`scan_out[31]`) | P05, 6ea48b4 |
-| Hold at FF | met after repair | not repaired yet: tile -11.6 ps, top -7.9 ps | P03, P05 |
-| Tile cells | about 27,000 | 22,060 placed (21,851 synthesized) | P03, 1751b70 |
-| Top's own cells | about 14,000, corrected to 24,000 | about 24,000 synthesized | P02, 591b572 |
-| Tile utilization | 58% | 57.0% | P03, 1751b70 |
-| Tile outline | about 1:2 | 53.6 x 105.0 um | P03, 1751b70 |
-| Top outline | about 2:1 | 454.9 x 227.3 um | P05, 6ea48b4 |
-| Channels between tiles | at most 12 um | 11.7 (vertical) and 11.9 um (horizontal) | P05, 6ea48b4 |
-| Keep-out, 30 x 30 um | centered at 1/3 width, 1/2 height | center (151.6, 113.7) um of 454.9 x 227.3 | P05, 6ea48b4 |
-| Nets through a group mouth | at most 60% of its tracks | 436 of 741 tracks, 58.8% (floorplan count) | P05, 6ea48b4 |
-| SLVT share | at most 35% | 0% | P03, P05 |
-| Throughput `pairs_per_cycle` | at least 6.68 | 7.91 (bench `workload`) | B01, 881f5c5 |
-| Testbench, both levels | `signoff run --only lock,design,bench` passes | passes, 11 runs | CI run, 6ea48b4 |
-| Mutants | 26 of 30 and 14 of 20 caught | top 27 and 18; tile passes | B01 |
-| Coverage, lines and branches | at least 90% | top 99.0% and 98.4%, tile 100% and 100% | C01, 85e5a96 |
-| Scan shift through every chain | every chain shifts | tile: 4 chains pass; top not yet run | e9a12f5 |
-| Control outputs known after reset | no X or Z | passes (after adding the reset of `m_axis_tlast`) | e9a12f5 |
-| Skew, IR drop, flat timing, DRC, LVS | see the specification | not measured | no clock tree or routing yet |
+| Tile sign-off | SIGNOFF PASS | PASS, 26 groups (setup +18.5 ps, hold +1.3 ps) | S02, f06f19c |
+| Top sign-off | SIGNOFF PASS | not signed off: see signoff/pending | S03, 41227cb |
+| Top setup, sign-off | slack at least 0 | -12.1 ps at SS, 24 of 12,666 endpoints | S03, 41227cb |
+| Top hold, sign-off | slack at least 0 | -8.7 ps at FF, 26 endpoints | S03 |
+| Top clock-pin slew | 320 ps | 377 ps, 33 pins (broadcast feeders) | S03 |
+| Flat timing, SS setup | slack at least 0 | -37.4 ps, 270 endpoints (input port paths); broadcast +290.7, stall +186.7, tile +18.5 | own check, 1e971ff |
+| Flat timing, FF hold | slack at least 0 | -8.7 ps, 24 endpoints; broadcast +17.4, stall +148.4, tile +1.7 | own check, 1e971ff |
+| Compute-clock skew, flat | 100 ps | SS 157 ps early, 180 ps late; FF 105 and 121 ps | own check, 1e971ff |
+| SLVT share | at most 35% | 0% at both levels | own check, 1e971ff |
+| Tile utilization, placed | 58% | 58.1% (61.3% after routing) | P09, f06f19c |
+| Tile outline | about 1:2 | 53.4 x 104.8 um | P09 |
+| Top outline | about 2:1 | 453.6 x 226.8 um | P10, bd4a0af |
+| Channels between tiles | at most 12 um | 11.88 um widest | P13 |
+| Keep-out, 30 x 30 um | no cells, no M1 to M5 shapes | none in the database or the GDS | P13 |
+| Top global route | no overflow | 0 overflow (M4 to M7 derated 0.10) | P12, 41227cb |
+| DRC after routing | 0 | tile 0, top 0 router markers | P09, P13 |
+| Scan shift through every chain | every chain shifts | tile 4 of 4, top 37 of 37 (32 through the tiles) | own check, 1e971ff |
+| Control outputs known after reset | no X or Z | passes, 1,101 samples | own check, 1e971ff |
+| Throughput `pairs_per_cycle` | at least 6.68 | 7.91 (bench `workload`) | S02, S03 |
+| Coverage, lines and branches | at least 90% | passes at both levels | S02, S03 |
+| Mutants | 26 of 30 and 14 of 20 caught | pass at both levels | S02, S03 |
+| Tile cells | about 27,000 | 21,863 synthesized, 24,140 routed | P09 |
+| Top's own cells | 24,000 (corrected from 14,000) | 23,529 synthesized | P10 |
 
 ## What is open
 
-- The top's clock tree, hold repair, routing and GDS; the hand-off views
-  (LEF, Liberty, netlist, SPEF, SDC) of both levels; flat timing and skew.
-- The first full sign-off run of the routed tile failed on electrical
-  (scan-enable slew, unbuffered input ports) and rtl (51 registers differ);
-  both stand in signoff/pending with their figures (runs/p06_tile_route.rst).
-- The nets through the group mouths and around the keep-out are not measured
-  until global routing of the top.
+- Top sign-off misses (signoff/pending): setup and hold by up to 12 ps,
+  clock-pin slew at 33 broadcast feeder pins, and the rows that the run lists.
+  They call for an ECO on the routed top.
+- Compute-clock skew: the tiles' flops arrive 55 to 90 ps after the top's
+  registers' mean at SS once routed, and the east group 35 ps after the west,
+  although the tree was matched within 6 ps on placement estimates.
 - Five mutant survivors at the top and three at the tile, each read as
   changing no output (runs/b01_bench_bringup.rst); the proofs did not finish.
 - `case1_43x24` runs in the bench, but a frame of the full 14,080 positions is
@@ -72,17 +77,17 @@ are described in runs/README.rst.
 | `model/` | bit-exact Python model, case generator and its tests |
 | `tests/cases/` | test cases generated by `model/make_cases.py` |
 | `constraints/` | SDC per level and mode |
-| `flow/` | synthesis, scan, floorplan, power grid, placement and check stages |
-| `signoff/` | sign-off configurations and locked limits |
-| `runs/` | table of runs and their records |
+| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, views and own checks |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `runs/` | table of runs, their records and the sign-off figures |
 
 ## Tools
 
-The flow uses Yosys, OpenROAD, Verilator, KLayout and Python 3 with numpy and
-pytest, as installed on the ASAP7 design machine, and reads the ASAP7
-platform files of OpenROAD-flow-scripts in place. Sign-off is the installed
-command `signoff`, which the project needs and does not modify; only its
-verdict SIGNOFF PASS counts as signed off.
+The flow uses Yosys, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
+KLayout and Python 3 with numpy and pytest, as installed on the ASAP7 design
+machine, and reads the ASAP7 platform files of OpenROAD-flow-scripts in
+place. Sign-off is the installed command `signoff`, which the project needs
+and does not modify; only its verdict SIGNOFF PASS counts as signed off.
 
 ## Commands
 
@@ -90,14 +95,32 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's tests; `signoff run --only lock,design,bench,mutants` at
-both levels; the tile through global placement with its stage checks
+It runs the model's tests; `signoff run --only lock,design,bench,mutants,coverage`
+at both levels; the tile through global placement with its stage checks
 (unconstrained endpoints, SDC names that match nothing, supply connections,
 macro legality) and their self-test on faulty inputs; the floorplan and scan
-check; and `signoff run --early` on the tile's placed database and the top's
+check; `signoff run --early` on the tile's placed database and the top's
 synthesized netlist; and the reset X check and the tile's scan shift check
-with their self-tests. It takes about 10 minutes.
+with their self-tests. It took 20 minutes on a loaded machine.
 
-Other targets: `make place-tile`, `make place-top` (needs `make tile-views`),
-`make check-floorplan`, `make check-floorplan-selftest`, `make pictures`.
-`python3 model/make_cases.py` regenerates the test cases.
+The full run, from a clean checkout:
+
+    make signoff
+
+It builds both levels to GDS and their hand-off views (GDS, LEF, Liberty at
+SS, FF and TT, netlist, SPEF and SDC, in `build/handoff/`), runs
+`signoff run` on `signoff/match_tile.toml` and then
+`signoff/match_engine.toml`, and then the project's own checks: floorplan
+targets on the placed and final databases, the keep-out in the GDS, scan
+shift through every chain of both levels, the reset X check, flat timing and
+clock skew across the hierarchy, and the SLVT share, each with a self-test.
+It fails unless every level gives SIGNOFF PASS and every check passes.
+Stages are rebuilt when the checksum of a source changes. `build/` may be a
+link to a cache folder.
+
+Other targets: `make final-tile`, `make tile-views`, `make place-top`,
+`make final-top`, `make handoff`, `make pictures`, and each own check by name
+(`make check-flat-timing`, `check-clock-skew`, `check-slvt`,
+`check-scan-shift`, `check-keep-out`, `check-floorplan-final` and their
+`-selftest` targets). `python3 model/make_cases.py` regenerates the test
+cases.
