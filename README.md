@@ -10,7 +10,11 @@ two ping-pong key banks (four `fakeram7_256x256`), the state buffer (two
 target is ASAP7 at 900 MHz (1.111 ns) at the SS corner, with full scan and
 clock gating. `LANES` is 1, so a group holds 8 queries.
 
-![Placed top level: tile groups west and east, key and state SRAMs in the center column, the keep-out in front of the west mouth](doc/images/match_engine_placed.png)
+![Routed top level (M4 to M7): tile groups west and east with their mouth channels, the key-read channel and feeders in the center column](doc/images/match_engine_routed.png)
+
+The placed floorplan, with the SRAMs and the keep-out in front of the west
+mouth, is in doc/images/match_engine_placed.png; the routed tile is in
+doc/images/match_tile_routed.png.
 
 ## Status
 
