@@ -42,7 +42,8 @@ P10   match_engine  placement  +15.3     0         -6.7      n/a       n/a    62
 P11   match_engine  tree       +1.8      0         +6.0      \-        \-     62,534       bd4a0af  p09_first_full_pass
 P12   match_engine  groute     +1.1      0         +5.2      0         \-     62,564       41227cb  p09_first_full_pass
 P13   match_engine  route      -21.2     -206.6    -14.3     \-        0      62,564       41227cb  p09_first_full_pass
-S03   match_engine  sign-off   -12.1     -133.5    -8.7      \-        XDRC   62,564       41227cb  p09_first_full_pass
+S03   match_engine  sign-off   -12.1     -133.5    -8.7      \-        pass   62,564       41227cb  p09_first_full_pass
+S04   match_engine  sign-off   \-        \-        \-        \-        \-     \-           1e971ff  p09_first_full_pass
 ====  ============  =========  ========  ========  ========  ========  =====  ===========  =======  ===============
 
 Area is the placed cell area (standard cells; at the top also the tiles and

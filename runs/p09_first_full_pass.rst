@@ -185,6 +185,12 @@ tree (34,098 cells, +1.8 ps, the same trunk steps) came out as in P10 and P11.
   FAIL  crossings    2 of 3 items passed
           fail unlisted/func: 140 crossings with no [[crossing]] entry
 
+All other groups passed, among them drc (2,282 s), lvs, grid, ir, power,
+routing, clocks, equiv, rtl, gatesim, mutants, coverage and levels (the tile
+of S02)::
+
+  SIGNOFF FAIL match_engine (not signed off): 25 passed; failed: structure, crossings, slack, electrical
+
 Structure and crossings were configuration gaps. The register map keeps
 every field in bits 15 to 0, and the configuration now lists the 16 unused
 bits each way with that reason; the crossings are listed as the

@@ -22,10 +22,12 @@ Not signed off. Both levels have been through the whole flow to a GDS, and
 the RTL is frozen at commit bd4a0af.
 
 - `match_tile` gives SIGNOFF PASS (run S02, flow scripts of commit f06f19c).
-- `match_engine` is routed with no DRC marker and its full sign-off run (S03,
+- `match_engine` is routed with no DRC marker. Its full sign-off run (S03,
   commit 41227cb with the top's clock nets renamed, see the run record)
-  fails on setup and hold by a few ps, on clock-pin slew at 33 pins and on
-  items listed in signoff/pending. Its flat timing misses setup at input
+  passes 25 groups, drc, lvs, grid, ir, rtl and levels among them, and fails
+  on setup (-12.1 ps) and hold (-8.7 ps), on pin slew at 33 pins, and on two
+  configuration gaps (structure, crossings) that pass since commit 1e971ff
+  (run S04). Its flat timing misses setup at input
   ports and hold at 24 endpoints, and the compute clock's skew across the
   tiles and the top is 157 to 180 ps against 100 ps.
 
