@@ -62,6 +62,12 @@ described in runs/README.rst and runs/p09_first_full_pass.rst.
 
 ## What is open
 
+- `make signoff` has not yet run end to end from a clean checkout. Its
+  stages, views, sign-off runs and checks were each run through their own
+  targets in one build folder, and the routed top of P13 was made with the
+  clock nets named as the driving buffers and then renamed by a one-time
+  script, which the committed `flow/top_clock.tcl` no longer needs (run
+  record, section 6).
 - Top sign-off misses (signoff/pending): setup and hold by up to 12 ps,
   clock-pin slew at 33 broadcast feeder pins, and the rows that the run lists.
   They call for an ECO on the routed top.
@@ -107,7 +113,8 @@ at both levels; the tile through global placement with its stage checks
 macro legality) and their self-test on faulty inputs; the floorplan and scan
 check; `signoff run --early` on the tile's placed database and the top's
 synthesized netlist; and the reset X check and the tile's scan shift check
-with their self-tests. It took 20 minutes on a loaded machine.
+with their self-tests. A fresh clone with an empty HOME passed it in 8.5
+minutes at commit e8886f5.
 
 The full run, from a clean checkout:
 
