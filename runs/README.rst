@@ -88,8 +88,8 @@ testbench                one bit changed in the expected      ``+test=small`` fa
 scan shift               one scan input of chain 2 left open  129 of 514 bits wrong, all on chain 2
 reset X check            reset of ``m_axis_tvalid`` removed   ``XCHECK FAIL m_axis_tvalid is X or Z``
                          (a copy outside ``rtl/``)
-scan shift, top          one scan input opened inside         only top chain 22 fails, ``scan_out`` X from
-                         ``g_tile[5]``, chain 2               cycle 597 (development inputs)
+scan shift, top          one scan input opened inside         only top chain 22 of 37 fails, ``scan_out``
+                         ``g_tile[5]``, chain 2               X from the tile chain's length on
 scan shift, length       one flop of chain 2 bypassed         ``shifts through 591 flops, the lists give 592``
 keep-out in the GDS      an M3 wire drawn across it           ``FAIL keep-out 1 on M3 inside the 30.0 um
                                                               square``
@@ -108,7 +108,6 @@ The reset X check first failed on the RTL itself: ``m_axis_tlast`` had no
 reset and read X after both resets. The specification resets every control
 flop, so ``stream_output`` now resets it (commit e9a12f5).
 
-The flat timing, annotation, skew and SLVT rows are from the final databases
-of P09 and P13 (commit 1e971ff). The scan shift rows of the top are from
-development inputs (the tile of P08 and the placed top of P05); ``make
-own-checks`` repeats them on the final databases.
+The scan shift, flat timing, annotation, skew and SLVT rows are from the
+final databases of P09 and P13 (commit 1e971ff); ``make own-checks`` runs
+them all.
