@@ -106,6 +106,21 @@ match_engine_GRT_ADJUSTMENTS := M2-M3 0.25 M4-M7 0.10
 match_tile_MACRO_GDS       :=
 match_engine_MACRO_GDS     := $(TILE_GDS)
 
+# The routed database that fill and GDS start from. The top's goes through
+# an ECO on the routed database first (5_3_eco: compute-clock balance, slew,
+# setup and hold repair); the tile, signed off as routed, does not.
+match_tile_ROUTED          := 5_route
+match_engine_ROUTED        := 5_3_eco
+match_engine_ECO_CLOCK_BALANCE := 1
+routed_spef = $(BUILD)/$(1)/$($(1)_ROUTED).spef
+
+# The tiles' flops' mean late arrival at the slow corner, flat, lies this far
+# behind their clock pin's arrival plus the mean of the view's clock tree
+# path groups (own check check-clock-skew on the routed top of run P13:
+# 649.7 ps flat for 339.7 + 264.6 ps). The ECO's clock balance adds it.
+ECO_TILE_OFFSET ?= 45.4
+ECO_MARGINS     ?= ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=2
+
 upper = $(subst ss,SS,$(subst ff,FF,$(subst tt,TT,$(1))))
 
 level_env = DESIGN=$(1) OUT=$(BUILD)/$(1) \
@@ -118,7 +133,7 @@ level_env = DESIGN=$(1) OUT=$(BUILD)/$(1) \
   place-top tile-views check-floorplan check-floorplan-selftest ci-flow \
   ci-flow-selftest ci-folder pictures check-floorplan-selftest-tile \
   check-floorplan-selftest-top clean-tile clean-top
-.PHONY: route-tile final-tile cts-top route-top final-top
+.PHONY: route-tile final-tile cts-top route-top eco-top final-top
 
 all: place-tile
 
@@ -133,6 +148,7 @@ final-tile:     $(BUILD)/match_tile/6_final.odb $(BUILD)/match_tile/6_final.gds
 tile-views:     $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF) $(TILE_LIB_TT)
 cts-top:        $(BUILD)/match_engine/4_cts.odb
 route-top:      $(BUILD)/match_engine/5_route.odb
+eco-top:        $(BUILD)/match_engine/5_3_eco.odb
 final-top:      $(BUILD)/match_engine/6_final.odb $(BUILD)/match_engine/6_final.gds
 
 .SECONDEXPANSION:
@@ -236,6 +252,25 @@ $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.timing.txt: $(BUILD)/%/5_1_grt.odb $(c
 	  flow/route.tcl
 
 # ----------------------------------------------------------------------------
+# 5_3 ECO on the routed database (the top)
+# ----------------------------------------------------------------------------
+
+# Reads the router's extraction, balances the compute clock, repairs slew,
+# setup and hold in the functional mode, legalises only new and resized
+# cells, reroutes only the nets whose pins changed or moved, and extracts
+# again.
+$(BUILD)/%/5_3_eco.odb $(BUILD)/%/5_3_eco.spef $(BUILD)/%/5_3_eco.timing.txt: \
+    $(BUILD)/%/5_route.odb $(call src,flow/eco.tcl) $(call src,flow/eco_clock.tcl) \
+    $(call src,constraints/%.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
+	$(call level_env,$*) IN_DB=$< IN_SPEF=$(@D)/5_route.spef \
+	  OUT_DB=$(@D)/5_3_eco.odb OUT_SPEF=$(@D)/5_3_eco.spef \
+	  TIMING_REPORT=$(@D)/5_3_eco.timing.txt \
+	  $(if $($*_GRT_ADJUSTMENTS),GRT_ADJUSTMENTS="$($*_GRT_ADJUSTMENTS)") \
+	  $(ECO_MARGINS) ECO_CLOCK_BALANCE=$(or $($*_ECO_CLOCK_BALANCE),0) \
+	  ECO_TILE_OFFSET=$(ECO_TILE_OFFSET) THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD) -exit -threads $(ROUTE_THREADS) -log $(@D)/5_3_eco.log flow/eco.tcl
+
+# ----------------------------------------------------------------------------
 # 6 Fill, netlist and GDS
 # ----------------------------------------------------------------------------
 
@@ -244,7 +279,7 @@ FILL_CELLS := $(foreach vt,$(VT),$(addsuffix _ASAP7_75t_$(call vt_tag,$(vt)),FIL
 CELL_GDS   := $(foreach vt,$(VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.gds $(BUILD)/%/6_final.v: \
-    $(BUILD)/%/5_route.odb $(call src,flow/final.tcl) $$($$*_MACRO_GDS)
+    $(BUILD)/$$*/$$($$*_ROUTED).odb $(call src,flow/final.tcl) $$($$*_MACRO_GDS)
 	$(call level_env,$*) IN_DB=$< OUT_STEM=$(@D)/6_final \
 	  FILL_CELLS="$(FILL_CELLS)" CELL_GDS="$(CELL_GDS)" MACRO_GDS="$($*_MACRO_GDS)" \
 	  MERGE_SCRIPT=$(FLOW_HOME)/util/def2stream.py \

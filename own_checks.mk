@@ -19,7 +19,7 @@ FLAT_BUILD := $(BUILD)/flat
 # ----------------------------------------------------------------------------
 
 FLAT_TOP_NETLIST  ?= $(BUILD)/match_engine/6_final.v
-FLAT_TOP_SPEF     ?= $(BUILD)/match_engine/5_route.spef
+FLAT_TOP_SPEF     ?= $(call routed_spef,match_engine)
 FLAT_TILE_NETLIST ?= $(BUILD)/match_tile/6_final.v
 FLAT_TILE_SPEF    ?= $(BUILD)/match_tile/5_route.spef
 FLAT_SDC          ?= constraints/match_engine.func.sdc

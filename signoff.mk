@@ -25,7 +25,7 @@ $(HANDOFF)/%.v: $(BUILD)/$$(*D)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/%.spef: $(BUILD)/$$(*D)/5_route.spef
+$(HANDOFF)/%.spef: $$(call routed_spef,$$(*D))
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -47,17 +47,17 @@ $(HANDOFF)/match_engine/match_engine.lef: $(BUILD)/match_engine/6_final.odb
 
 # One corner a session, like the tile's views
 $(HANDOFF)/match_engine/match_engine.%.lib: $(BUILD)/match_engine/6_final.odb \
-    $(BUILD)/match_engine/5_route.spef flow/views.tcl constraints/match_engine.func.sdc
+    $(call routed_spef,match_engine) flow/views.tcl constraints/match_engine.func.sdc
 	mkdir -p $(@D)
-	$(call level_env,match_engine) IN_DB=$< IN_SPEF=$(BUILD)/match_engine/5_route.spef \
+	$(call level_env,match_engine) IN_DB=$< IN_SPEF=$(call routed_spef,match_engine) \
 	  OUT_LIB=$@ VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$(call upper,$*))" \
 	  VIEW_MACRO_LIBS="$(match_engine_MACRO_LIBS_$(call upper,$*))" \
 	  $(OPENROAD) -exit -threads $(THREADS) -log $(@D)/view_$*.log flow/views.tcl
 
-$(HANDOFF)/%.sdc: $(BUILD)/$$(*D)/6_final.odb $(BUILD)/$$(*D)/5_route.spef \
+$(HANDOFF)/%.sdc: $(BUILD)/$$(*D)/6_final.odb $$(call routed_spef,$$(*D)) \
     flow/views.tcl constraints/$$(*D).func.sdc
 	mkdir -p $(@D)
-	$(call level_env,$(*D)) IN_DB=$< IN_SPEF=$(BUILD)/$(*D)/5_route.spef OUT_SDC=$@ \
+	$(call level_env,$(*D)) IN_DB=$< IN_SPEF=$(call routed_spef,$(*D)) OUT_SDC=$@ \
 	  VIEW_LIBS="$(LIBS_SS)" VIEW_MACRO_LIBS="$($(*D)_MACRO_LIBS_SS)" \
 	  $(OPENROAD) -exit -threads $(THREADS) -log $(@D)/sdc.log flow/views.tcl
 

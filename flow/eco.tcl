@@ -1,0 +1,314 @@
+# ============================================================================
+# eco.tcl : timing and slew repair on the routed database
+# ============================================================================
+#
+# Reads the routed database with its extracted parasitics, repairs slew,
+# setup and hold in the functional mode (scan_en held at 0, as sign-off
+# times it), legalises only the new and resized cells, and reroutes only
+# the nets whose pins changed or moved. The result is extracted again.
+#
+# Environment: IN_DB, IN_SPEF, OUT_DB, OUT_SPEF, TIMING_REPORT, and the
+# margins ECO_SLEW_MARGIN (percent), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN
+# (ps), besides the level settings that route.tcl reads.
+
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Design, corners, constraints and parasitics
+# ----------------------------------------------------------------------------
+
+read_db $::env(IN_DB)
+
+define_corners ss ff
+foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS_SS)] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS_FF)] {
+  read_liberty -corner ff $lib
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM)/setRC.tcl
+
+set max_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+if {[info exists ::env(GRT_ADJUSTMENTS)]} {
+  foreach {layers value} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $value
+  }
+} else {
+  set_global_routing_layer_adjustment M2-$max_layer 0.25
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The router's extraction times the design. Nets that the ECO changes are
+# estimated from the incremental global route until they are extracted
+# again at the end: the estimate is made once for all nets, so that the
+# resizer estimates changed nets that way, and the extraction is read over
+# it.
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_spef $::env(IN_SPEF)
+
+proc eco_summary {title} {
+  puts "eco: $title"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+  puts "eco: failing setup endpoints [sta::endpoint_violation_count max]"
+  puts "eco: failing hold endpoints  [sta::endpoint_violation_count min]"
+  puts "eco: max slew violations     [sta::max_slew_violation_count]"
+  puts "eco: max cap violations      [sta::max_capacitance_violation_count]"
+}
+
+eco_summary "routed database"
+
+# ----------------------------------------------------------------------------
+# What the repair may change
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# Each cell's master and place, and each signal net's pins with their
+# positions, so that only changed cells move and changed nets are rerouted.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "[$bterm getName]"
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    lappend nets $net
+  }
+  return $nets
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+set nets_before [dict create]
+foreach net [signal_nets $block] {
+  dict set nets_before [$net getName] [net_signature $net]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clock balance (the top)
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE)} {
+  source [file join [file dirname [info script]] eco_clock.tcl]
+  eco_clock::balance
+  # The resizer refuses nets changed behind its back (EST-0104) until a
+  # placement estimate has cleared them, so all nets are estimated once
+  # more, the global-route estimate and then the extraction are read over
+  # it, and the nets that the balance changed get their estimate back.
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  read_spef $::env(IN_SPEF)
+  foreach name [eco_clock::touched_nets] {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  eco_clock::report "re-estimated"
+  # The port budgets count from the mean register arrival, which moved
+  read_sdc $::env(SDC_FUNC)
+  eco_summary "after the clock balance"
+}
+
+# Repair reads the extraction of each net it has not changed (the source
+# "detailed_routing"); with the global-route source it would judge every net
+# by the estimate, which here reads slews up to a third lower.
+est::set_parasitics_src detailed_routing
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
+eco_summary "after slew repair"
+
+# repair_design leaves pins over the limit where the extraction reads more
+# than its estimate (long nets on M2 and M3). Their drivers are made one size
+# stronger, or, where the driver is a flop, a macro or a tile, the net gets a
+# buffer at its driver, for a few rounds.
+proc slew_violators {} {
+  set pins {}
+  # report_check_types prints and returns nothing, so it goes through a file
+  set file $::env(OUT)/5_3_eco.slew.rpt
+  report_check_types -max_slew -violators > $file
+  set handle [open $file r]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      dict set pins $name 1
+    }
+  }
+  dict keys $pins
+}
+
+proc stronger_master {master} {
+  set name [$master getName]
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $name -> base drive flavour vt]} {
+    return ""
+  }
+  set best ""
+  set best_drive 1000
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set cname [$candidate getName]
+      if {![regexp "^${base}x(\[0-9\]+)(f?)_ASAP7_75t_${vt}\$" $cname -> cdrive]} { continue }
+      if {$cdrive > $drive && $cdrive < $best_drive
+          && [$candidate getWidth] <= 3 * [$master getWidth]} {
+        set best $cname
+        set best_drive $cdrive
+      }
+    }
+  }
+  return $best
+}
+
+proc fix_slews {} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 4} {incr round} {
+    set violators [slew_violators]
+    puts "eco: slew round $round, [llength $violators] pins over the limit"
+    if {$violators eq {}} { break }
+    set done [dict create]
+    foreach name $violators {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+      if {$driver eq "" || [dict exists $done [get_full_name $net]]} { continue }
+      dict set done [get_full_name $net] 1
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      set master [$inst getMaster]
+      set stronger ""
+      if {![$master isBlock] && ![string match SDF* [$master getName]]
+          && ![string match ICG* [$master getName]]} {
+        set stronger [stronger_master $master]
+      }
+      if {$stronger ne ""} {
+        puts "eco: [$inst getName] [$master getName] -> $stronger"
+        replace_cell [get_cells [get_full_name [get_cells -of_objects $driver]]] $stronger
+      } else {
+        set box [$inst getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+        puts "eco: buffer after [get_full_name $driver]"
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name $net] -location $location
+      }
+    }
+  }
+}
+
+fix_slews
+eco_summary "after the slew rounds"
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+eco_summary "after setup repair"
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_summary "after hold repair"
+
+# Only new and resized cells are legalised; every other cell is locked.
+set locked {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] &&
+      [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed_cells
+  }
+}
+puts "eco: $changed_cells new or resized cells"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of nets whose pins changed or moved are taken off, so that the
+# incremental global route and the detailed router route them again.
+set rerouted 0
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {[dict exists $nets_before $name] &&
+      [dict get $nets_before $name] eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(OUT)/5_3_eco.congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed routing of the changed nets
+# ----------------------------------------------------------------------------
+
+set drc_report $::env(OUT)/5_3_eco.drc.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+if {![design_is_routed]} {
+  error "the ECO's detailed routing left unrouted nets"
+}
+global_connect
+write_db $::env(OUT_DB)
+
+set markers 0
+if {[file exists $drc_report]} {
+  set fh [open $drc_report r]
+  foreach line [split [read $fh] \n] {
+    if {[string match "violation type:*" [string trim $line]]} { incr markers }
+  }
+  close $fh
+}
+puts "eco: detailed routing left $markers markers"
+
+# ----------------------------------------------------------------------------
+# Extraction and timing
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+write_spef $::env(OUT_SPEF)
+read_spef $::env(OUT_SPEF)
+eco_summary "extracted after the ECO"
+
+set fh [open $::env(TIMING_REPORT) w]
+puts $fh "design            $::env(DESIGN)"
+puts $fh "cells_changed     $changed_cells"
+puts $fh "nets_rerouted     $rerouted"
+puts $fh "router_markers    $markers"
+puts $fh "slew_violations   [sta::max_slew_violation_count]"
+puts $fh "setup_failing     [sta::endpoint_violation_count max]"
+puts $fh "hold_failing      [sta::endpoint_violation_count min]"
+close $fh
+report_worst_slack -max -digits 1 >> $::env(TIMING_REPORT)
+report_worst_slack -min -digits 1 >> $::env(TIMING_REPORT)
+report_tns -max -digits 1 >> $::env(TIMING_REPORT)
+report_tns -min -digits 1 >> $::env(TIMING_REPORT)
+report_checks -scenes ss -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -format end >> $::env(TIMING_REPORT)
+report_checks -scenes ff -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -format end >> $::env(TIMING_REPORT)
+report_check_types -max_slew -max_capacitance -violators >> $::env(TIMING_REPORT)

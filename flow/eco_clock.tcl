@@ -1,0 +1,367 @@
+# ============================================================================
+# eco_clock.tcl : compute-clock balance on the routed top
+# ============================================================================
+#
+# Sourced by eco.tcl at the top level. The flat skew of the compute clock
+# (own check, 100 ps over every register of the top and the eight tiles)
+# follows from three offsets that the tree builder leaves:
+#   - clock-gate branches whose sinks sit far ahead of the other registers,
+#   - the west tiles ahead of the east tiles (the east mouth's trunk is longer),
+#   - the tiles' flops behind the top's registers.
+# Each is mended by delay buffers at one net: the gate's output, the west
+# mouth's input, or the register tree's root. Arrivals are the late ones
+# at the slow corner with the SDC's derates; a tile's flops are taken as its
+# clock pin's arrival plus the mean of its view's clock tree path groups.
+#
+# Environment: ECO_TILE_OFFSET (ps, added to that tile estimate, measured
+# flat; see the specification's clock section), MACRO_LIBS_SS.
+
+namespace eval eco_clock {
+  variable delay_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+    BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+  variable added 0
+  variable tree_mean ""
+  variable touched [dict create]
+  # A leaf group gets delay when its mean lies this far ahead of the top's
+  # register mean; one whose latest sink lies this far behind is reported
+  # (ps)
+  variable early_tolerance 25.0
+  variable late_tolerance 50.0
+}
+
+# Mean of the view's clock tree path groups at the slow corner, in ps
+proc eco_clock::tile_tree_mean {} {
+  foreach lib $::env(MACRO_LIBS_SS) {
+    set handle [open $lib r]
+    set text [read $handle]
+    close $handle
+    if {[regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]+)"\)} $text -> shortest]
+        && [regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]+)"\)} $text -> longest]} {
+      return [expr {($longest + $shortest) / 2.0}]
+    }
+  }
+  error "no clock tree path groups in $::env(MACRO_LIBS_SS)"
+}
+
+# Driver iterm of a net, or "" for a port or an undriven net
+proc eco_clock::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# The clock input of a tree cell (buffer, inverter, clock gate)
+proc eco_clock::clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} { return [$inst findITerm CLK] }
+  return [$inst findITerm A]
+}
+
+# The clock gate above a sink, or "" if only buffers lie between it and the
+# port
+proc eco_clock::gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set drv [driver $net]
+    if {$drv eq ""} { return "" }
+    set inst [$drv getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+    set input [clock_input $inst]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc eco_clock::sinks {} {
+  set block [ord::get_db_block]
+  set registers {}
+  set tiles {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] || [string match DFF* $master]} {
+      set iterm [$inst findITerm CLK]
+      # Registers of clk only; the APB registers have a tree of their own
+      if {[lsearch [get_name [get_property [sta_pin $iterm] clocks]] clk] >= 0} {
+        lappend registers $iterm
+      }
+    } elseif {$master eq "match_tile"} {
+      lappend tiles [$inst findITerm clk]
+    }
+  }
+  list $registers $tiles
+}
+
+proc eco_clock::sta_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Late arrival (ps) of one sink; "" if the clock does not reach it
+proc eco_clock::late {iterm} {
+  set value [get_property [sta_pin $iterm] arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} { return "" }
+  return $value
+}
+
+proc eco_clock::stats {iterms {offset 0.0}} {
+  set sum 0.0
+  set count 0
+  set low ""
+  set high ""
+  foreach iterm $iterms {
+    set value [late $iterm]
+    if {$value eq ""} { continue }
+    set value [expr {$value + $offset}]
+    set sum [expr {$sum + $value}]
+    incr count
+    if {$low eq "" || $value < $low} { set low $value }
+    if {$high eq "" || $value > $high} { set high $value }
+  }
+  if {$count == 0} { return [list 0 0 0 0] }
+  list $count [expr {$sum / $count}] $low $high
+}
+
+# The tiles split by side of the die
+proc eco_clock::tile_sides {tiles} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set west {}
+  set east {}
+  foreach iterm $tiles {
+    set box [[$iterm getInst] getBBox]
+    if {([$box xMin] + [$box xMax]) / 2 < $middle} {
+      lappend west $iterm
+    } else {
+      lappend east $iterm
+    }
+  }
+  list $west $east
+}
+
+proc eco_clock::report {title} {
+  variable tree_mean
+  lassign [sinks] registers tiles
+  lassign [tile_sides $tiles] west east
+  set offset [expr {$tree_mean + $::env(ECO_TILE_OFFSET)}]
+  lassign [stats $registers] count mean low high
+  puts [format "eco_clock %s: top registers %d, late mean %.1f, %.1f to %.1f ps" \
+    $title $count $mean $low $high]
+  puts "eco_clock $title: top registers by 10 ps:[histogram $registers]"
+  foreach side {west east} {
+    lassign [stats [set $side] $offset] count mean low high
+    puts [format "eco_clock %s: %s tiles' flops (estimate) mean %.1f ps" $title $side $mean]
+  }
+}
+
+# A buffer between a net's driver and all its loads; returns the new inst
+proc eco_clock::insert_delay {net master location {loads {}}} {
+  variable added
+  set block [ord::get_db_block]
+  if {$loads eq {}} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_eco_delay_$added]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block clknet_eco_delay_$added]
+  $delayed setSigType CLOCK
+  incr added
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $delayed
+  refresh [list $net $delayed]
+  return $inst
+}
+
+# Both nets of a change get estimates from the incremental global route,
+# since their extracted parasitics no longer fit them
+proc eco_clock::refresh {nets} {
+  variable touched
+  foreach net $nets {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+    dict set touched [$net getName] 1
+  }
+}
+
+# The nets that the balance changed and that still exist
+proc eco_clock::touched_nets {} {
+  variable touched
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name [dict keys $touched] {
+    if {[$block findNet $name] ne "NULL"} { lappend nets $name }
+  }
+  return $nets
+}
+
+proc eco_clock::remove_delay {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  refresh [list $in_net]
+}
+
+# Delay buffers go into a net, one at a time, each sized to bring the
+# measure nearest to zero, until the measure is within the tolerance or no
+# buffer improves it. measure is a command that returns the gap in ps:
+# negative while the sinks behind the net are early.
+# A cell of another size, with its nets estimated again for the new pins
+proc eco_clock::resize {inst master} {
+  replace_cell [get_cells [$inst getName]] $master
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+  }
+  refresh $nets
+}
+
+proc eco_clock::delay_net {net location measure tolerance {limit 6} {loads {}}} {
+  variable delay_sizes
+  set gap [{*}$measure]
+  for {set step 0} {$step < $limit && $gap < -$tolerance} {incr step} {
+    set inst [insert_delay $net [lindex $delay_sizes 0] $location $loads]
+    set loads {}
+    set best ""
+    foreach size $delay_sizes {
+      resize $inst $size
+      set trial [{*}$measure]
+      if {$best eq "" || abs($trial) < abs($best_gap)} {
+        set best $size
+        set best_gap $trial
+      }
+    }
+    if {abs($best_gap) >= abs($gap)} {
+      remove_delay $inst
+      break
+    }
+    resize $inst $best
+    set gap [{*}$measure]
+    puts [format "eco_clock: %s on %s, gap now %.1f ps" $best [$net getName] $gap]
+    # The next buffer goes behind this one
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $gap
+}
+
+proc eco_clock::location_of {inst} {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin]
+}
+
+# ----------------------------------------------------------------------------
+# The balance
+# ----------------------------------------------------------------------------
+
+proc eco_clock::balance {} {
+  variable tree_mean
+  set tree_mean [tile_tree_mean]
+  set block [ord::get_db_block]
+  puts [format "eco_clock: tile tree mean %.1f ps, offset %.1f ps" \
+    $tree_mean $::env(ECO_TILE_OFFSET)]
+  report "routed"
+
+  lassign [sinks] registers tiles
+  lassign [tile_sides $tiles] west east
+  set tile_offset [expr {$tree_mean + $::env(ECO_TILE_OFFSET)}]
+
+  # 1. Leaf groups far ahead of the top's register mean get a delay buffer
+  # ahead of their leaf buffer (behind their gate, so that the gate stays
+  # where it is). Leaves far behind are reported and left as they are:
+  # stronger repeaters above them, a repeater taken out, or their registers
+  # moved to a nearby free-running leaf were each tried on the routed top
+  # and not kept, because every one of them changes nets shared with other
+  # leaves, whose extracted parasitics then give way to an estimate, and
+  # the estimated latest sinks came later, not earlier.
+  set leaves [dict create]
+  foreach iterm $registers {
+    set drv [driver [$iterm getNet]]
+    if {$drv ne ""} { dict lappend leaves [[$drv getInst] getName] $iterm }
+  }
+  set top_mean [lindex [stats $registers] 1]
+  dict for {name members} $leaves {
+    lassign [stats $members] count mean low high
+    set leaf [$block findInst $name]
+    if {$mean < $top_mean - $::eco_clock::early_tolerance} {
+      puts [format "eco_clock: leaf %s, %d sinks, mean %.1f ps (top %.1f)" \
+        $name $count $mean $top_mean]
+      if {[string match BUF* [[$leaf getMaster] getName]]} {
+        set input [$leaf findITerm A]
+        delay_net [$input getNet] [location_of $leaf] \
+          [list eco_clock::gap_to $members $top_mean] 10.0 4 [list $input]
+      } else {
+        delay_net [[$leaf findITerm GCLK] getNet] [location_of $leaf] \
+          [list eco_clock::gap_to $members $top_mean] 10.0 4
+      }
+    } elseif {$high > $top_mean + $::eco_clock::late_tolerance} {
+      puts [format "eco_clock: leaf %s, %d sinks, latest %.1f ps (top %.1f), left as it is" \
+        $name $count $high $top_mean]
+    }
+  }
+
+  # 2. West tiles against east tiles
+  set mouth [$block findInst clk_tile_west]
+  if {$mouth eq "NULL"} { error "no clk_tile_west in the routed top" }
+  set net [[$mouth findITerm A] getNet]
+  delay_net $net [location_of $mouth] [list eco_clock::side_gap $west $east] 4.0
+
+  # 3. Top registers against the tiles' flops: delay at the register
+  # tree's root, behind the trunk's last delay buffer
+  set root_net ""
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_delay_([0-9]+)$} [$inst getName] -> index]} {
+      if {$root_net eq "" || $index > $last} {
+        set last $index
+        set root_net [[$inst findITerm Y] getNet]
+        set root_inst $inst
+      }
+    }
+  }
+  if {$root_net eq ""} { error "no clk_delay buffer ahead of the register tree" }
+  delay_net $root_net [location_of $root_inst] \
+    [list eco_clock::tile_gap $registers $tiles $tile_offset] 4.0 10
+
+  report "balanced"
+}
+
+proc eco_clock::histogram {iterms {offset 0.0}} {
+  set bins [dict create]
+  foreach iterm $iterms {
+    set value [late $iterm]
+    if {$value eq ""} { continue }
+    dict incr bins [expr {int(($value + $offset) / 10) * 10}]
+  }
+  set text ""
+  foreach bin [lsort -integer [dict keys $bins]] {
+    append text " $bin:[dict get $bins $bin]"
+  }
+  return $text
+}
+
+proc eco_clock::gap_to {members target} {
+  expr {[lindex [stats $members] 1] - $target}
+}
+
+proc eco_clock::side_gap {west east} {
+  expr {[lindex [stats $west] 1] - [lindex [stats $east] 1]}
+}
+
+proc eco_clock::tile_gap {registers tiles offset} {
+  expr {[lindex [stats $registers] 1] - [lindex [stats $tiles $offset] 1]}
+}
