@@ -643,6 +643,31 @@ them closer. In run P11 the tile tree's mean is 264.6 ps and the trunk brings
 the tile pins to 341 ps, so the register tree is delayed from 471 ps to
 612 ps, which leaves the two means 6 ps apart.
 
+Once routed, the matching above proved off: in run P13 the tiles' flops
+arrived 54 ps (west) and 90 ps (east) after the mean of the top's registers
+at SS, flat, and four leaves of the broadcast pipe's gate were 60 ps ahead of
+the others. The routed top therefore goes through a clock balance in its ECO
+stage (``flow/eco_clock.tcl``, stage ``5_3_eco``), measured with the router's
+extraction and, for the nets it changes, an estimate:
+
+#. a leaf group whose mean late arrival lies more than 25 ps ahead of the
+   top's register mean gets delay buffers ahead of its leaf buffer, so that
+   the gate above it stays where it is;
+#. the west mouth gets delay at its input until the west tiles' pins are
+   within 4 ps of the east tiles' or no buffer size brings them closer;
+#. the register tree's root gets delay behind the trunk's last delay buffer
+   until the top's register mean is within 4 ps of the tiles' flops.
+
+The tiles' flops are taken as the pin's late arrival plus the view's clock
+tree path mean plus 45.4 ps, the amount by which the flat arrival of P13
+(649.7 ps) exceeded that estimate (339.7 + 264.6 ps). Leaves far behind the
+others (up to 75 ps after the mean, seven registers in the west channel and
+near the frame registers) are left as they are: stronger repeaters above
+them, a repeater taken out, and their registers moved to a nearby leaf of the
+free-running tree were each tried on the routed top and not kept, because
+each changes nets shared with other leaves, whose extracted parasitics then
+give way to an estimate, and the estimate put the latest sinks later.
+
 The skew target is 100 ps across all tiles and the top, measured flat on the
 registers' clock pins. The APB clock has a tree of its own.
 
