@@ -107,12 +107,12 @@ match_tile_MACRO_GDS       :=
 match_engine_MACRO_GDS     := $(TILE_GDS)
 
 # The routed database that fill and GDS start from. The top's goes through
-# two ECO passes on the routed database first (5_3_eco: compute-clock
-# balance, slew, setup and hold repair; 5_4_eco: the same repair on the
-# first pass's routing and extraction, without the balance); the tile,
+# ECO passes on the routed database first (5_3_eco: compute-clock balance,
+# slew, setup and hold repair; 5_4_eco and 5_5_eco: the same repair on the
+# pass before's routing and extraction, without the balance); the tile,
 # signed off as routed, does not.
 match_tile_ROUTED          := 5_route
-match_engine_ROUTED        := 5_4_eco
+match_engine_ROUTED        := 5_5_eco
 match_engine_ECO_CLOCK_BALANCE := 1
 routed_spef = $(BUILD)/$(1)/$($(1)_ROUTED).spef
 
@@ -272,22 +272,33 @@ $(BUILD)/%/5_3_eco.odb $(BUILD)/%/5_3_eco.spef $(BUILD)/%/5_3_eco.timing.txt: \
 	  ECO_TILE_OFFSET=$(ECO_TILE_OFFSET) THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -threads $(ROUTE_THREADS) -log $(@D)/5_3_eco.log flow/eco.tcl
 
-# The second pass mends what the first pass's rerouting left: in run E01 one
-# pin 4.5 ps over the slew limit and one scan input 0.8 ps short of hold at
-# sign-off. It runs the same script on the first pass's database and
-# extraction with the hold margin raised to 5 ps; the script's own reports
-# (congestion, router markers, slew list) go to a folder of their own.
-$(BUILD)/%/5_4_eco.odb $(BUILD)/%/5_4_eco.spef $(BUILD)/%/5_4_eco.timing.txt: \
-    $(BUILD)/%/5_3_eco.odb $(call src,flow/eco.tcl) \
-    $(call src,constraints/%.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
-	mkdir -p $(@D)/5_4_eco
-	$(call level_env,$*) IN_DB=$< IN_SPEF=$(@D)/5_3_eco.spef OUT=$(@D)/5_4_eco \
-	  OUT_DB=$(@D)/5_4_eco.odb OUT_SPEF=$(@D)/5_4_eco.spef \
-	  TIMING_REPORT=$(@D)/5_4_eco.timing.txt \
+# Repair passes mend what the pass before left after its rerouting: in run
+# E01 one pin 4.5 ps over the slew limit and one scan input 0.8 ps short of
+# hold at sign-off, in run E02 one pin 0.2 ps over the slew limit. Each runs
+# the same script on the database and extraction of the pass before, without
+# the balance and with the hold margin raised to 5 ps; the script's own
+# reports (congestion, router markers, slew list) go to a folder of their
+# own. Arguments: the pass before, this pass.
+define eco_repair_pass
+	mkdir -p $(@D)/$(2)
+	$(call level_env,$*) IN_DB=$(@D)/$(1).odb IN_SPEF=$(@D)/$(1).spef OUT=$(@D)/$(2) \
+	  OUT_DB=$(@D)/$(2).odb OUT_SPEF=$(@D)/$(2).spef \
+	  TIMING_REPORT=$(@D)/$(2).timing.txt \
 	  $(if $($*_GRT_ADJUSTMENTS),GRT_ADJUSTMENTS="$($*_GRT_ADJUSTMENTS)") \
 	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_CLOCK_BALANCE=0 \
 	  ECO_TILE_OFFSET=$(ECO_TILE_OFFSET) THREADS=$(ROUTE_THREADS) \
-	  $(OPENROAD) -exit -threads $(ROUTE_THREADS) -log $(@D)/5_4_eco.log flow/eco.tcl
+	  $(OPENROAD) -exit -threads $(ROUTE_THREADS) -log $(@D)/$(2).log flow/eco.tcl
+endef
+
+$(BUILD)/%/5_4_eco.odb $(BUILD)/%/5_4_eco.spef $(BUILD)/%/5_4_eco.timing.txt: \
+    $(BUILD)/%/5_3_eco.odb $(call src,flow/eco.tcl) \
+    $(call src,constraints/%.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
+	$(call eco_repair_pass,5_3_eco,5_4_eco)
+
+$(BUILD)/%/5_5_eco.odb $(BUILD)/%/5_5_eco.spef $(BUILD)/%/5_5_eco.timing.txt: \
+    $(BUILD)/%/5_4_eco.odb $(call src,flow/eco.tcl) \
+    $(call src,constraints/%.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
+	$(call eco_repair_pass,5_4_eco,5_5_eco)
 
 # ----------------------------------------------------------------------------
 # 6 Fill, netlist and GDS
