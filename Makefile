@@ -343,8 +343,15 @@ $(BUILD)/match_tile/match_tile.%.lib: $(TILE_DB) $(TILE_SPEF) $(call src,flow/vi
 
 check_env = $(call level_env,$(1)) SCAN_PKG=$(RTL_PKG)
 
-check-floorplan: $(BUILD)/match_tile/3_place.odb $(BUILD)/match_engine/3_place.odb \
-    flow/check_floorplan.py
+# The placed databases are read as they stand and are not prerequisites: as
+# prerequisites of a check, make remade the tile from its clock tree stage
+# on (seen in runs R01 and E03, cause not found), so a missing database
+# fails the check instead.
+require_files = for file in $(1); do test -s "$$file" || \
+	  { echo "FAIL  missing input $$file"; exit 1; }; done
+
+check-floorplan: flow/check_floorplan.py
+	@$(call require_files,$(BUILD)/match_tile/3_place.odb $(BUILD)/match_engine/3_place.odb)
 	$(call check_env,match_tile) $(OPENROAD) -python -exit \
 	  flow/check_floorplan.py $(BUILD)/match_tile/3_place.odb
 	$(call check_env,match_engine) $(OPENROAD) -python -exit \
@@ -353,16 +360,17 @@ check-floorplan: $(BUILD)/match_tile/3_place.odb $(BUILD)/match_engine/3_place.o
 check-floorplan-selftest: check-floorplan-selftest-tile check-floorplan-selftest-top
 
 # A copy of the placed tile with key_valid moved to the north edge must fail
-check-floorplan-selftest-tile: $(BUILD)/match_tile/3_place.odb flow/check_floorplan.py
+check-floorplan-selftest-tile: flow/check_floorplan.py
+	@$(call require_files,$(BUILD)/match_tile/3_place.odb)
 	mkdir -p $(BUILD)/match_tile/selftest
-	printf '%s\n' "read_db $<" \
+	printf '%s\n' "read_db $(BUILD)/match_tile/3_place.odb" \
 	  'set die [ord::get_die_area]' \
 	  'set x [expr {([lindex $$die 0] + [lindex $$die 2]) / 2}]' \
 	  'place_pin -pin_name key_valid -layer M5 -location [list $$x [lindex $$die 3]] -pin_size {0.024 0.2} -force_to_die_boundary' \
 	  "write_db $(BUILD)/match_tile/selftest/north_pin.odb" \
 	  | $(OPENROAD) -no_init -exit > $(BUILD)/match_tile/selftest/north_pin.log
 	$(call check_env,match_tile) $(OPENROAD) -python -exit \
-	  flow/check_floorplan.py $<
+	  flow/check_floorplan.py $(BUILD)/match_tile/3_place.odb
 	if $(call check_env,match_tile) $(OPENROAD) -python -exit \
 	    flow/check_floorplan.py $(BUILD)/match_tile/selftest/north_pin.odb; then \
 	  echo "selftest: the moved pin was not caught"; exit 1; \
@@ -371,9 +379,10 @@ check-floorplan-selftest-tile: $(BUILD)/match_tile/3_place.odb flow/check_floorp
 	fi
 
 # A copy of the placed top with one tile moved onto the keep-out must fail
-check-floorplan-selftest-top: $(BUILD)/match_engine/3_place.odb flow/check_floorplan.py
+check-floorplan-selftest-top: flow/check_floorplan.py
+	@$(call require_files,$(BUILD)/match_engine/3_place.odb)
 	mkdir -p $(BUILD)/match_engine/selftest
-	printf '%s\n' "read_db $<" \
+	printf '%s\n' "read_db $(BUILD)/match_engine/3_place.odb" \
 	  'set block [ord::get_db_block]' \
 	  'set die [$$block getDieArea]' \
 	  'set tile [$$block findInst {g_tile\[2\].u_tile}]' \

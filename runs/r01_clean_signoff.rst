@@ -1,0 +1,63 @@
+.. ===========================================================================
+.. r01_clean_signoff.rst : make signoff from a clean checkout
+.. ===========================================================================
+
+=============================================
+R01: ``make signoff`` from a clean checkout
+=============================================
+
+1. Run
+======
+
+A fresh clone of commit 1991772 with ``build/`` linked to an empty folder
+under /var/cache ran::
+
+  make signoff BUILD=build THREADS=8 ROUTE_THREADS=10
+
+It started at 06:52 on 25 December and built both levels from the RTL to
+GDS and the hand-off views without a manual step, then ran the two sign-off
+configurations and the own checks.
+
+==========================================  ========
+Step                                        Minutes
+==========================================  ========
+tile synthesized                            0
+tile placed                                 3
+tile routed, GDS and Liberty views          36
+top routed (detailed route at 10 threads)   97
+top GDS                                     99
+hand-off views of both levels               103
+``signoff run`` of the tile (run S06)       119
+``signoff run`` of the top (run S07)        155
+==========================================  ========
+
+Minutes count from the start to the time of each step's last output.
+
+2. Results
+==========
+
+- Tile (S06): SIGNOFF PASS, 27 groups; setup +18.5 ps, hold +1.3 ps, the
+  figures of S02.
+- Top (S07): SIGNOFF OPEN, 28 groups passed, slack and electrical open under
+  their pending rows, with the figures of S03 to the tenth of a picosecond:
+  setup -12.1 ps at SS (24 endpoints), hold -8.7 ps at FF (26 endpoints),
+  33 pins over the slew limit, worst 376.6 ps. The routed top that the
+  committed scripts build from scratch therefore times as P13 did, although
+  P13 had had its clock nets renamed by hand (p09_first_full_pass, section 6).
+- ``make signoff-runs`` failed, as it must while the top is not signed off.
+
+3. Own checks
+=============
+
+The own checks then started. The first, ``check-floorplan``, passed, but
+``make check-floorplan-final`` rebuilt the tile from its clock tree stage
+(4_cts at 09:28) and, through the tile's new views, the top from global
+placement. The rebuilt tile's final database is bit-identical to the one
+that S06 signed off (SHA-256 9f79806f...), so the rebuild repeats the run
+exactly at these thread counts, but it costs an hour. Its cause was not
+found: the source checksums (build/stamps) kept their first dates, and no
+file of the source tree changed. This is listed as open in the README.
+
+The results of the remaining own checks are in section 4 if the run ended
+before this record was written; otherwise they were not seen in this
+session.
