@@ -668,6 +668,12 @@ free-running tree were each tried on the routed top and not kept, because
 each changes nets shared with other leaves, whose extracted parasitics then
 give way to an estimate, and the estimate put the latest sinks later.
 
+In run E01 the balance took the flat skew at SS from 157 ps early and
+180 ps late to 95.4 and 100.9 ps (own check on E03). The top's registers
+came out 21 ps earlier than the balance's estimate, since it estimated the
+nets it changed with the platform's clock wire resistance, not as routed on
+M5.
+
 The skew target is 100 ps across all tiles and the top, measured flat on the
 registers' clock pins. The APB clock has a tree of its own.
 

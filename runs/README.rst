@@ -44,6 +44,14 @@ P12   match_engine  groute     +1.1      0         +5.2      0         \-     62
 P13   match_engine  route      -21.2     -206.6    -14.3     \-        0      62,564       41227cb  p09_first_full_pass
 S03   match_engine  sign-off   -12.1     -133.5    -8.7      \-        pass   62,564       41227cb  p09_first_full_pass
 S04   match_engine  sign-off   \-        \-        \-        \-        \-     \-           1e971ff  p09_first_full_pass
+R01   both          make       \-        \-        \-        \-        \-     \-           1991772  r01_clean_signoff
+S06   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        1991772  r01_clean_signoff
+S07   match_engine  sign-off   -12.1     -133.5    -8.7      \-        pass   62,564       1991772  r01_clean_signoff
+E01   match_engine  ECO        +5.7      0         -2.6      \-        0      n/a          c27c812  e01_top_eco
+S05   match_engine  sign-off   pass      \-        -0.8      \-        \-     \-           c27c812  e01_top_eco
+E02   match_engine  ECO        +6.0      0         +1.8      \-        0      n/a          a24c8ab  e01_top_eco
+E03   match_engine  ECO        +6.2      0         +1.8      \-        0      n/a          c724730  e01_top_eco
+S08   match_engine  sign-off   +6.2      \-        +2.7      \-        pass   n/a          38258da  e01_top_eco
 ====  ============  =========  ========  ========  ========  ========  =====  ===========  =======  ===============
 
 Area is the placed cell area (standard cells; at the top also the tiles and
@@ -52,16 +60,24 @@ SRAMs as macros). P03 and P05 are the current placed databases.
 2. Current state
 ================
 
-The tile is signed off: run S02 gives SIGNOFF PASS on the database of run
-P09. The top is routed (P13) with no router marker, and its first full
-sign-off run (S03) fails on the items in signoff/pending. The RTL is frozen
-at commit bd4a0af.
+Both levels are signed off: run S02 gives SIGNOFF PASS on the tile of run
+P09, and run S08 gives SIGNOFF PASS on the top after three ECO passes on its
+routed database (runs E01 to E03). Run R01 built both levels from a clean
+clone of commit 1991772 with ``make signoff`` and repeated S02 and S03
+exactly. The RTL is frozen at commit bd4a0af. Two own checks miss on E03:
+the compute clock's flat skew (100.9 ps late at SS against 100 ps) and
+flat setup at one input path (-2.0 ps); both are in signoff/pending.
 
 - match_tile: 24,140 cells after routing, 61.3% utilization (58.1% placed) on
   a 53.4 x 104.8 um die, sign-off setup +18.5 ps and hold +1.3 ps, no SLVT.
-- match_engine: 34,411 cells of its own after routing, die 453.6 x 226.8 um,
-  sign-off setup -12.1 ps and hold -8.7 ps, clock-pin slew over the limit at
-  33 pins; flat skew of the compute clock 157 to 180 ps at SS.
+- match_engine: die 453.6 x 226.8 um, sign-off setup +6.2 ps and hold
+  +2.7 ps, worst pin slew 319.2 ps, flat skew of the compute clock 95.4 ps
+  early and 100.9 ps late at SS.
+
+For the ECO runs the WNS and hold columns give the flow's own timing on its
+extraction with ``scan_en`` held at 0; S05 ran only slack, electrical and
+clocks (setup and clocks passed, hold missed by 0.8 ps at one scan input,
+and one pin was 4.5 ps over the slew limit).
 
 3. Own checks seen failing
 ==========================

@@ -110,8 +110,88 @@ E01's netlist and extraction, not through make) read:
   the balance changed with the platform's clock wire resistance of
   51 ohm/um, not as routed on M5.
 
-4. Run E02, the second pass
-===========================
+4. Runs E02 and E03, the repair passes
+======================================
 
-The same script on E01's database and extraction, without the balance and
-with a 5 ps hold margin (``5_4_eco``, commit a24c8ab).
+The same script on the pass before's database and extraction, without the
+balance and with a 5 ps hold margin (``5_4_eco`` at commit a24c8ab,
+``5_5_eco`` at c724730, ``make final-top ROUTE_THREADS=8``).
+
+================================  ===========  ===========  ===========
+Figure                            E01          E02          E03
+================================  ===========  ===========  ===========
+minutes, 8 threads                49           47           44
+new or resized cells              209          78           3
+nets routed again                 300          153          6
+flow setup at SS (ps)             +5.7         +6.0         +6.2
+flow hold at FF (ps)              -2.6         +1.8         +1.8
+slew violations at SS             1            1 (320.2)    0
+router markers                    0            0            0
+================================  ===========  ===========  ===========
+
+E02 made ``_22745_`` one size stronger and added 61 hold buffers; its
+rerouting left ``_22801_/Y`` 0.2 ps over the limit, which E03 made one size
+stronger. Each pass's detailed routing still runs its first iteration over
+the whole die, so even E03's six nets took 38 minutes. The script's own
+slew rounds judge pins against the limit itself, with no margin, which is
+why a pin that ends within a picosecond of it after rerouting can turn up
+again; a margin there would need the ECO passes run again, and is left for
+the next change of the script.
+
+5. Sign-off of E03
+==================
+
+``signoff run signoff/match_engine.toml --record`` on E03 first ran with the
+pending rows of S03 still in place: ``slack`` and ``electrical`` then failed
+only with "nothing fails under the pending row match_engine:slack: remove
+the row" (and the same for electrical), so every timing and slew item
+passed. The run was stopped, both rows were removed, and the full run S08
+followed.
+
+Run S08 (commit 38258da, 37 minutes)::
+
+  SIGNOFF PASS match_engine: 29 passed; not applicable: frozen, antenna,
+  rebuilt, faults, record
+
+  slack setup/func/SS 0.006169 ns, u_stream_input.phase[1]_reg/QN to key_write_data[145]_reg/D
+  slack hold/func/FF 0.002659 ns, east_data[150]_reg/QN to key_write_data[250]_reg/SI
+  electrical slew/func/SS 0 pins over; worst place5765/Y 0.3192 ns (at most 0.32)
+  clocks port_skew/func/SS/clk 0.046821 ns (at most 0.05555), 0 of 644 port registers over
+
+The worst pin slew lies 0.8 ps under the limit: the slew rounds have no
+margin (section 4).
+
+6. Own checks on E03
+====================
+
+``make own-checks`` on the main build (commit 38258da): the floorplan
+checks on the placed and final databases, keep-out in the database and the
+GDS (and its self-test), scan shift through all 41 chains (and its
+self-tests), the reset X check (and its self-test) and the SLVT share (0%)
+pass. The flat checks ran with ``make -o`` on their inputs, because the
+first attempt had make remake the last ECO pass (section 7):
+
+- flat timing: setup -2.0 ps at SS at one input path, ``s_axis_tvalid`` to
+  ``u_stream_input.queue[1][19]_reg/D``; hold +1.7 ps at FF; broadcast
+  +259.2 ps, stall +155.2 ps and tile +18.5 ps setup at SS.
+- compute-clock skew at SS 95.4 ps early and 100.9 ps late (from 157 and
+  180 ps on P13), at FF 58.7 and 65.3 ps. The earliest sink is
+  ``u_broadcast.key_data[232]_reg`` at 632.6 ps, the latest
+  ``state_in_valid[1]_reg`` at 733.5 ps; the tiles' flops lie from 664.8 to
+  712.0 ps, inside the top's range.
+
+7. Weaknesses seen in these runs
+================================
+
+- Asked for ``check-flat-timing``, make remade ``5_5_eco`` although its
+  inputs had not changed; it was stopped within seconds, before it wrote a
+  database, but the pass's log (``5_5_eco.log``) was overwritten and its
+  ``5_5_eco.timing.txt`` deleted. The E03 figures above come from the log
+  as read before that. The same happened with ``check-floorplan`` in run
+  R01. The cause is not found.
+- The balance estimated the nets it changed with the platform's clock wire
+  resistance (51 ohm/um), while the tree step estimates clock wires as M5.
+  A corrected balance (M5 clock estimate, early leaves within 15 ps instead
+  of 25) was started in a second checkout; its first pass estimated the
+  top's registers at 665.5 to 756.2 ps with 64 delay buffers, and it was
+  stopped during detailed routing for time, so it has no result.

@@ -58,6 +58,8 @@ exactly at these thread counts, but it costs an hour. Its cause was not
 found: the source checksums (build/stamps) kept their first dates, and no
 file of the source tree changed. This is listed as open in the README.
 
-The results of the remaining own checks are in section 4 if the run ended
-before this record was written; otherwise they were not seen in this
-session.
+The run was stopped at 10:55, during the top's rebuilt detailed route, to
+free the machine for the top's ECO and sign-off, so the own checks of R01
+other than ``check-floorplan`` did not run. The own checks ran instead on
+the main build after the ECO (runs E03 and S08), with the floorplan checks
+no longer taking their databases as make prerequisites (commit 38258da).

@@ -18,62 +18,79 @@ doc/images/match_tile_routed.png.
 
 ## Status
 
-Not signed off. Both levels have been through the whole flow to a GDS, and
-the RTL is frozen at commit bd4a0af.
+Both levels have been through the whole flow to a GDS, and the RTL is
+frozen at commit bd4a0af.
 
-- `match_tile` gives SIGNOFF PASS (run S02, flow scripts of commit f06f19c).
-- `match_engine` is routed with no DRC marker. Its full sign-off run (S03,
-  commit 41227cb with the top's clock nets renamed, see the run record)
-  passes 25 groups, drc, lvs, grid, ir, rtl and levels among them, and fails
-  on setup (-12.1 ps) and hold (-8.7 ps), on pin slew at 33 pins, and on two
-  configuration gaps (structure, crossings) that pass since commit 1e971ff
-  (run S04). Its flat timing misses setup at input
-  ports and hold at 24 endpoints, and the compute clock's skew across the
-  tiles and the top is 157 to 180 ps against 100 ps.
+- `match_tile` gives SIGNOFF PASS (run S02, flow scripts of commit
+  f06f19c; run S06 repeated it from a clean clone, below).
+- `match_engine`: the routed top goes through three ECO passes on the
+  routed database (stage `5_3_eco` with a compute-clock balance, then
+  `5_4_eco` and `5_5_eco`; runs E01 to E03, commits c27c812 to c724730).
+  Its full sign-off run S08 (commit 38258da) gives SIGNOFF PASS.
+- `make signoff` ran from a clean clone of commit 1991772 (run R01): both
+  levels to GDS and hand-off views, tile SIGNOFF PASS, top SIGNOFF OPEN
+  with the figures of S03 to the tenth of a picosecond. The ECO stages
+  came after R01 and have not run from a clean checkout.
 
 The following table compares the targets with the measured results. Runs are
-described in runs/README.rst and runs/p09_first_full_pass.rst.
+described in runs/README.rst and the records it names.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | PASS, 26 groups (setup +18.5 ps, hold +1.3 ps) | S02, f06f19c |
-| Top sign-off | SIGNOFF PASS | not signed off: see signoff/pending | S03, 41227cb |
-| Top setup, sign-off | slack at least 0 | -12.1 ps at SS, 24 of 12,666 endpoints | S03, 41227cb |
-| Top hold, sign-off | slack at least 0 | -8.7 ps at FF, 26 endpoints | S03 |
-| Top clock-pin slew | 320 ps | 377 ps, 33 pins (broadcast feeders) | S03 |
-| Flat timing, SS setup | slack at least 0 | -37.4 ps, 270 endpoints (input port paths); broadcast +290.7, stall +186.7, tile +18.5 | own check, 1e971ff |
-| Flat timing, FF hold | slack at least 0 | -8.7 ps, 24 endpoints; broadcast +17.4, stall +148.4, tile +1.7 | own check, 1e971ff |
-| Compute-clock skew, flat | 100 ps | SS 157 ps early, 180 ps late; FF 105 and 121 ps | own check, 1e971ff |
-| SLVT share | at most 35% | 0% at both levels | own check, 1e971ff |
+| Tile sign-off | SIGNOFF PASS | PASS, 27 groups (setup +18.5 ps, hold +1.3 ps) | S02 f06f19c, S06 1991772 |
+| Top sign-off | SIGNOFF PASS | PASS, 29 groups, drc and lvs among them | S08, 38258da |
+| Top setup, sign-off | slack at least 0 | +6.2 ps at SS | S08 |
+| Top hold, sign-off | slack at least 0 | +2.7 ps at FF (+15.3 ps at SS) | S08 |
+| Top pin slew | 320 ps | 319.2 ps worst, 0 pins over (0.8 ps of margin) | S08 |
+| Flat timing, SS setup | slack at least 0 | -2.0 ps at one input path (`s_axis_tvalid`); broadcast +259.2, stall +155.2, tile +18.5 | own check on E03, 38258da |
+| Flat timing, FF hold | slack at least 0 | +1.7 ps; broadcast +46.2, stall +177.0, tile +1.7 | own check on E03 |
+| Compute-clock skew, flat | 100 ps | SS 95.4 ps early, 100.9 ps late (from 157 and 180); FF 58.7 and 65.3 ps | own check on E03 |
+| 0% at both levels share | at most 35% | 0% at both levels | own check on E03 |
 | Tile utilization, placed | 58% | 58.1% (61.3% after routing) | P09, f06f19c |
 | Tile outline | about 1:2 | 53.4 x 104.8 um | P09 |
 | Top outline | about 2:1 | 453.6 x 226.8 um | P10, bd4a0af |
-| Channels between tiles | at most 12 um | 11.88 um widest | P13 |
-| Keep-out, 30 x 30 um | no cells, no M1 to M5 shapes | none in the database or the GDS | P13 |
+| Channels between tiles | at most 12 um | 11.88 um widest | E03 (check-floorplan-final) |
+| Keep-out, 30 x 30 um | no cells, no M1 to M5 shapes | none in the database or the GDS | E03 |
 | Top global route | no overflow | 0 overflow (M4 to M7 derated 0.10) | P12, 41227cb |
-| DRC after routing | 0 | tile 0, top 0 router markers | P09, P13 |
-| Scan shift through every chain | every chain shifts | tile 4 of 4, top 37 of 37 (32 through the tiles) | own check, 1e971ff |
-| Control outputs known after reset | no X or Z | passes, 1,101 samples | own check, 1e971ff |
-| Throughput `pairs_per_cycle` | at least 6.68 | 7.91 (bench `workload`) | S02, S03 |
-| Coverage, lines and branches | at least 90% | passes at both levels | S02, S03 |
-| Mutants | 26 of 30 and 14 of 20 caught | pass at both levels | S02, S03 |
+| DRC after routing | 0 | tile 0, top 0 router markers | P09, E03 |
+| Scan shift through every chain | every chain shifts | tile 4 of 4, top 37 of 37 (32 through the tiles) | own check on E03 |
+| Control outputs known after reset | no X or Z | passes | own check, 38258da |
+| Throughput `pairs_per_cycle` | at least 6.68 | 7.91 (bench `workload`) | S02, S08 |
+| Coverage, lines and branches | at least 90% | passes at both levels | S02, S08 |
+| Mutants | 26 of 30 and 14 of 20 caught | pass at both levels | S02, S08 |
 | Tile cells | about 27,000 | 21,863 synthesized, 24,140 routed | P09 |
 | Top's own cells | 24,000 (corrected from 14,000) | 23,529 synthesized | P10 |
 
 ## What is open
 
-- `make signoff` has not yet run end to end from a clean checkout. Its
-  stages, views, sign-off runs and checks were each run through their own
-  targets in one build folder, and the routed top of P13 was made with the
-  clock nets named as the driving buffers and then renamed by a one-time
-  script, which the committed `flow/top_clock.tcl` no longer needs (run
-  record, section 6).
-- Top sign-off misses (signoff/pending): setup and hold by up to 12 ps,
-  clock-pin slew at 33 broadcast feeder pins, and the rows that the run lists.
-  They call for an ECO on the routed top.
-- Compute-clock skew: the tiles' flops arrive 55 to 90 ps after the top's
-  registers' mean at SS once routed, and the east group 35 ps after the west,
-  although the tree was matched within 6 ps on placement estimates.
+- Compute-clock skew, flat, at SS: 100.9 ps late against 100 ps (own
+  check on E03). The latest sinks are three registers in the west channel
+  (`state_in_valid[1]`, `[3]`, `u_broadcast.west_rst_n`) on a leaf fed
+  through two repeaters, 733 ps against a top bulk of 633 to 711 ps; the
+  ECO's balance leaves late leaves as they are (specification, section 10).
+  The tiles lie inside the top's range.
+- Flat timing at SS: one input path, `s_axis_tvalid` to
+  `u_stream_input.queue[1][19]`, misses by 2.0 ps. The SDC's port budgets
+  count from the mean clock arrival of all registers; flat, that mean takes
+  in the tiles' flops (682 to 686 ps) and lies about 20 ps after the top's
+  own registers (660 ps), which sign-off of the top alone uses.
+- Both items above come from the ECO's estimate of the clock nets it
+  changed (platform clock wire resistance, not M5 as routed): the top's
+  registers came out 21 ps earlier than estimated (runs/e01_top_eco.rst).
+  A corrected balance was started (M5 clock estimate, early leaves within
+  15 ps) and stopped unfinished for time; it needs the ECO passes run
+  again.
+- The ECO's last slew rounds judge pins against the limit with no margin:
+  the top's worst pin is at 319.2 ps of 320.
+- `make signoff` has run from a clean checkout only at commit 1991772,
+  before the ECO stages (run R01); its own checks were stopped after the
+  first. Asked for a target that lists an intermediate stage database as a
+  prerequisite (`check-floorplan` on the placed databases, the flat checks
+  on the top's SPEF), make remade stages that were up to date: the tile from
+  its clock tree stage on in R01, the top's last ECO pass on the main build
+  (stopped, its log lost). The cause is not found. The floorplan checks no
+  longer take their databases as prerequisites; the flat and skew checks on
+  E03 ran with `make -o` on their inputs.
 - Five mutant survivors at the top and three at the tile, each read as
   changing no output (runs/b01_bench_bringup.rst); the proofs did not finish.
 - `case1_43x24` runs in the bench, but a frame of the full 14,080 positions is
@@ -120,19 +137,24 @@ The full run, from a clean checkout:
 
     make signoff
 
-It builds both levels to GDS and their hand-off views (GDS, LEF, Liberty at
+It builds both levels to GDS (the top through its ECO passes on the routed
+database) and their hand-off views (GDS, LEF, Liberty at
 SS, FF and TT, netlist, SPEF and SDC, in `build/handoff/`), runs
 `signoff run` on `signoff/match_tile.toml` and then
 `signoff/match_engine.toml`, and then the project's own checks: floorplan
 targets on the placed and final databases, the keep-out in the GDS, scan
 shift through every chain of both levels, the reset X check, flat timing and
-clock skew across the hierarchy, and the SLVT share, each with a self-test.
+clock skew across the hierarchy, and the 0% at both levels share, each with a self-test.
 It fails unless every level gives SIGNOFF PASS and every check passes.
 Stages are rebuilt when the checksum of a source changes. `build/` may be a
 link to a cache folder.
 
+Run R01 used `THREADS=8 ROUTE_THREADS=10`; the ECO passes ran at
+`ROUTE_THREADS=8`. Results repeat exactly at fixed thread counts (R01's tile
+is bit-identical to S02's).
+
 Other targets: `make final-tile`, `make tile-views`, `make place-top`,
-`make final-top`, `make handoff`, `make pictures`, and each own check by name
+`make route-top`, `make eco-top`, `make final-top`, `make handoff`, `make pictures`, and each own check by name
 (`make check-flat-timing`, `check-clock-skew`, `check-slvt`,
 `check-scan-shift`, `check-keep-out`, `check-floorplan-final` and their
 `-selftest` targets). `python3 model/make_cases.py` regenerates the test
