@@ -12,6 +12,9 @@ clock gating. `LANES` is 1, so a group holds 8 queries.
 
 ![Routed top level (M4 to M7): tile groups west and east with their mouth channels, the key-read channel and feeders in the center column](doc/images/match_engine_routed.png)
 
+The routed picture is of run P13, before the ECO passes, which changed 290
+cells and about 460 nets of it.
+
 The placed floorplan, with the SRAMs and the keep-out in front of the west
 mouth, is in doc/images/match_engine_placed.png; the routed tile is in
 doc/images/match_tile_routed.png.
@@ -90,7 +93,12 @@ described in runs/README.rst and the records it names.
   its clock tree stage on in R01, the top's last ECO pass on the main build
   (stopped, its log lost). The cause is not found. The floorplan checks no
   longer take their databases as prerequisites; the flat and skew checks on
-  E03 ran with `make -o` on their inputs.
+  E03 ran with `make -o` on their inputs. `make -o ... doc/images/match_engine_routed.png`
+  still remade the top's scan replacement, floorplan and placement on the
+  main build and was stopped by its time-out at the clock tree stage, so
+  that build's placed top (`3_place.odb`) is now newer than its routed
+  stages and the routed picture was not redrawn; the signed-off database
+  and GDS were not touched.
 - Five mutant survivors at the top and three at the tile, each read as
   changing no output (runs/b01_bench_bringup.rst); the proofs did not finish.
 - `case1_43x24` runs in the bench, but a frame of the full 14,080 positions is
@@ -130,8 +138,8 @@ at both levels; the tile through global placement with its stage checks
 macro legality) and their self-test on faulty inputs; the floorplan and scan
 check; `signoff run --early` on the tile's placed database and the top's
 synthesized netlist; and the reset X check and the tile's scan shift check
-with their self-tests. A fresh clone with an empty HOME passed it in 8.5
-minutes at commit e8886f5.
+with their self-tests. A fresh clone with an empty HOME passed it in 8.0
+minutes at commit 52ec95b.
 
 The full run, from a clean checkout:
 
