@@ -2,7 +2,9 @@
 # Makefile : synthesis, floorplan and placement of both levels
 # ============================================================================
 
-THREADS   ?= 4
+# Thread counts are pinned, since placement and routing repeat exactly only
+# at a fixed count: these are the counts of the signed-off runs.
+THREADS   ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
 BUILD     ?= build
@@ -164,6 +166,13 @@ final-top:      $(BUILD)/match_engine/6_final.odb $(BUILD)/match_engine/6_final.
 # Stages depend on a checksum of each source file, rewritten only when the
 # file's content changes, so that a fresh checkout beside a kept build folder
 # redoes only the stages whose inputs changed.
+#
+# A pattern rule names its checksums by a list or by second expansion
+# ($$*), never with % in the checksum's name: GNU make 4.4.1 remakes such a
+# rule's target, with all prerequisites older, once the same checksum was
+# updated earlier in the run ("due to: unknown reasons"; a target naming the
+# tile's placed database remade the tile from its clock tree on in run R01).
+# check-make-stamps shows it on a small copy (tests/cases/make_remake).
 STAMPS := $(BUILD)/stamps
 src = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
 
@@ -205,7 +214,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_1_floorplan.odb $$(call src,$$($$*_PDN)
 # ----------------------------------------------------------------------------
 
 $(BUILD)/%/3_1_gplace.odb: $(BUILD)/%/2_floorplan.odb $(call src,flow/place.tcl) \
-    $(call src,constraints/%.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
+    $$(call src,constraints/$$*.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
 	$(call level_env,$*) PLACE_STEP=global IN_DB=$< OUT_DB=$@ \
 	  $(OPENROAD) -exit -threads $(THREADS) -log $(@D)/3_1_gplace.log \
 	  flow/place.tcl
@@ -215,7 +224,7 @@ $(BUILD)/%/3_2_stitch.odb: $(BUILD)/%/3_1_gplace.odb $(call src,flow/scan_stitch
 	  -log $(@D)/3_2_stitch.log flow/scan_stitch.py $< $@
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_2_stitch.odb $(call src,flow/place.tcl) \
-    $(call src,constraints/%.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
+    $$(call src,constraints/$$*.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
 	$(call level_env,$*) PLACE_STEP=detail IN_DB=$< OUT_DB=$@ \
 	  TIMING_REPORT=$(@D)/3_place.timing.txt \
 	  $(OPENROAD) -exit -threads $(THREADS) -log $(@D)/3_3_place.log \
@@ -226,7 +235,7 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_2_stitch.odb $(call src,flow/place.tcl) \
 # ----------------------------------------------------------------------------
 
 $(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.timing.txt: $(BUILD)/%/3_place.odb $(call src,flow/cts.tcl) \
-    $$(call src,$$($$*_CLOCK_SCRIPT)) $(call src,constraints/%.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
+    $$(call src,$$($$*_CLOCK_SCRIPT)) $$(call src,constraints/$$*.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
 	$(call level_env,$*) IN_DB=$< OUT_DB=$(@D)/4_cts.odb \
 	  $(if $($*_CLOCK_SCRIPT),TOP_CLOCK_SCRIPT=$($*_CLOCK_SCRIPT) \
 	  CTS_SRAM_MASTERS="$(SRAM_MACROS)" CTS_BLOCK_MASTERS=match_tile) \
@@ -238,10 +247,10 @@ $(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.timing.txt: $(BUILD)/%/3_place.odb $(call 
 # ----------------------------------------------------------------------------
 
 # Detailed routing takes most of the run, so it gets more threads
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 10
 
 $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_1_grt.timing.txt: $(BUILD)/%/4_cts.odb $(call src,flow/route.tcl) \
-    $(call src,constraints/%.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
+    $$(call src,constraints/$$*.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
 	$(call level_env,$*) ROUTE_STEP=global IN_DB=$< OUT_DB=$(@D)/5_1_grt.odb \
 	  $(if $($*_GRT_ADJUSTMENTS),GRT_ADJUSTMENTS="$($*_GRT_ADJUSTMENTS)") \
 	  TIMING_REPORT=$(@D)/5_1_grt.timing.txt \
@@ -257,20 +266,23 @@ $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.timing.txt: $(BUILD)/%/5_1_grt.odb $(c
 # 5_3 ECO on the routed database (the top)
 # ----------------------------------------------------------------------------
 
+# The ECO passes of runs E01 to E03 ran at 8 threads
+ECO_THREADS ?= 8
+
 # Reads the router's extraction, balances the compute clock, repairs slew,
 # setup and hold in the functional mode, legalises only new and resized
 # cells, reroutes only the nets whose pins changed or moved, and extracts
 # again.
 $(BUILD)/%/5_3_eco.odb $(BUILD)/%/5_3_eco.spef $(BUILD)/%/5_3_eco.timing.txt: \
     $(BUILD)/%/5_route.odb $(call src,flow/eco.tcl) $(call src,flow/eco_clock.tcl) \
-    $(call src,constraints/%.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
+    $$(call src,constraints/$$*.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
 	$(call level_env,$*) IN_DB=$< IN_SPEF=$(@D)/5_route.spef \
 	  OUT_DB=$(@D)/5_3_eco.odb OUT_SPEF=$(@D)/5_3_eco.spef \
 	  TIMING_REPORT=$(@D)/5_3_eco.timing.txt \
 	  $(if $($*_GRT_ADJUSTMENTS),GRT_ADJUSTMENTS="$($*_GRT_ADJUSTMENTS)") \
 	  $(ECO_MARGINS) ECO_CLOCK_BALANCE=$(or $($*_ECO_CLOCK_BALANCE),0) \
-	  ECO_TILE_OFFSET=$(ECO_TILE_OFFSET) THREADS=$(ROUTE_THREADS) \
-	  $(OPENROAD) -exit -threads $(ROUTE_THREADS) -log $(@D)/5_3_eco.log flow/eco.tcl
+	  ECO_TILE_OFFSET=$(ECO_TILE_OFFSET) THREADS=$(ECO_THREADS) \
+	  $(OPENROAD) -exit -threads $(ECO_THREADS) -log $(@D)/5_3_eco.log flow/eco.tcl
 
 # Repair passes mend what the pass before left after its rerouting: in run
 # E01 one pin 4.5 ps over the slew limit and one scan input 0.8 ps short of
@@ -286,18 +298,18 @@ define eco_repair_pass
 	  TIMING_REPORT=$(@D)/$(2).timing.txt \
 	  $(if $($*_GRT_ADJUSTMENTS),GRT_ADJUSTMENTS="$($*_GRT_ADJUSTMENTS)") \
 	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_CLOCK_BALANCE=0 \
-	  ECO_TILE_OFFSET=$(ECO_TILE_OFFSET) THREADS=$(ROUTE_THREADS) \
-	  $(OPENROAD) -exit -threads $(ROUTE_THREADS) -log $(@D)/$(2).log flow/eco.tcl
+	  ECO_TILE_OFFSET=$(ECO_TILE_OFFSET) THREADS=$(ECO_THREADS) \
+	  $(OPENROAD) -exit -threads $(ECO_THREADS) -log $(@D)/$(2).log flow/eco.tcl
 endef
 
 $(BUILD)/%/5_4_eco.odb $(BUILD)/%/5_4_eco.spef $(BUILD)/%/5_4_eco.timing.txt: \
     $(BUILD)/%/5_3_eco.odb $(call src,flow/eco.tcl) \
-    $(call src,constraints/%.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
+    $$(call src,constraints/$$*.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
 	$(call eco_repair_pass,5_3_eco,5_4_eco)
 
 $(BUILD)/%/5_5_eco.odb $(BUILD)/%/5_5_eco.spef $(BUILD)/%/5_5_eco.timing.txt: \
     $(BUILD)/%/5_4_eco.odb $(call src,flow/eco.tcl) \
-    $(call src,constraints/%.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
+    $$(call src,constraints/$$*.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
 	$(call eco_repair_pass,5_4_eco,5_5_eco)
 
 # ----------------------------------------------------------------------------
@@ -343,10 +355,8 @@ $(BUILD)/match_tile/match_tile.%.lib: $(TILE_DB) $(TILE_SPEF) $(call src,flow/vi
 
 check_env = $(call level_env,$(1)) SCAN_PKG=$(RTL_PKG)
 
-# The placed databases are read as they stand and are not prerequisites: as
-# prerequisites of a check, make remade the tile from its clock tree stage
-# on (seen in runs R01 and E03, cause not found), so a missing database
-# fails the check instead.
+# The placed databases are read as they stand and are not prerequisites, so
+# that a check never starts a flow stage; a missing database fails the check.
 require_files = for file in $(1); do test -s "$$file" || \
 	  { echo "FAIL  missing input $$file"; exit 1; }; done
 

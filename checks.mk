@@ -114,3 +114,43 @@ check-reset-x-selftest: tb/reset_xcheck_tb.sv $(RESET_X_RTL)
 	@grep -q '^XCHECK FAIL m_axis_tvalid is X' $(RESET_X_FAULT)/sim.log || \
 	  { echo "selftest: the lost reset of m_axis_tvalid was not caught"; exit 1; }
 	@echo "selftest: the lost reset of m_axis_tvalid was caught"
+
+# ----------------------------------------------------------------------------
+# Checksum rules: nothing up to date is remade
+# ----------------------------------------------------------------------------
+
+# The small copy in tests/cases/make_remake is built once, then asked for a
+# goal that names level t's placement before level u's. In the form that the
+# flow uses nothing may be remade, and a source change must still remake its
+# stages; the form with % in the checksum's name must remake t's clock tree
+# stage (the fault this guards against). The flow's own Makefiles must not
+# name a checksum with % in a pattern rule.
+MAKE_REMAKE := $(CHECKS_BUILD)/make_remake
+remake_case = rm -rf $(MAKE_REMAKE)/$(1) && mkdir -p $(MAKE_REMAKE)/$(1) && \
+  printf 'x\n' > $(MAKE_REMAKE)/$(1)/src && printf 't\n' > $(MAKE_REMAKE)/$(1)/t.sdc && \
+  printf 'u\n' > $(MAKE_REMAKE)/$(1)/u.sdc && \
+  $(MAKE) --no-print-directory -s -C $(MAKE_REMAKE)/$(1) -f $(CURDIR)/tests/cases/make_remake/Makefile \
+    FORM=$(1) B=b b/u/place > /dev/null && sleep 1
+
+.PHONY: check-make-stamps
+check-make-stamps: tests/cases/make_remake/Makefile
+	@$(call remake_case,expanded)
+	@out=$$($(MAKE) --no-print-directory -s -C $(MAKE_REMAKE)/expanded \
+	  -f $(CURDIR)/tests/cases/make_remake/Makefile FORM=expanded B=b goal); \
+	  if [ -n "$$out" ]; then echo "FAIL  make_stamps  up-to-date stages remade: $$out"; exit 1; fi; \
+	  echo "PASS  make_stamps  nothing remade in the flow's form"
+	@printf 't2\n' > $(MAKE_REMAKE)/expanded/t.sdc; \
+	  out=$$($(MAKE) --no-print-directory -s -C $(MAKE_REMAKE)/expanded \
+	  -f $(CURDIR)/tests/cases/make_remake/Makefile FORM=expanded B=b goal | xargs); \
+	  if [ "$$out" != "remade t/place remade t/cts remade t/view remade u/place" ]; then \
+	    echo "FAIL  make_stamps  a changed source remade: $$out"; exit 1; fi; \
+	  echo "PASS  make_stamps  a changed source remakes its stages"
+	@$(call remake_case,pattern)
+	@out=$$($(MAKE) --no-print-directory -s -C $(MAKE_REMAKE)/pattern \
+	  -f $(CURDIR)/tests/cases/make_remake/Makefile FORM=pattern B=b goal | xargs); \
+	  case "$$out" in *"remade t/cts"*) \
+	    echo "PASS  make_stamps  the % form is caught remaking: $$out";; \
+	  *) echo "FAIL  make_stamps  the % form remade nothing, so the case shows no fault"; exit 1;; esac
+	@if grep -nE '\$$\(call src,[^)]*%' Makefile *.mk; then \
+	  echo "FAIL  make_stamps  a pattern rule names a checksum with %"; exit 1; fi; \
+	  echo "PASS  make_stamps  no pattern rule names a checksum with %"

@@ -14,7 +14,7 @@ ci:
 	$(MAKE) --no-print-directory -j 3 -O ci-signoff-top ci-signoff-tile ci-flow-all
 	@echo "ci: every check passed"
 
-ci-flow-all: ci-model ci-reset-x ci-flow ci-flow-selftest ci-floorplan ci-scan-shift \
+ci-flow-all: ci-model check-make-stamps ci-reset-x ci-flow ci-flow-selftest ci-floorplan ci-scan-shift \
   ci-early-tile ci-early-top
 
 ci-model:

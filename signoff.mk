@@ -107,14 +107,17 @@ OWN_CHECKS := check-floorplan check-floorplan-final check-keep-out check-keep-ou
 signoff-build:
 	$(MAKE) --no-print-directory final-tile tile-views final-top handoff
 
-# Each level's run, its verdict line kept; only SIGNOFF PASS counts
+# One level's run, its verdict line kept; only SIGNOFF PASS counts
+signoff-run-%:
+	@$(SIGNOFF) run signoff/$*.toml > $(BUILD)/signoff.$*.log 2>&1; \
+	verdict=$$(tail -n 1 $(BUILD)/signoff.$*.log); \
+	echo "$*: $$verdict"; \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
+
 signoff-runs:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml > $(BUILD)/signoff.$$level.log 2>&1; \
-	  verdict=$$(tail -n 1 $(BUILD)/signoff.$$level.log); \
-	  echo "$$level: $$verdict"; \
-	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	  $(MAKE) --no-print-directory signoff-run-$$level || status=1; \
 	done; \
 	exit $$status
 
@@ -131,14 +134,23 @@ own-checks:
 
 # The sign-off configurations name build/, so the full run builds there. A
 # stage that fails stops only what depends on it, and the run still judges
-# the rest.
+# the rest. The tile's sign-off run starts once the tile and its views are
+# built and runs beside the top's build; the top's runs beside the own
+# checks. Neither has make prerequisites, so nothing is built twice at once.
 signoff:
 	@if [ "$(BUILD)" != build ]; then \
 	  echo "signoff: the sign-off configurations read build/, so BUILD must be build"; \
 	  exit 1; fi
 	@status=0; \
-	$(MAKE) --no-print-directory -k signoff-build || status=1; \
-	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	$(MAKE) --no-print-directory -k final-tile tile-views || status=1; \
+	$(MAKE) --no-print-directory signoff-run-match_tile > $(BUILD)/signoff-run.match_tile.out 2>&1 & \
+	tile_run=$$!; \
+	$(MAKE) --no-print-directory -k final-top handoff || status=1; \
+	$(MAKE) --no-print-directory signoff-run-match_engine > $(BUILD)/signoff-run.match_engine.out 2>&1 & \
+	top_run=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$tile_run || status=1; \
+	wait $$top_run || status=1; \
+	cat $(BUILD)/signoff-run.match_tile.out $(BUILD)/signoff-run.match_engine.out; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off"; exit 1; fi; \
 	echo "signoff: every level passed and every own check passed"
