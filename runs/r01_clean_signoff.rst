@@ -63,3 +63,32 @@ free the machine for the top's ECO and sign-off, so the own checks of R01
 other than ``check-floorplan`` did not run. The own checks ran instead on
 the main build after the ECO (runs E03 and S08), with the floorplan checks
 no longer taking their databases as make prerequisites (commit 38258da).
+
+4. Cause of the rebuild
+=======================
+
+The rebuild was reproduced without running a tool. A copy of R01's build
+folder with empty files of the same dates and the real checksums, asked for
+``check-floorplan`` with ``OPENROAD=false``, started the tile's clock tree
+stage again. ``make -d`` gave the reason as none::
+
+  Prerequisite '.../match_tile/3_place.odb' is older than target '.../match_tile/4_cts.odb'.
+  Prerequisite '.../stamps/flow/cts.tcl.md5' is older than target '.../match_tile/4_cts.odb'.
+  Prerequisite '.../stamps/constraints/match_tile.func.sdc.md5' is older than target '.../match_tile/4_cts.odb'.
+  Must remake target '.../match_tile/4_cts.odb'.
+  Makefile:212: update target '.../match_tile/4_cts.odb' due to: unknown reasons
+
+The stage rules named the constraints' checksum with ``%`` in the pattern
+(``build/stamps/constraints/%.func.sdc.md5``). The checksums depend on a
+phony target, so their recipes run in every make run and rewrite the file
+only when the source changed. GNU make 4.4.1 then remakes a pattern rule's
+target when such a checksum was already updated earlier in the same run,
+here for the placed tile, which the goal named first. A small copy of the
+rules (tests/cases/make_remake) shows the same: with the checksum named
+through ``%`` the clock tree stage is remade, with it named by second
+expansion (``$$*``) nothing is.
+
+Commit 5315efd names every checksum by second expansion. On the same copy of
+the build folder nothing was then remade, and ``make check-make-stamps``
+(in CI) repeats the small case both ways and fails if any pattern rule of
+the flow names a checksum with ``%``.

@@ -48,7 +48,7 @@ described in runs/README.rst and the records it names.
 | Flat timing, SS setup | slack at least 0 | -2.0 ps at one input path (`s_axis_tvalid`); broadcast +259.2, stall +155.2, tile +18.5 | own check on E03, 38258da |
 | Flat timing, FF hold | slack at least 0 | +1.7 ps; broadcast +46.2, stall +177.0, tile +1.7 | own check on E03 |
 | Compute-clock skew, flat | 100 ps | SS 95.4 ps early, 100.9 ps late (from 157 and 180); FF 58.7 and 65.3 ps | own check on E03 |
-| 0% at both levels share | at most 35% | 0% at both levels | own check on E03 |
+| SLVT share of cells | at most 35% | 0% at both levels | own check on E03 |
 | Tile utilization, placed | 58% | 58.1% (61.3% after routing) | P09, f06f19c |
 | Tile outline | about 1:2 | 53.4 x 104.8 um | P09 |
 | Top outline | about 2:1 | 453.6 x 226.8 um | P10, bd4a0af |
@@ -86,19 +86,14 @@ described in runs/README.rst and the records it names.
 - The ECO's last slew rounds judge pins against the limit with no margin:
   the top's worst pin is at 319.2 ps of 320.
 - `make signoff` has run from a clean checkout only at commit 1991772,
-  before the ECO stages (run R01); its own checks were stopped after the
-  first. Asked for a target that lists an intermediate stage database as a
-  prerequisite (`check-floorplan` on the placed databases, the flat checks
-  on the top's SPEF), make remade stages that were up to date: the tile from
-  its clock tree stage on in R01, the top's last ECO pass on the main build
-  (stopped, its log lost). The cause is not found. The floorplan checks no
-  longer take their databases as prerequisites; the flat and skew checks on
-  E03 ran with `make -o` on their inputs. `make -o ... doc/images/match_engine_routed.png`
-  still remade the top's scan replacement, floorplan and placement on the
-  main build and was stopped by its time-out at the clock tree stage, so
-  that build's placed top (`3_place.odb`) is now newer than its routed
-  stages and the routed picture was not redrawn; the signed-off database
-  and GDS were not touched.
+  before the ECO stages (run R01), and its own checks were stopped after
+  the first. In R01 and on the main build, make remade up-to-date stages
+  when a goal named a stage database. The cause was found and fixed at
+  commit 5315efd (GNU make 4.4.1 and checksums named with `%` in pattern
+  rules, runs/r01_clean_signoff.rst section 4), and `make check-make-stamps`
+  guards it. The main build's placed top is newer than its routed stages
+  since then, so the routed picture was not redrawn; the signed-off
+  database and GDS were not touched.
 - Five mutant survivors at the top and three at the tile, each read as
   changing no output (runs/b01_bench_bringup.rst); the proofs did not finish.
 - `case1_43x24` runs in the bench, but a frame of the full 14,080 positions is
@@ -132,7 +127,8 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's tests; `signoff run --only lock,design,bench,mutants,coverage`
+It runs the model's tests; the check that make remakes no up-to-date stage
+(`check-make-stamps`); `signoff run --only lock,design,bench,mutants,coverage`
 at both levels; the tile through global placement with its stage checks
 (unconstrained endpoints, SDC names that match nothing, supply connections,
 macro legality) and their self-test on faulty inputs; the floorplan and scan
@@ -152,14 +148,15 @@ SS, FF and TT, netlist, SPEF and SDC, in `build/handoff/`), runs
 `signoff/match_engine.toml`, and then the project's own checks: floorplan
 targets on the placed and final databases, the keep-out in the GDS, scan
 shift through every chain of both levels, the reset X check, flat timing and
-clock skew across the hierarchy, and the 0% at both levels share, each with a self-test.
+clock skew across the hierarchy, and the SLVT share, each with a self-test.
 It fails unless every level gives SIGNOFF PASS and every check passes.
 Stages are rebuilt when the checksum of a source changes. `build/` may be a
 link to a cache folder.
 
-Run R01 used `THREADS=8 ROUTE_THREADS=10`; the ECO passes ran at
-`ROUTE_THREADS=8`. Results repeat exactly at fixed thread counts (R01's tile
-is bit-identical to S02's).
+Results repeat exactly at fixed thread counts (R01's tile is bit-identical
+to S02's), so the Makefile pins them to those of the signed-off runs:
+`THREADS=8` for the stages, `ROUTE_THREADS=10` for detailed routing and
+`ECO_THREADS=8` for the ECO passes.
 
 Other targets: `make final-tile`, `make tile-views`, `make place-top`,
 `make route-top`, `make eco-top`, `make final-top`, `make handoff`, `make pictures`, and each own check by name
