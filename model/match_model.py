@@ -139,6 +139,41 @@ def accumulate(state, values, coordinates):
         state = update(state, value, x, y)
     return state
 
+
+def accumulate_rows(states, logits, key_x, key_y):
+    """States of many queries after the same run of keys, one query a row.
+
+    Same arithmetic as update(), vectorized over the queries: states holds
+    the arrays M, S, Sx and Sy, logits one row of key logits per query, and
+    key_x and key_y the key coordinates in issue order.
+    """
+    maximum, total, total_x, total_y = (np.array(part, dtype=np.int64) for part in states)
+    logits = np.asarray(logits, dtype=np.int64)
+    k_columns = np.ascontiguousarray((logits >> 8).T)
+    weight_columns = np.ascontiguousarray(WEIGHT_ARRAY[logits & 255].T)
+    peak_total = total.copy()
+    peak_sums = total_x | total_y
+
+    # Shift amounts are clamped at the width instead of masked: a value
+    # below 2**width shifted by width is 0, as the rule asks, and the weights
+    # are below 2**16. The peaks hold the sums to their widths, as update()
+    # does after every key.
+    for k, w, x, y in zip(k_columns, weight_columns, key_x.tolist(), key_y.tolist()):
+        new_maximum = np.maximum(maximum, k)
+        d = new_maximum - maximum
+        u = w >> np.minimum(new_maximum - k, 16)
+        total = (total >> np.minimum(d, S_WIDTH)) + u
+        d = np.minimum(d, SUM_WIDTH)
+        total_x = (total_x >> d) + u * x
+        total_y = (total_y >> d) + u * y
+        maximum = new_maximum
+        np.maximum(peak_total, total, out=peak_total)
+        np.maximum(peak_sums, total_x | total_y, out=peak_sums)
+
+    assert peak_total.max(initial=0) < 1 << S_WIDTH
+    assert peak_sums.max(initial=0) < 1 << SUM_WIDTH
+    return maximum, total, total_x, total_y
+
 # ----------------------------------------------------------------------------
 # Finisher and results
 # ----------------------------------------------------------------------------
@@ -269,62 +304,64 @@ class Frame:
 
 
 def run_frame(frame, queries, keys, scale, keep_as_shadow=False):
-    """Final state of every query, walking groups and keys in issue order.
+    """Final state of every query, pass by pass.
 
-    Lane states move through the state buffer as packed state words, exactly
-    as the state commands direct. With keep_as_shadow, KEEP is replaced by a
-    write to the state buffer and a SHADOW read, which must not change any
-    result.
+    Every query of a block takes the same keys in each pass, whichever group
+    holds it, so the queries of a pass are accumulated side by side. Between
+    passes the states move through the state buffer as packed state words at
+    address G x g + l, the query's place in its block, exactly as the state
+    commands direct. With keep_as_shadow, KEEP is replaced by a write to the
+    state buffer and a SHADOW read, which must not change any result.
     """
-    logits = logit_matrix(queries, keys, scale)
-    coordinates = [frame.position(index) for index in range(frame.positions)]
+    query_array = np.asarray(queries, dtype=np.int64)
+    key_array = np.asarray(keys, dtype=np.int64)
+    indices = np.arange(frame.positions)
+    key_x = indices % frame.width
+    key_y = indices // frame.width
     state_buffer = {}
     finished = [None] * frame.positions
-    lanes = [None] * frame.group
-    previous = None
+    held = None
 
-    def retire(tile, group):
-        for lane, entry in enumerate(lanes):
-            if entry is None:
-                continue
-            query, state = entry
+    def retire(block, tile, states):
+        first = QUERY_BLOCK * block
+        for offset, state in enumerate(zip(*(part.tolist() for part in states))):
             if tile < frame.tiles - 1:
-                state_buffer[frame.group * group + lane] = pack_state(state)
+                state_buffer[offset] = pack_state(state)
             else:
-                finished[query] = state
-            lanes[lane] = None
+                finished[first + offset] = state
 
-    for p, b, t, g in frame.groups():
+    for p, b, t in frame.passes():
         command = frame.command(b, t)
         if command == KEEP and keep_as_shadow:
             command = SHADOW
+        first = QUERY_BLOCK * b
+        count = frame.query_count(b)
 
-        # Group boundary
-        if command != KEEP and previous is not None:
-            retire(*previous)
-        for lane, query in enumerate(frame.group_queries(b, g)):
-            if command == EMPTY:
-                lanes[lane] = (query, EMPTY_STATE)
-            elif command == SHADOW:
-                word = state_buffer[frame.group * g + lane]
-                lanes[lane] = (query, unpack_state(word))
-            else:
-                assert lanes[lane][0] == query
-        previous = (t, g)
+        # Group boundaries of the pass
+        if command != KEEP and held is not None:
+            retire(*held)
+        if command == EMPTY:
+            maximum, total, total_x, total_y = EMPTY_STATE
+            states = (np.full(count, maximum), np.full(count, total),
+                      np.full(count, total_x), np.full(count, total_y))
+        elif command == SHADOW:
+            words = [unpack_state(state_buffer[offset]) for offset in range(count)]
+            states = tuple(np.array(part, dtype=np.int64) for part in zip(*words))
+        else:
+            assert held[0] == b
+            states = held[2]
 
         # Keys of the tile
-        first = KEY_TILE * t
-        last = first + frame.key_count(t)
-        tile_coordinates = coordinates[first:last]
-        for lane, entry in enumerate(lanes):
-            if entry is None:
-                continue
-            query, state = entry
-            row = logits[query, first:last].tolist()
-            lanes[lane] = (query, accumulate(state, row, tile_coordinates))
+        keys_first = KEY_TILE * t
+        keys_last = keys_first + frame.key_count(t)
+        logits = logit_matrix(query_array[first:first + count],
+                              key_array[keys_first:keys_last], scale)
+        states = accumulate_rows(states, logits, key_x[keys_first:keys_last],
+                                 key_y[keys_first:keys_last])
+        held = (b, t, states)
 
     # Flush marker
-    retire(*previous)
+    retire(*held)
     return finished
 
 
@@ -380,10 +417,12 @@ def feature_word(vector):
 
 def input_beats(frame, queries, keys):
     """Input beats (tlast, tdata) of a frame, two 128-bit beats a record."""
+    words = {"query": [feature_word(vector) for vector in queries],
+             "key": [feature_word(vector) for vector in keys]}
     beats = []
     for records in record_sequence(frame):
         for kind, index in records:
-            word = feature_word(queries[index] if kind == "query" else keys[index])
+            word = words[kind][index]
             beats.append((False, word & ((1 << 128) - 1)))
             beats.append((False, word >> 128))
         if records:

@@ -4,6 +4,7 @@
 
 import random
 
+import numpy as np
 import pytest
 
 import make_cases
@@ -143,6 +144,38 @@ def test_update_shifts():
 
     # d = 40 clears every sum
     assert model.update(big, 40 * 256, 0, 0) == (40, 32768, 0, 0)
+
+
+def test_accumulate_rows_matches_scalar():
+    generator = random.Random(32)
+    big = (0, 0xFFFFFFFF, 0xFF_FFFF_FFFF, 0x80_0000_0000)
+
+    # Start state, then the centre and spread of the integer parts k; the
+    # rises of 35 and 40 from the large state clear S alone and every sum
+    runs = [(model.EMPTY_STATE, -128, 0), (model.EMPTY_STATE, 0, 4),
+            (big, 35, 0), (big, 40, 0), ((-128, 32768, 5 * 32768, 7 * 32768), -120, 8),
+            ((127, 65360, 255 * 65360, 0), 100, 30)]
+    for _ in range(26):
+        maximum = generator.randint(-128, 127)
+        start = (maximum, generator.randint(32768, 1 << 30), generator.randint(0, 1 << 38),
+                 generator.randint(0, 1 << 38))
+        runs.append((start, maximum + generator.randint(-20, 20),
+                     generator.choice((1, 4, 20, 60, 255))))
+
+    count = 300
+    key_x = [generator.randint(0, 255) for _ in range(count)]
+    key_y = [generator.randint(0, 255) for _ in range(count)]
+    rows = []
+    for _, centre, spread in runs:
+        parts = [max(-128, min(127, centre + generator.randint(-spread, spread))) for _ in range(count)]
+        rows.append([256 * k + generator.randint(0, 255) for k in parts])
+
+    states = tuple(np.array(part, dtype=np.int64) for part in zip(*(run[0] for run in runs)))
+    result = model.accumulate_rows(states, np.array(rows), np.array(key_x), np.array(key_y))
+    coordinates = list(zip(key_x, key_y))
+    for index, ((start, _, _), row) in enumerate(zip(runs, rows)):
+        expected = model.accumulate(start, row, coordinates)
+        assert tuple(int(part[index]) for part in result) == expected
 
 
 def test_state_word():
