@@ -3,6 +3,7 @@
 # make_cases.py : writes the match engine test cases
 # ============================================================================
 
+import argparse
 import random
 import re
 import sys
@@ -41,6 +42,10 @@ CASES = [
     ("case1_43x24",      43,    24,  0x0C00,           10,  128),
     ("trunc_256x2",     256,     2,  0x8000,           11,   16),
 ]
+
+# Full field of 14,080 positions, the 1/8 feature map of a 1280 x 704 frame.
+# Its input file is about 54 MB, so it is written only with --full.
+FULL_CASE = ("full_160x88",     160,    88,  WORKLOAD_SCALE,   12,  128)
 
 # Truncation case, query 0 against channel 0 only at scale 0x8000 (L = D/2).
 # Key 250 gets D = 2304, L = 0x480 (k = 4, f = 128), and every other key
@@ -132,24 +137,31 @@ def beat_lines(beats):
     return "".join(f"{(int(last) << 128) | data:033x}\n" for last, data in beats)
 
 
-def write_case(name, width, height, scale, in_beats, out_beats):
+def write_case(directory, name, width, height, scale, in_beats, out_beats):
     config = [width - 1, height - 1, scale, len(in_beats), len(out_beats)]
-    (CASE_DIR / f"{name}_cfg.hex").write_text(
+    (directory / f"{name}_cfg.hex").write_text(
         HEADER + "".join(f"{value:08x}\n" for value in config))
-    (CASE_DIR / f"{name}_in.hex").write_text(HEADER + beat_lines(in_beats))
-    (CASE_DIR / f"{name}_out.hex").write_text(HEADER + beat_lines(out_beats))
+    (directory / f"{name}_in.hex").write_text(HEADER + beat_lines(in_beats))
+    (directory / f"{name}_out.hex").write_text(HEADER + beat_lines(out_beats))
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Write the match engine test cases.")
+    parser.add_argument("--full", metavar="OUTDIR", type=Path,
+                        help=f"write only the full-size case {FULL_CASE[0]} into OUTDIR")
+    args = parser.parse_args()
+
     started = time.time()
     lanes = read_lanes()
-    CASE_DIR.mkdir(parents=True, exist_ok=True)
+    directory = CASE_DIR if args.full is None else args.full
+    cases = CASES if args.full is None else [FULL_CASE]
+    directory.mkdir(parents=True, exist_ok=True)
     print(f"LANES = {lanes}, group of {model.TILES * lanes}")
     print(f"workload scale 0x{WORKLOAD_SCALE:04x}")
     print(f"{'case':16s} {'N':>5s} {'T':>2s} {'scale':>6s} {'seed':>4s} "
           f"{'in':>7s} {'out':>5s} {'N*N/G':>8s} {'issue':>8s} {'rough':>8s}")
 
-    for name, width, height, scale, seed, amplitude in CASES:
+    for name, width, height, scale, seed, amplitude in cases:
         frame = model.Frame(width, height, lanes)
         queries, keys = case_features(name, width, height, seed, amplitude)
         if name == "trunc_256x2":
@@ -163,14 +175,14 @@ def main():
         out_beats = model.output_beats(model.frame_results(frame, queries, keys, scale))
         assert len(in_beats) == 4 * frame.tiles * frame.positions
         assert len(out_beats) == -(-frame.positions // 4)
-        write_case(name, width, height, scale, in_beats, out_beats)
+        write_case(directory, name, width, height, scale, in_beats, out_beats)
 
         issue, rough = cycle_estimate(frame)
         ideal = frame.positions * frame.positions // frame.group
         print(f"{name:16s} {frame.positions:5d} {frame.tiles:2d} {scale:#06x} {seed:4d} "
               f"{len(in_beats):7d} {len(out_beats):5d} {ideal:8d} {issue:8d} {rough:8d}")
 
-    print(f"{len(CASES)} cases in {CASE_DIR} ({time.time() - started:.1f} s)")
+    print(f"{len(cases)} cases in {directory} ({time.time() - started:.1f} s)")
 
 
 if __name__ == "__main__":
