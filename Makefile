@@ -506,3 +506,4 @@ include ci.mk
 include checks.mk
 include own_checks.mk
 include signoff.mk
+include full_frame.mk
