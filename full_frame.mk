@@ -12,6 +12,9 @@ FULL_FRAME_CASE    := full_160x88
 FULL_FRAME_TIMEOUT ?= 5400
 FULL_FRAME_JOBS    ?= 2
 
+# Sustained rate that a 33 ms frame needs (specification, section 11.1)
+FULL_FRAME_MIN_PAIRS ?= 6.68
+
 FULL_FRAME_BENCH   := $(FULL_FRAME_DIR)/obj/Vmatch_engine_tb
 FULL_FRAME_OUT     := $(FULL_FRAME_DIR)/$(FULL_FRAME_CASE)_out.hex
 FULL_FRAME_RTL     := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -75,8 +78,13 @@ full_frame_check = \
   cycles=$$(sed -n 's/^FIGURE cycles \([0-9][0-9]*\)$$/\1/p' $$log); \
   pairs=$$(sed -n 's/^FIGURE pairs_per_cycle \([0-9][0-9.]*\)$$/\1/p' $$log); \
   if [ -z "$$cycles" ] || [ -z "$$pairs" ]; then echo "FAIL  full_frame  a figure is missing"; exit 1; fi; \
+  $(call full_frame_rate,$$pairs,$(FULL_FRAME_MIN_PAIRS)); \
   echo "PASS  full_frame  $(FULL_FRAME_CASE): $$expected output beats checked, cycles $$cycles," \
     "pairs_per_cycle $$pairs, $$seconds s"
+
+# Fails unless rate $(1) reaches $(2) pairs a cycle
+full_frame_rate = awk -v rate=$(1) -v limit=$(2) 'BEGIN { exit !(rate >= limit) }' || \
+  { echo "FAIL  full_frame  pairs_per_cycle $(1) is below $(2)"; exit 1; }
 
 check-full-frame: $(FULL_FRAME_BENCH) $(FULL_FRAME_OUT)
 	@$(call full_frame_check,$(FULL_FRAME_DIR),$(FULL_FRAME_DIR)/run.log,$(FULL_FRAME_TIMEOUT))
@@ -123,4 +131,9 @@ check-full-frame-selftest: $(FULL_FRAME_BENCH) $(FULL_FRAME_OUT)
 	@$(call selftest_case,time_out)
 	@cp $(FULL_FRAME_OUT) $(SELFTEST_DIR)/time_out/
 	@$(call selftest_fault,time_out,time-out after 30 s,30)
+	@pairs=$$(sed -n 's/^FIGURE pairs_per_cycle \([0-9][0-9.]*\)$$/\1/p' $(FULL_FRAME_DIR)/run.log); \
+	  test -n "$$pairs" || { echo "selftest: no pairs_per_cycle in $(FULL_FRAME_DIR)/run.log"; exit 1; }; \
+	  if ( $(call full_frame_rate,$$pairs,9) ); then \
+	    echo "selftest: a rate of $$pairs against a bound of 9 was not caught"; exit 1; fi; \
+	  echo "selftest: a rate below its bound caught"
 	@echo "selftest: every bad input of the full frame was caught"
