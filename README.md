@@ -59,6 +59,7 @@ described in runs/README.rst and the records it names.
 | Scan shift through every chain | every chain shifts | tile 4 of 4, top 37 of 37 (32 through the tiles) | own check on E03 |
 | Control outputs known after reset | no X or Z | passes | own check, 38258da |
 | Throughput `pairs_per_cycle` | at least 6.68 | 7.91 (bench `workload`) | S02, S08 |
+| Full frame, 14,080 positions | bit-exact to the model | 3,520 of 3,520 output beats, 24,807,400 cycles, `pairs_per_cycle` 7.99 | F01, b0ddfc4 |
 | Coverage, lines and branches | at least 90% | passes at both levels | S02, S08 |
 | Mutants | 26 of 30 and 14 of 20 caught | pass at both levels | S02, S08 |
 | Tile cells | about 27,000 | 21,863 synthesized, 24,140 routed | P09 |
@@ -96,8 +97,9 @@ described in runs/README.rst and the records it names.
   database and GDS were not touched.
 - Five mutant survivors at the top and three at the tile, each read as
   changing no output (runs/b01_bench_bringup.rst); the proofs did not finish.
-- `case1_43x24` runs in the bench, but a frame of the full 14,080 positions is
-  only started and aborted, not run through.
+- The full-size frame (run F01) ran with the input always valid and the
+  output always ready, at one seed. Gaps and back-pressure were tested only
+  on the smaller cases, and the run is not part of CI (about 11 minutes).
 
 ## Repository
 
@@ -159,7 +161,8 @@ to S02's), so the Makefile pins them to those of the signed-off runs:
 `ECO_THREADS=8` for the ECO passes.
 
 Other targets: `make final-tile`, `make tile-views`, `make place-top`,
-`make route-top`, `make eco-top`, `make final-top`, `make handoff`, `make pictures`, and each own check by name
+`make route-top`, `make eco-top`, `make final-top`, `make handoff`, `make pictures`, `make check-full-frame` (one full-size frame through the RTL testbench,
+bit-exact against the model, with its self-test), and each own check by name
 (`make check-flat-timing`, `check-clock-skew`, `check-slvt`,
 `check-scan-shift`, `check-keep-out`, `check-floorplan-final` and their
 `-selftest` targets). `python3 model/make_cases.py` regenerates the test
