@@ -188,10 +188,19 @@ first attempt had make remake the last ECO pass (section 7):
   database, but the pass's log (``5_5_eco.log``) was overwritten and its
   ``5_5_eco.timing.txt`` deleted. The E03 figures above come from the log
   as read before that. The same happened with ``check-floorplan`` in run
-  R01. The cause is not found.
+  R01. The cause was found later (runs/r01_clean_signoff.rst, section 4)
+  and fixed at commit 5315efd.
 - The balance estimated the nets it changed with the platform's clock wire
   resistance (51 ohm/um), while the tree step estimates clock wires as M5.
   A corrected balance (M5 clock estimate, early leaves within 15 ps instead
   of 25) was started in a second checkout; its first pass estimated the
   top's registers at 665.5 to 756.2 ps with 64 delay buffers, and it was
   stopped during detailed routing for time, so it has no result.
+- A slew margin for the slew rounds was tried on the first pass (rounds
+  judged against 315 ps instead of the cells' 320 ps, set by
+  ``set_max_transition`` for the rounds alone). On the balanced database the
+  first round found 1,182 pins over 315 ps, against 16 over 320 ps, and
+  resized their drivers at about one a second. In the second round (557
+  pins) ``insert_buffer`` after a repeater (``wire1766``) stopped OpenROAD
+  with a segmentation fault in ``dbBlock::makeNewName``. The margin was
+  dropped, so the rounds still judge against the limit itself.
