@@ -52,7 +52,8 @@ S05   match_engine  sign-off   pass      \-        -0.8      \-        \-     \-
 E02   match_engine  ECO        +6.0      0         +1.8      \-        0      n/a          a24c8ab  e01_top_eco
 E03   match_engine  ECO        +6.2      0         +1.8      \-        0      n/a          c724730  e01_top_eco
 S08   match_engine  sign-off   +6.2      \-        +2.7      \-        pass   n/a          38258da  e01_top_eco
-F01   match_engine  bench      pass      \-        \-        \-        \-        \-     \-           b0ddfc4  f01_full_frame
+E04   match_engine  ECO        +5.9      0         -2.6      \-        0      n/a          5315efd  e01_top_eco
+F01   match_engine  bench      pass      \-        \-        \-        \-     \-           b0ddfc4  f01_full_frame
 ====  ============  =========  ========  ========  ========  ========  =====  ===========  =======  ===============
 
 Area is the placed cell area (standard cells; at the top also the tiles and

@@ -204,3 +204,42 @@ first attempt had make remake the last ECO pass (section 7):
   pins) ``insert_buffer`` after a repeater (``wire1766``) stopped OpenROAD
   with a segmentation fault in ``dbBlock::makeNewName``. The margin was
   dropped, so the rounds still judge against the limit itself.
+
+8. Trial E04: balance on an M5 estimate
+=======================================
+
+The trial ran the flow of commit 5315efd with the change in
+runs/e04_eco_m5.diff, which is not in the flow. The balance then estimates
+the clock nets that it changes on M5, as the tree step does, and gives delay to
+every leaf whose mean lies more than 15 ps ahead of the top's registers (25
+before). Its first pass ran on P13's routed top at 4 threads, in a build
+folder of its own. It placed 236 new or resized cells, rerouted 348 nets
+and left no router marker. The flow's report after extraction gave::
+
+  worst slack max 5.9
+  worst slack min -2.6
+  eco: failing hold endpoints  3
+  eco: max slew violations     2
+
+The own flat checks then ran on its netlist and extraction. The following
+table compares them with E03, the last of the three passes on the old
+balance.
+
+==============================  ==============  ==============
+Flat figure at SS               E03             E04, 1st pass
+==============================  ==============  ==============
+skew, early                     95.4 ps         87.0 ps
+skew, late                      100.9 ps        95.3 ps
+top registers, late             632.6 to 733.5  644.6 to 739.9
+tiles' flops, late              664.8 to 712.0  666.9 to 730.1
+setup, all paths                -2.0 ps         -4.9 ps (6)
+hold at FF, all paths           +1.7 ps         -0.8 ps (1)
+==============================  ==============  ==============
+
+Skew now meets 100 ps. The top's registers still came out 16 ps earlier
+than the balance estimated (668.2 ps late mean against 684.7), so the
+port budgets, which count from the mean arrival of every register, flat,
+lie further after the top's own registers, and the input path from
+``s_axis_tvalid`` misses by 4.9 ps. The hold miss is the scan input of
+``query_valid[0]_reg``, which the repair passes mended on the old balance.
+The trial's repair passes had not finished at the time of this record.
