@@ -92,3 +92,10 @@ Commit 5315efd names every checksum by second expansion. On the same copy of
 the build folder nothing was then remade, and ``make check-make-stamps``
 (in CI) repeats the small case both ways and fails if any pattern rule of
 the flow names a checksum with ``%``.
+
+``make -o FILE`` is no way round it. Asked for the routed picture with
+``-o`` on the top's final database and the tile's abstract, make 4.4.1
+remade the top's scan replacement (``1_synth.odb``) with all prerequisites
+older, ``due to: unknown reasons``, on the same copy of the build folder;
+without ``-o`` it remade the picture alone. The flow's targets are
+therefore run without ``-o``.
