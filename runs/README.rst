@@ -53,6 +53,9 @@ E02   match_engine  ECO        +6.0      0         +1.8      \-        0      n/
 E03   match_engine  ECO        +6.2      0         +1.8      \-        0      n/a          c724730  e01_top_eco
 S08   match_engine  sign-off   +6.2      \-        +2.7      \-        pass   n/a          38258da  e01_top_eco
 E04   match_engine  ECO        +5.9      0         -2.6      \-        0      n/a          5315efd  e01_top_eco
+R02   both          make       \-        \-        \-        \-        \-     \-           5315efd  r02_clean_signoff
+S09   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        5315efd  r02_clean_signoff
+S10   match_engine  sign-off   +6.2      \-        +2.7      \-        pass   n/a          5315efd  r02_clean_signoff
 F01   match_engine  bench      pass      \-        \-        \-        \-     \-           b0ddfc4  f01_full_frame
 ====  ============  =========  ========  ========  ========  ========  =====  ===========  =======  ===============
 

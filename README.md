@@ -12,8 +12,8 @@ clock gating. `LANES` is 1, so a group holds 8 queries.
 
 ![Routed top level (M4 to M7): tile groups west and east with their mouth channels, the key-read channel and feeders in the center column](doc/images/match_engine_routed.png)
 
-The routed picture is of run P13, before the ECO passes, which changed 290
-cells and about 460 nets of it.
+The routed picture is of the top after its ECO passes, from run R02
+(commit 5315efd).
 
 The placed floorplan, with the SRAMs and the keep-out in front of the west
 mouth, is in doc/images/match_engine_placed.png; the routed tile is in
@@ -24,51 +24,50 @@ doc/images/match_tile_routed.png.
 Both levels have been through the whole flow to a GDS, and the RTL is
 frozen at commit bd4a0af.
 
-- `match_tile` gives SIGNOFF PASS (run S02, flow scripts of commit
-  f06f19c; run S06 repeated it from a clean clone, below).
-- `match_engine`: the routed top goes through three ECO passes on the
-  routed database (stage `5_3_eco` with a compute-clock balance, then
-  `5_4_eco` and `5_5_eco`; runs E01 to E03, commits c27c812 to c724730).
-  Its full sign-off run S08 (commit 38258da) gives SIGNOFF PASS.
-- `make signoff` ran from a clean clone of commit 1991772 (run R01): both
-  levels to GDS and hand-off views, tile SIGNOFF PASS, top SIGNOFF OPEN
-  with the figures of S03 to the tenth of a picosecond. The ECO stages
-  came after R01 and have not run from a clean checkout.
+- `make signoff` from a clean clone of commit 5315efd (run R02) built
+  both levels to GDS and hand-off views, the top through its three ECO
+  passes on the routed database, in 4 hours 14 minutes. Both levels give
+  SIGNOFF PASS (tile S09, top S10, 30 groups with drc and lvs), and every
+  database is bit-identical to that of the earlier runs (tile S02, top E03
+  and S08). Of the own checks, flat timing and flat clock skew miss
+  (below), so `make signoff` ends with "not signed off".
+- The tile was first signed off in run S02 (flow scripts of commit
+  f06f19c), the top in run S08 (commit 38258da).
 
 The following table compares the targets with the measured results. Runs are
 described in runs/README.rst and the records it names.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | PASS, 27 groups (setup +18.5 ps, hold +1.3 ps) | S02 f06f19c, S06 1991772 |
-| Top sign-off | SIGNOFF PASS | PASS, 29 groups, drc and lvs among them | S08, 38258da |
-| Top setup, sign-off | slack at least 0 | +6.2 ps at SS | S08 |
-| Top hold, sign-off | slack at least 0 | +2.7 ps at FF (+15.3 ps at SS) | S08 |
-| Top pin slew | 320 ps | 319.2 ps worst, 0 pins over (0.8 ps of margin) | S08 |
-| Flat timing, SS setup | slack at least 0 | -2.0 ps at one input path (`s_axis_tvalid`); broadcast +259.2, stall +155.2, tile +18.5 | own check on E03, 38258da |
-| Flat timing, FF hold | slack at least 0 | +1.7 ps; broadcast +46.2, stall +177.0, tile +1.7 | own check on E03 |
-| Compute-clock skew, flat | 100 ps | SS 95.4 ps early, 100.9 ps late (from 157 and 180); FF 58.7 and 65.3 ps | own check on E03 |
-| SLVT share of cells | at most 35% | 0% at both levels | own check on E03 |
+| Tile sign-off | SIGNOFF PASS | PASS, 27 groups (setup +18.5 ps, hold +1.3 ps) | S09 5315efd (S02, S06 before) |
+| Top sign-off | SIGNOFF PASS | PASS, 30 groups, drc and lvs among them | S10 5315efd (S08 before) |
+| Top setup, sign-off | slack at least 0 | +6.2 ps at SS | S10 |
+| Top hold, sign-off | slack at least 0 | +2.7 ps at FF (+15.3 ps at SS) | S08, S10 |
+| Top pin slew | 320 ps | 319.2 ps worst, 0 pins over (0.8 ps of margin) | S10 |
+| Flat timing, SS setup | slack at least 0 | -2.0 ps at one input path (`s_axis_tvalid`); broadcast +259.2, stall +155.2, tile +18.5 | own check in R02, 5315efd |
+| Flat timing, FF hold | slack at least 0 | +1.7 ps; broadcast +46.2, stall +177.0, tile +1.7 | own check in R02 |
+| Compute-clock skew, flat | 100 ps | SS 95.4 ps early, 100.9 ps late (from 157 and 180); FF 58.7 and 65.3 ps | own check in R02 |
+| SLVT share of cells | at most 35% | 0% at both levels | own check in R02 |
 | Tile utilization, placed | 58% | 58.1% (61.3% after routing) | P09, f06f19c |
 | Tile outline | about 1:2 | 53.4 x 104.8 um | P09 |
 | Top outline | about 2:1 | 453.6 x 226.8 um | P10, bd4a0af |
-| Channels between tiles | at most 12 um | 11.88 um widest | E03 (check-floorplan-final) |
-| Keep-out, 30 x 30 um | no cells, no M1 to M5 shapes | none in the database or the GDS | E03 |
+| Channels between tiles | at most 12 um | 11.88 um widest | R02 (check-floorplan-final) |
+| Keep-out, 30 x 30 um | no cells, no M1 to M5 shapes | none in the database or the GDS | R02 |
 | Top global route | no overflow | 0 overflow (M4 to M7 derated 0.10) | P12, 41227cb |
 | DRC after routing | 0 | tile 0, top 0 router markers | P09, E03 |
-| Scan shift through every chain | every chain shifts | tile 4 of 4, top 37 of 37 (32 through the tiles) | own check on E03 |
-| Control outputs known after reset | no X or Z | passes | own check, 38258da |
-| Throughput `pairs_per_cycle` | at least 6.68 | 7.91 (bench `workload`) | S02, S08 |
+| Scan shift through every chain | every chain shifts | tile 4 of 4, top 37 of 37 (32 through the tiles) | own check in R02 |
+| Control outputs known after reset | no X or Z | passes | own check in R02 |
+| Throughput `pairs_per_cycle` | at least 6.68 | 7.91 (bench `workload`) | S09, S10 |
 | Full frame, 14,080 positions | bit-exact to the model | 3,520 of 3,520 output beats, 24,807,400 cycles, `pairs_per_cycle` 7.99 | F01, b0ddfc4 |
-| Coverage, lines and branches | at least 90% | passes at both levels | S02, S08 |
-| Mutants | 26 of 30 and 14 of 20 caught | pass at both levels | S02, S08 |
+| Coverage, lines and branches | at least 90% | passes at both levels | S09, S10 |
+| Mutants | 26 of 30 and 14 of 20 caught | pass at both levels | S09, S10 |
 | Tile cells | about 27,000 | 21,863 synthesized, 24,140 routed | P09 |
 | Top's own cells | 24,000 (corrected from 14,000) | 23,529 synthesized | P10 |
 
 ## What is open
 
 - Compute-clock skew, flat, at SS: 100.9 ps late against 100 ps (own
-  check on E03). The latest sinks are three registers in the west channel
+  check in R02). The latest sinks are three registers in the west channel
   (`state_in_valid[1]`, `[3]`, `u_broadcast.west_rst_n`) on a leaf fed
   through two repeaters, 733 ps against a top bulk of 633 to 711 ps; the
   ECO's balance leaves late leaves as they are (specification, section 10).
@@ -76,25 +75,24 @@ described in runs/README.rst and the records it names.
 - Flat timing at SS: one input path, `s_axis_tvalid` to
   `u_stream_input.queue[1][19]`, misses by 2.0 ps. The SDC's port budgets
   count from the mean clock arrival of all registers; flat, that mean takes
-  in the tiles' flops (682 to 686 ps) and lies about 20 ps after the top's
-  own registers (660 ps), which sign-off of the top alone uses.
-- Both items above come from the ECO's estimate of the clock nets it
-  changed (platform clock wire resistance, not M5 as routed): the top's
+  in the tiles' flops and lies about 20 ps after the top's own registers,
+  which sign-off of the top alone uses.
+- The ECO's balance estimates the clock nets it changes with the
+  platform's clock wire resistance, not M5 as routed, and the top's
   registers came out 21 ps earlier than estimated (runs/e01_top_eco.rst).
-  A corrected balance was started (M5 clock estimate, early leaves within
-  15 ps) and stopped unfinished for time; it needs the ECO passes run
-  again.
-- The ECO's last slew rounds judge pins against the limit with no margin:
-  the top's worst pin is at 319.2 ps of 320.
-- `make signoff` has run from a clean checkout only at commit 1991772,
-  before the ECO stages (run R01), and its own checks were stopped after
-  the first. In R01 and on the main build, make remade up-to-date stages
-  when a goal named a stage database. The cause was found and fixed at
-  commit 5315efd (GNU make 4.4.1 and checksums named with `%` in pattern
-  rules, runs/r01_clean_signoff.rst section 4), and `make check-make-stamps`
-  guards it. The main build's placed top is newer than its routed stages
-  since then, so the routed picture was not redrawn; the signed-off
-  database and GDS were not touched.
+  Trial E04 (the change in runs/e04_eco_m5.diff: M5 estimate, early leaves
+  within 15 ps) meets the flat skew after its first pass (87.0 ps early,
+  95.3 ps late) but misses flat setup by 4.9 ps at the same input path and
+  flat hold by 0.8 ps at one scan input. Its repair passes had not
+  finished, and it is not in the flow.
+- The ECO's slew rounds judge pins against the limit with no margin: the
+  top's worst pin is at 319.2 ps of 320. A 5 ps margin was tried and
+  dropped (1,182 pins to resize, then a crash in `insert_buffer`).
+- The main build's placed top is newer than its routed stages after a
+  rebuild that make started for the routed picture (a GNU make fault, found
+  and fixed, runs/r01_clean_signoff.rst section 4), so that build would
+  redo the top from its clock tree stage. The clean build of R02 is
+  consistent and the reference.
 - Five mutant survivors at the top and three at the tile, each read as
   changing no output (runs/b01_bench_bringup.rst); the proofs did not finish.
 - The full-size frame (run F01) ran with the input always valid and the
