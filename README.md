@@ -134,8 +134,9 @@ at both levels; the tile through global placement with its stage checks
 macro legality) and their self-test on faulty inputs; the floorplan and scan
 check; `signoff run --early` on the tile's placed database and the top's
 synthesized netlist; and the reset X check and the tile's scan shift check
-with their self-tests. A fresh clone with an empty HOME passed it in 8.0
-minutes at commit 52ec95b.
+with their self-tests. A fresh clone with an empty HOME passed it at commit f7ffb9b in 25.6
+minutes, run at low priority beside two place-and-route runs; alone it took
+8.0 minutes at commit 52ec95b.
 
 The full run, from a clean checkout:
 
@@ -144,8 +145,9 @@ The full run, from a clean checkout:
 It builds both levels to GDS (the top through its ECO passes on the routed
 database) and their hand-off views (GDS, LEF, Liberty at
 SS, FF and TT, netlist, SPEF and SDC, in `build/handoff/`), runs
-`signoff run` on `signoff/match_tile.toml` and then
-`signoff/match_engine.toml`, and then the project's own checks: floorplan
+`signoff run` on `signoff/match_tile.toml` (beside the top's build) and
+on `signoff/match_engine.toml` (beside the own checks), and the project's
+own checks: floorplan
 targets on the placed and final databases, the keep-out in the GDS, scan
 shift through every chain of both levels, the reset X check, flat timing and
 clock skew across the hierarchy, and the SLVT share, each with a self-test.
