@@ -32,7 +32,12 @@ top ECO pass 5_3_eco                        156
 top ECO pass 5_4_eco                        204
 top ECO pass 5_5_eco                        248
 top GDS and hand-off views of both levels   254
+``signoff run`` of the top (run S10)        307
+own checks, the run's end                   321
 ==========================================  ========
+
+The run ended with ``signoff: not signed off`` (exit status 2), because
+two own checks miss (section 4).
 
 2. Repeatability
 ================
@@ -63,7 +68,7 @@ the time at which it was written.
   figures of S02 and S06.
 - Top (S10): SIGNOFF PASS, 30 groups, drc (3,096 s) and lvs among them;
   setup +6.2 ps at SS, hold +2.7 ps at FF, worst pin slew 319.2 ps at
-  ``place5765/Y`` against 320 ps, the figures of S08. The run took 52
+  ``place5765/Y`` against 320 ps, the figures of S08. The run took 53
   minutes beside the own checks.
 
 The verdict lines were::
@@ -91,6 +96,7 @@ check-reset-x-selftest           pass    the lost reset is caught
 check-flat-timing                fail    setup -2.0 ps at SS (``s_axis_tvalid``)
 check-clock-skew                 fail    SS 95.4 ps early, 100.9 ps late
 check-slvt                       pass    0% at both levels
+check-own-selftest               pass    every own check fails on its faulty input
 ===============================  ======  ==========================================
 
 Both misses are those of E03 to the tenth of a picosecond and stay in

@@ -26,7 +26,8 @@ frozen at commit bd4a0af.
 
 - `make signoff` from a clean clone of commit 5315efd (run R02) built
   both levels to GDS and hand-off views, the top through its three ECO
-  passes on the routed database, in 4 hours 14 minutes. Both levels give
+  passes on the routed database, in 4 hours 14 minutes, and the whole
+  run, sign-off and own checks included, took 5 hours 21 minutes. Both levels give
   SIGNOFF PASS (tile S09, top S10, 30 groups with drc and lvs), and every
   database is bit-identical to that of the earlier runs (tile S02, top E03
   and S08). Of the own checks, flat timing and flat clock skew miss
