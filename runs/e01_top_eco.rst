@@ -242,4 +242,7 @@ port budgets, which count from the mean arrival of every register, flat,
 lie further after the top's own registers, and the input path from
 ``s_axis_tvalid`` misses by 4.9 ps. The hold miss is the scan input of
 ``query_valid[0]_reg``, which the repair passes mended on the old balance.
-The trial's repair passes had not finished at the time of this record.
+Its second pass (5_4_eco, 105 new or resized cells, 205 nets rerouted,
+no router marker) left setup +5.8 ps and hold +1.8 ps in the flow's own
+report, with one pin over the slew limit. The third pass had not finished
+at the time of this record, and the flat checks were not run on the second.

@@ -84,8 +84,9 @@ described in runs/README.rst and the records it names.
   Trial E04 (the change in runs/e04_eco_m5.diff: M5 estimate, early leaves
   within 15 ps) meets the flat skew after its first pass (87.0 ps early,
   95.3 ps late) but misses flat setup by 4.9 ps at the same input path and
-  flat hold by 0.8 ps at one scan input. Its repair passes had not
-  finished, and it is not in the flow.
+  flat hold by 0.8 ps at one scan input. Its second pass left one pin
+  over the slew limit in the flow's report; the third had not finished,
+  and the change is not in the flow.
 - The ECO's slew rounds judge pins against the limit with no margin: the
   top's worst pin is at 319.2 ps of 320. A 5 ps margin was tried and
   dropped (1,182 pins to resize, then a crash in `insert_buffer`).
