@@ -122,7 +122,7 @@ match_engine_ROUTED        := 5_4_eco
 match_engine_ECO_CLOCK_BALANCE := 1
 routed_spef = $(BUILD)/$(1)/$($(1)_ROUTED).spef
 
-ECO_MARGINS     ?= ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=2
+ECO_MARGINS     ?= ECO_SLEW_MARGIN=10 ECO_SLEW_MARGIN_PS=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=2
 
 upper = $(subst ss,SS,$(subst ff,FF,$(subst tt,TT,$(1))))
 
@@ -136,7 +136,7 @@ level_env = DESIGN=$(1) OUT=$(BUILD)/$(1) \
   place-top tile-views check-floorplan check-floorplan-selftest ci-flow \
   ci-flow-selftest ci-folder pictures check-floorplan-selftest-tile \
   check-floorplan-selftest-top clean-tile clean-top
-.PHONY: route-tile final-tile cts-top route-top eco-top final-top
+.PHONY: route-tile final-tile cts-top route-top eco-top final-top check-view-limit-selftest
 
 all: place-tile
 
@@ -298,7 +298,7 @@ define eco_repair_pass
 	  OUT_DB=$(@D)/$(2).odb OUT_SPEF=$(@D)/$(2).spef \
 	  TIMING_REPORT=$(@D)/$(2).timing.txt \
 	  $(if $($*_GRT_ADJUSTMENTS),GRT_ADJUSTMENTS="$($*_GRT_ADJUSTMENTS)") \
-	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_CLOCK_BALANCE=0 \
+	  ECO_SLEW_MARGIN=10 ECO_SLEW_MARGIN_PS=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_CLOCK_BALANCE=0 \
 	  THREADS=$(ECO_THREADS) \
 	  $(OPENROAD) -exit -threads $(ECO_THREADS) -log $(@D)/$(2).log flow/eco.tcl
 endef
@@ -345,6 +345,25 @@ $(BUILD)/match_tile/match_tile.%.lib: $(TILE_DB) $(TILE_SPEF) $(call src,flow/vi
 	$(call level_env,match_tile) IN_DB=$< IN_SPEF=$(TILE_SPEF) OUT_LIB=$@ \
 	  VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$(call upper,$*))" VIEW_MACRO_LIBS= \
 	  $(OPENROAD) -exit -threads $(THREADS) -log $(@D)/6_view_$*.log flow/views.tcl
+
+# The view's writer must refuse an input limit of 310 ps on the routed tile:
+# an edge of 310 ps at the inputs leaves first loads over the cells' 320 ps.
+VIEW_SELFTEST := $(BUILD)/checks/view_limit
+
+check-view-limit-selftest:
+	@$(call require_files,$(TILE_DB) $(TILE_SPEF))
+	rm -rf $(VIEW_SELFTEST) && mkdir -p $(VIEW_SELFTEST)
+	@if $(call level_env,match_tile) IN_DB=$(TILE_DB) IN_SPEF=$(TILE_SPEF) \
+	    OUT_LIB=$(VIEW_SELFTEST)/match_tile.ss.lib VIEW_CORNER=ss VIEW_LIBS="$(LIBS_SS)" \
+	    VIEW_MACRO_LIBS= VIEW_INPUT_MAX_TRANSITION=310 \
+	    $(OPENROAD) -exit -threads $(THREADS) -log $(VIEW_SELFTEST)/view.log flow/views.tcl \
+	    > $(VIEW_SELFTEST)/view.out 2>&1; then \
+	  echo "selftest: an input limit of 310 ps was written into the tile's view"; exit 1; fi
+	@grep 'inputs at 310 ps' $(VIEW_SELFTEST)/view.log
+	@grep -q 'an input transition of 310 ps leaves [0-9]* pins of match_tile over their slew limit' \
+	    $(VIEW_SELFTEST)/view.out || \
+	  { echo "selftest: the view stopped, but not on the input limit"; exit 1; }
+	@echo "selftest: an input limit of 310 ps was refused"
 
 # The tile's flops behind its clock pin, by the slew at that pin, from the
 # routed tile's netlist and parasitics at each corner. The top's tree and its

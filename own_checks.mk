@@ -11,6 +11,7 @@ STA       ?= sta
 FLAT_BUILD := $(BUILD)/flat
 
 .PHONY: check-flat-timing check-clock-skew check-slvt check-own-selftest \
+  check-flat-slew check-flat-slew-selftest \
   check-flat-timing-selftest check-flat-annotation-selftest \
   check-clock-skew-selftest check-slvt-selftest flat-sessions flat-force
 
@@ -89,6 +90,27 @@ check-flat-timing: flat-sessions flow/flat_report.py
 check-clock-skew: flat-sessions flow/flat_report.py
 	$(flat_report) skew $(FLAT_BUILD)/clock_skew.txt $(FLAT_BUILD)/ss $(FLAT_BUILD)/ff
 
+# Every pin flat at SS, the tiles' cells included, against its own slew limit
+# (design review K1). Arguments: folder, and a limit that lowers every other.
+flat_slew = $(call flat_require,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) \
+	  $(FLAT_TILE_SPEF) $(FLAT_SDC) $(FLAT_LIBS_ss),flat slew) && \
+	mkdir -p $(1) && rm -f $(1)/flat_slew.txt && \
+	{ FLAT_LIBS="$(FLAT_LIBS_ss)" TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_SDC=$(FLAT_SDC) \
+	  FLAT_OUT=$(1)/flat_slew.txt FLAT_SLEW_DESIGN_LIMIT=$(2) \
+	  timeout $(FLAT_TIMEOUT) $(STA) -no_init -no_splash -threads $(FLAT_THREADS) \
+	  -exit flow/flat_slew.tcl > $(1)/flat_slew.log 2>&1; status=$$?; } && \
+	if [ $$status -ne 0 ]; then grep -E '^Error' $(1)/flat_slew.log | head -5; \
+	  echo "FAIL  flat slew     the session in $(1) stopped (exit $$status)"; exit 1; fi && \
+	grep '^FLAT_SLEW \(PASS\|FAIL\)$$' $(1)/flat_slew.txt > /dev/null || \
+	  { echo "FAIL  flat slew     no verdict in $(1)/flat_slew.txt"; exit 1; }
+
+check-flat-slew: flow/flat_slew.tcl
+	@$(call flat_slew,$(FLAT_BUILD)/slew,)
+	@cat $(FLAT_BUILD)/slew/flat_slew.txt
+	@grep -q '^FLAT_SLEW PASS$$' $(FLAT_BUILD)/slew/flat_slew.txt || \
+	  { echo "FAIL  flat slew     pins over their limit, flat at SS"; exit 1; }
+
 slvt_check = $(PYTHON) flow/check_slvt.py --limit $(SLVT_LIMIT)
 
 check-slvt: flow/check_slvt.py
@@ -102,7 +124,7 @@ check-slvt: flow/check_slvt.py
 FLAT_SELFTEST := $(FLAT_BUILD)/selftest
 
 check-own-selftest: check-flat-timing-selftest check-flat-annotation-selftest \
-    check-clock-skew-selftest check-slvt-selftest
+    check-clock-skew-selftest check-slvt-selftest check-flat-slew-selftest
 	@echo "selftest: every own check failed on its faulty input"
 
 # The compute clock cut from 1111 to 1000 ps must fail setup inside the
@@ -206,3 +228,11 @@ check-slvt-selftest: flow/check_slvt.py
 	@grep -q '^FAIL  slvt share    match_tile' $(FLAT_SELFTEST)/slvt/report.log || \
 	  { echo "selftest: the SLVT tile failed, but not on the tile share"; exit 1; }
 	@echo "selftest: the SLVT tile was caught"
+
+# Every limit lowered to 250 ps must fail the flat slew check.
+check-flat-slew-selftest: flow/flat_slew.tcl
+	@$(call flat_slew,$(FLAT_SELFTEST)/slew_250,250)
+	@cat $(FLAT_SELFTEST)/slew_250/flat_slew.txt
+	@grep -q '^FLAT_SLEW FAIL$$' $(FLAT_SELFTEST)/slew_250/flat_slew.txt || \
+	  { echo "selftest: a slew limit of 250 ps was not caught"; exit 1; }
+	@echo "selftest: a slew limit of 250 ps was caught"

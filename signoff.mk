@@ -153,7 +153,8 @@ check-floorplan-final: $(BUILD)/match_tile/6_final.odb $(BUILD)/match_engine/6_f
 
 OWN_CHECKS := check-floorplan check-floorplan-final check-keep-out check-keep-out-selftest \
   check-scan-shift check-scan-shift-selftest check-reset-x check-reset-x-selftest \
-  check-flat-timing check-clock-skew check-slvt check-own-selftest \
+  check-flat-timing check-clock-skew check-flat-slew check-slvt check-own-selftest \
+  check-view-limit-selftest \
   check-handoff-readback check-handoff-readback-selftest
 
 signoff-build:

@@ -8,8 +8,9 @@
 # the nets whose pins changed or moved. The result is extracted again.
 #
 # Environment: IN_DB, IN_SPEF, OUT_DB, OUT_SPEF, TIMING_REPORT, and the
-# margins ECO_SLEW_MARGIN (percent), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN
-# (ps), besides the level settings that route.tcl reads.
+# margins ECO_SLEW_MARGIN (percent, for repair_design), ECO_SLEW_MARGIN_PS
+# (for the slew rounds), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), besides
+# the level settings that route.tcl reads.
 
 set_thread_count $::env(THREADS)
 
@@ -142,22 +143,37 @@ est::set_parasitics_src detailed_routing
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
 eco_summary "after slew repair"
 
-# repair_design leaves pins over the limit where the extraction reads more
-# than its estimate (long nets on M2 and M3). Their drivers are made one size
-# stronger, or, where the driver is a flop, a macro or a tile, the net gets a
-# buffer at its driver, for a few rounds.
+# repair_design leaves pins over the limit, or just under it, where the
+# extraction reads more than its estimate (long nets on M2 and M3). Every pin
+# within ECO_SLEW_MARGIN_PS of its own limit (the cells' 320 ps, an SRAM's
+# 227 ps, a tile input's 290 ps) has its driver made one size stronger, or,
+# where the driver is a flop, a macro or a tile, the net gets a buffer at its
+# driver, for a few rounds. The margin is the one derived in the
+# specification, section 11.4, for a metal ECO or re-extraction after this.
 proc slew_violators {} {
   set pins {}
-  # report_check_types prints and returns nothing, so it goes through a file
+  set margin $::env(ECO_SLEW_MARGIN_PS)
+  # report_check_types prints and returns nothing, so it goes through a
+  # file; without -violators it lists the pins by slack, the worst first
   set file $::env(OUT)/5_3_eco.slew.rpt
-  report_check_types -max_slew -violators > $file
+  report_check_types -max_slew -max_count 20000 > $file
   set handle [open $file r]
   set text [read $handle]
   close $handle
+  set listed 0
   foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      dict set pins $name 1
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-?[0-9.]+) \((?:VIOLATED|MET)\)} $line -> name slack]} {
+      incr listed
+      if {$slack < $margin} {
+        dict set pins $name 1
+      }
     }
+  }
+  if {$listed == 0} {
+    error "no slew check read from $file"
+  }
+  if {[dict size $pins] == $listed} {
+    error "all $listed listed pins lie within the slew margin; list more than that"
   }
   dict keys $pins
 }
@@ -187,7 +203,7 @@ proc fix_slews {} {
   set block [ord::get_db_block]
   for {set round 0} {$round < 4} {incr round} {
     set violators [slew_violators]
-    puts "eco: slew round $round, [llength $violators] pins over the limit"
+    puts "eco: slew round $round, [llength $violators] pins over the limit less $::env(ECO_SLEW_MARGIN_PS) ps"
     if {$violators eq {}} { break }
     set done [dict create]
     foreach name $violators {

@@ -58,6 +58,70 @@ write_timing_model -library_name ${design}_$::env(VIEW_CORNER) \
 set handle [open $::env(OUT_LIB) r]
 set view [read $handle]
 close $handle
+
+# ----------------------------------------------------------------------------
+# Transition limit at the inputs
+# ----------------------------------------------------------------------------
+
+# A view carries no transition limit on its inputs of its own, so the next
+# level's repair and sign-off would judge no slew at them, while the wire
+# inside the level adds to the slew at its first loads (design review K1).
+# The tile's inputs get a limit of 290 ps: on the routed tile the wire from a
+# pin to its first loads adds at most 14.3 ps at SS and 14.5 ps at FF, so
+# those loads stay at 304.5 ps or less, 15.5 ps inside the cells' 320 ps
+# (specification, section 11.4). Every input of the view gets the limit, once
+# this session has shown that an edge of that transition at every input
+# leaves every pin inside the level within its own limit.
+# VIEW_INPUT_MAX_TRANSITION overrides the table (the self-test gives one that
+# must fail). The model above was written first, from ideal input edges, so
+# its arcs do not change.
+set input_limits [dict create match_tile 290]
+set limit ""
+if {[dict exists $input_limits $design]} {
+  set limit [dict get $input_limits $design]
+}
+if {[info exists ::env(VIEW_INPUT_MAX_TRANSITION)]} {
+  set limit $::env(VIEW_INPUT_MAX_TRANSITION)
+}
+if {$limit ne ""} {
+  set_input_transition $limit [all_inputs]
+  set worst 0.0
+  set worst_pin ""
+  set loads 0
+  foreach port [get_ports -filter "direction == input"] {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net eq ""} { continue }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      incr loads
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin "[get_full_name $pin] behind [get_full_name $port]"
+      }
+    }
+  }
+  if {$loads == 0} {
+    error "no loads found on the inputs of $design"
+  }
+  set file [file rootname $::env(OUT_LIB)].input_slew.rpt
+  report_check_types -max_slew -violators > $file
+  set handle [open $file r]
+  set over [regexp -all -line {\(VIOLATED\)} [read $handle]]
+  close $handle
+  puts [format "%s inputs at %s ps: %d first loads, worst %.1f ps at %s, %d pins over their limit" \
+    $design $limit $loads $worst $worst_pin $over]
+  if {$over > 0} {
+    error "an input transition of $limit ps leaves $over pins of $design over their slew limit (see $file)"
+  }
+  set count [regsub -all {(\n(\s*)direction : input;)} $view "\\1\n\\2max_transition : $limit;" view]
+  if {$count == 0} {
+    error "no input pin found in $::env(OUT_LIB)"
+  }
+  set handle [open $::env(OUT_LIB) w]
+  puts -nonewline $handle $view
+  close $handle
+  puts "$design view: max_transition $limit ps on $count input groups"
+}
 set groups [regexp -all {timing_type : (?:min|max)_clock_tree_path;} $view]
 if {$groups < 2} {
   error "expected clock tree path groups in $::env(OUT_LIB), found $groups"
