@@ -160,9 +160,14 @@ OWN_CHECKS := check-floorplan check-floorplan-final check-keep-out check-keep-ou
 signoff-build:
 	$(MAKE) --no-print-directory final-tile tile-views final-top handoff
 
-# One level's run, its verdict line kept; only SIGNOFF PASS counts
+# One level's run, its verdict line kept; only SIGNOFF PASS counts. After a
+# change that moves the main figures (cell area, slack), the full run is
+# made with SIGNOFF_RUN_ARGS=--record, which renews runs/signoff.csv; that
+# file is then committed, and every later run is judged against it.
+SIGNOFF_RUN_ARGS ?=
+
 signoff-run-%:
-	@$(SIGNOFF) run signoff/$*.toml > $(BUILD)/signoff.$*.log 2>&1; \
+	@$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_RUN_ARGS) > $(BUILD)/signoff.$*.log 2>&1; \
 	verdict=$$(tail -n 1 $(BUILD)/signoff.$*.log); \
 	echo "$*: $$verdict"; \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
