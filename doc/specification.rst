@@ -792,7 +792,7 @@ placement                  15%             10%             both
 after the clock tree       15%             10%             both
 after the clock tree       30%             20%             top, again
 global route               15%             10%             both
-ECO on the routed top      10%, then 0     10%             top
+ECO on the routed top      10%, then 10 ps 10%             top
 =========================  ==============  ==============  =================
 
 At the top, a net repaired to 30% under the limit (224 ps) extracts at up to
@@ -801,14 +801,33 @@ estimated below 200 ps reach up to 2.18 times their estimate (design review
 K7), but none of them extracted above 293 ps on R02, so the worst pin at
 sign-off is reported on each run to show the margin.
 
-The tile's timing views carry no transition limit on their inputs, so
-neither the top's repair nor its sign-off judges the slew at a tile pin,
-which the end of a long broadcast net sets. Flat at SS on R02, 1,051 pins
-inside the tiles read over 320 ps, up to 677 ps behind ``key_data[2]``
-(design review K1). Flat timing covers the delay of those paths, but the
-limit is not met there, and the item is open. The
-tile's placement margin already left its worst pin at 276 ps (S09, 44 ps of
-margin), so the tile keeps 15%. The capacitance limits hold by a wide
+The ECO's slew rounds, after its own repair_design, take every pin within
+10 ps of its own limit (320 ps on the cells, 227 ps on the SRAMs' pins,
+290 ps on the tiles' inputs) and make its driver one size stronger or
+buffer it. On E05 the flow's extraction and sign-off's read the worst pin
+alike (``place5564/Y``, 319.37 and 319.4 ps), so the 10 ps are not for the
+flow's own error but for what follows it: a metal ECO, or another
+extraction at chip integration.
+
+Until commit f95cd88 the tile's timing views carried no transition limit on
+their inputs, so neither the top's repair nor its sign-off judged the slew
+at a tile pin, which the end of a long broadcast net sets. Flat at SS on
+R02, 1,051 pins inside the tiles read over 320 ps, up to 677 ps behind
+``key_data[2]``; on E05, 863, up to 605.2 ps (design review K1). Each input
+of the views now carries a limit of 290 ps. On the routed tile, an edge of
+one transition at every input reaches the first loads at most 14.3 ps
+slower at SS and 14.5 ps at FF (the pin's wire inside the tile), so 290 ps
+at a pin leaves those loads at 304.5 ps at most, 15.5 ps inside the cells'
+320 ps. The view's writer (flow/views.tcl) shows this in each corner's
+session before it writes the limit, and refuses a limit that fails it: at
+310 ps two loads read 324.3 ps (``make check-view-limit-selftest``).
+Flat, ``check-flat-slew`` judges every pin of the top's and the tiles'
+cells against its own limit. The views' setup and hold arcs stay those of
+an ideal input edge; flat timing, with the real edges, covers the
+difference.
+
+The tile's placement margin already left its worst pin at 276 ps (S09, 44
+ps of margin), so the tile keeps 15%. The capacitance limits hold by a wide
 margin at both levels (worst top output at 11.3 of 23.0 fF in S10).
 
 12. Design review
