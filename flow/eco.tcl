@@ -236,7 +236,11 @@ proc fix_slews {} {
 fix_slews
 eco_summary "after the slew rounds"
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+# Buffer removal is left out. Removing a repeater merges two nets, and on
+# run R03 the incremental global route did not hold one of them (GRT-0013 on
+# net2656, a repeater net in front of a tile's scan input), which stopped
+# the pass.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 eco_summary "after setup repair"
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
