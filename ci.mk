@@ -20,8 +20,8 @@ ci-flow-all: ci-model ci-handoff-tools check-make-stamps ci-reset-x ci-flow ci-f
 ci-model:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTEST) -q -p no:cacheprovider model
 
-# The manifest, the generated tables and the read-back's parsing, on small
-# inputs of their own
+# The manifest, the keep-out cut of the abstract, the generated tables and the
+# read-back's parsing, on small inputs of their own
 ci-handoff-tools:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTEST) -q -p no:cacheprovider flow/test_handoff_tools.py
 

@@ -66,12 +66,18 @@ $(HANDOFF)/match_tile/match_tile.%.lib: $$(call handoff_built,$(BUILD)/match_til
 	cp $(BUILD)/match_tile/match_tile.$*.lib $@
 
 # The top's abstract keeps the tool's own obstructions, since nothing routes
-# over it at a further level.
-$(HANDOFF)/match_engine/match_engine.lef: $(call handoff_built,$(BUILD)/match_engine/6_final.odb)
+# over it at a further level. They cover the whole core, so the monitor's
+# keep-out is cut out of them on M1 to M5 and the implant layers, where the
+# final DEF's blockages put it, for the monitor to be placed there.
+$(HANDOFF)/match_engine/match_engine.lef: $(call handoff_built,$(BUILD)/match_engine/6_final.odb) \
+    $(call src,flow/lef_keep_out.py)
 	mkdir -p $(@D)
-	printf '%s\n' "read_db $(BUILD)/match_engine/6_final.odb" "write_abstract_lef -bloat_occupied_layers $@" \
+	printf '%s\n' "read_db $(BUILD)/match_engine/6_final.odb" "write_abstract_lef -bloat_occupied_layers $@.bloated" \
 	  | $(OPENROAD) -no_init -exit -threads $(THREADS) > $(@D)/lef.log 2>&1 \
 	  || { cat $(@D)/lef.log; exit 1; }
+	$(PYTHON) flow/lef_keep_out.py $@.bloated --def $(BUILD)/match_engine/6_final.def \
+	  --tech-lef $(TECH_LEF) -o $@
+	rm $@.bloated
 
 # One corner a session, like the tile's views
 $(HANDOFF)/match_engine/match_engine.%.lib: \

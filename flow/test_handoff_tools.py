@@ -10,10 +10,12 @@ import sys
 import pytest
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "..", "tests", "cases")
 sys.path.insert(0, HERE)
 
 import check_handoff_readback  # noqa: E402
 import handoff_manifest  # noqa: E402
+import lef_keep_out  # noqa: E402
 import lef_pin_table  # noqa: E402
 import lib_port_table  # noqa: E402
 
@@ -202,3 +204,60 @@ def test_readback_wrapper_and_arcs(tmp_path):
     arcs.write_text("p clk sideways\n")
     with pytest.raises(SystemExit):
         check_handoff_readback.read_arcs(str(arcs))
+
+
+def keep_out_run(lef, def_file, output):
+    script = os.path.join(HERE, "lef_keep_out.py")
+    return subprocess.run([sys.executable, script, os.path.join(CASES, lef), "--def",
+                           os.path.join(CASES, def_file), "--tech-lef", os.path.join(CASES, "keep_out_tech.lef"),
+                           "-o", str(output)], capture_output=True, text=True)
+
+
+def test_keep_out_cut_from_blocked_and_implant_layers(tmp_path):
+    output = tmp_path / "top.lef"
+    run = keep_out_run("keep_out_abstract.lef", "keep_out.def", output)
+    assert run.returncode == 0, run.stderr
+    assert "opened on LVTN, M1, M2, M3" in run.stdout
+    _, _, _, pins, obstructions = lef_pin_table.parse(str(output))
+    assert [pin["name"] for pin in pins] == ["clk"]
+    square = (28.333, 20, 38.333, 30)
+    for layer in ("LVTN", "M1", "M2", "M3"):
+        boxes = [box[1:] for box in obstructions if box[0] == layer]
+        assert len(boxes) == 4
+        assert not any(x0 < square[2] and x1 > square[0] and y0 < square[3] and y1 > square[1]
+                       for x0, y0, x1, y1 in boxes)
+        area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in boxes)
+        assert area == pytest.approx((97.3 - 2.7) * 48.1 - 100)
+    # M4's routing blockage lies elsewhere, so its obstruction stays whole
+    assert [box[1:] for box in obstructions if box[0] == "M4"] == [(2.7, 0, 97.3, 48.1)]
+
+
+@pytest.mark.parametrize("lef, def_file, message", [
+    ("keep_out_no_obs.lef", "keep_out.def", "has no OBS"),
+    ("keep_out_abstract.lef", "keep_out_soft_only.def", "no keep-out"),
+    ("keep_out_split.lef", "keep_out.def", "on M3 covers only part of the keep-out"),
+])
+def test_keep_out_refuses_bad_inputs(tmp_path, lef, def_file, message):
+    output = tmp_path / "top.lef"
+    run = keep_out_run(lef, def_file, output)
+    assert run.returncode == 1
+    assert message in run.stderr
+    assert not output.exists()
+
+
+def test_keep_out_refuses_an_unread_obs_line(tmp_path):
+    text = open(os.path.join(CASES, "keep_out_abstract.lef")).read()
+    bad = tmp_path / "bad.lef"
+    bad.write_text(text.replace("    LAYER M2 ;", "    LAYER M2 SPACING 0.1 ;"))
+    with pytest.raises(lef_keep_out.Refused, match="cannot be read"):
+        lef_keep_out.open_keep_out(str(bad), os.path.join(CASES, "keep_out.def"),
+                                   os.path.join(CASES, "keep_out_tech.lef"))
+
+
+def test_keep_out_refuses_an_abstract_already_opened(tmp_path):
+    opened = tmp_path / "opened.lef"
+    assert keep_out_run("keep_out_abstract.lef", "keep_out.def", opened).returncode == 0
+    with pytest.raises(lef_keep_out.Refused, match="no OBS rectangle on LVTN contains"):
+        lef_keep_out.open_keep_out(str(opened), os.path.join(CASES, "keep_out.def"),
+                                   os.path.join(CASES, "keep_out_tech.lef"))
+

@@ -1,0 +1,34 @@
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO match_engine
+  FOREIGN match_engine 0 0 ;
+  CLASS BLOCK ;
+  SIZE 100 BY 50 ;
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  50.0 0 50.024 0.3 ;
+    END
+  END clk
+  OBS
+    LAYER LVTN ;
+     RECT  2.7 0 97.3 48.1 ;
+    LAYER M1 ;
+     RECT  2.7 0 97.3 48.1 ;
+    LAYER M2 ;
+     RECT  2.7 0 97.3 48.1 ;
+    LAYER M3 ;
+     RECT  2.7 0 97.3 25 ;
+     RECT  2.7 25 97.3 48.1 ;
+    LAYER M4 ;
+     RECT  2.7 0 97.3 48.1 ;
+  END
+END match_engine
+END LIBRARY
