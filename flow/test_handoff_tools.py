@@ -261,3 +261,14 @@ def test_keep_out_refuses_an_abstract_already_opened(tmp_path):
         lef_keep_out.open_keep_out(str(opened), os.path.join(CASES, "keep_out.def"),
                                    os.path.join(CASES, "keep_out_tech.lef"))
 
+
+def test_pin_table_lists_the_rectangles_around_the_keep_out(tmp_path):
+    output = tmp_path / "top.lef"
+    assert keep_out_run("keep_out_abstract.lef", "keep_out.def", output).returncode == 0
+    lines = lef_pin_table.generate(str(output), "a test LEF").splitlines()
+    rows = [line for line in lines if line.startswith(("LVTN", "M4"))]
+    assert rows[0].split("  ")[0] == "LVTN, M1 to M3"
+    assert [row.split("  ", 1)[1].strip() for row in rows[:4]] == [
+        "2.7 0 to 97.3 20", "2.7 20 to 28.333 30", "38.333 20 to 97.3 30", "2.7 30 to 97.3 48.1"]
+    assert rows[4].split() == ["M4", "2.7", "0", "to", "97.3", "48.1"]
+    assert lef_pin_table.layer_list(["LVTN", "M1", "M2", "M6", "M7", "M8", "M9"]) == "LVTN, M1, M2, M6 to M9"
