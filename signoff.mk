@@ -300,7 +300,8 @@ INTEGRATION_SOURCE ?= run E05
 .PHONY: integration-tables check-integration-tables
 
 integration_tables = $(PYTHON) flow/lef_pin_table.py $(HANDOFF)/match_engine/match_engine.lef \
-	  --source "the top's hand-off LEF of $(INTEGRATION_SOURCE)" --doc $(INTEGRATION_DOC) $(1) && \
+	  --source "the top's hand-off LEF of $(INTEGRATION_SOURCE) with the keep-out opened by flow/lef_keep_out.py" \
+	  --doc $(INTEGRATION_DOC) $(1) && \
 	$(PYTHON) flow/lib_port_table.py --ss $(HANDOFF)/match_engine/match_engine.ss.lib \
 	  --ff $(HANDOFF)/match_engine/match_engine.ff.lib \
 	  --source "the top's hand-off Liberty views of $(INTEGRATION_SOURCE)" --doc $(INTEGRATION_DOC) $(1)
