@@ -60,6 +60,129 @@ set view [read $handle]
 close $handle
 
 # ----------------------------------------------------------------------------
+# Clock tree path groups
+# ----------------------------------------------------------------------------
+
+# write_timing_model picks the earliest and latest sink of a clock by the
+# whole latency, a macro's own clock tree path included, but writes only the
+# network latency up to that sink. When a tile's clock pin sets the extreme,
+# the tile's internal latency is lost (at FF on E05 the max fell 105 ps under
+# the min). Every value is written again as the latency that the timer
+# reports with the macros' internal latency, less the source latency, which
+# the writer leaves out too.
+# Groups of a view with the place of each value
+proc tree_groups {view} {
+  set pattern {pin\("([^"]+)"\)|timing_sense : (\w+);\s*timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]*)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([^"]*)"\);}
+  set groups {}
+  set pin ""
+  foreach {whole name sense bound rise fall} [regexp -all -inline -indices $pattern $view] {
+    if {[lindex $name 0] >= 0} {
+      set pin [string range $view {*}$name]
+      continue
+    }
+    lappend groups [dict create pin $pin sense [string range $view {*}$sense] \
+      bound [string range $view {*}$bound] \
+      rise [list $rise [string range $view {*}$rise]] fall [list $fall [string range $view {*}$fall]]]
+  }
+  set headers [regexp -all {timing_type : (?:min|max)_clock_tree_path;} $view]
+  if {$headers != [llength $groups]} {
+    error "$headers clock tree path groups in $::env(OUT_LIB), [llength $groups] of them readable"
+  }
+  return $groups
+}
+
+set file [file rootname $::env(OUT_LIB)].clock_latency.rpt
+report_clock_latency -include_internal_latency -digits 5 > $file
+set handle [open $file r]
+set report [read $handle]
+close $handle
+
+# Latency by clock, edge at the source, edge at the sink and bound
+set latencies [dict create]
+set clock ""
+set edges ""
+set source ""
+foreach line [split $report \n] {
+  if {[regexp {^Clock (\S+)$} $line -> clock]} {
+    set edges ""
+  } elseif {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+    set edges [list $from $to]
+    set source ""
+  } elseif {[regexp {^\s*(\S+)\s+(\S+) source latency$} $line -> early late]} {
+    set source [list $early $late]
+  } elseif {[regexp {^\s*(\S+)\s+(\S+) latency$} $line -> early late]} {
+    if {$clock eq "" || $edges eq "" || $source eq ""
+        || ![string is double -strict $early] || ![string is double -strict $late]} {
+      error "unreadable latency in $file: $line"
+    }
+    dict set latencies $clock $edges min [expr {$early - [lindex $source 0]}]
+    dict set latencies $clock $edges max [expr {$late - [lindex $source 1]}]
+  }
+}
+
+# The writer gives groups only to a port with one clock, so a port that two
+# clocks share is never looked up.
+set pin_latencies [dict create]
+dict for {clock edges} $latencies {
+  foreach source [get_property [get_clocks $clock] sources] {
+    dict set pin_latencies [get_full_name $source] $edges
+  }
+}
+
+# VIEW_CLOCK_TREE_AS_WRITTEN keeps the writer's values, so that the check
+# below can be seen to refuse them (E05's FF view).
+set as_written [expr {[info exists ::env(VIEW_CLOCK_TREE_AS_WRITTEN)] && $::env(VIEW_CLOCK_TREE_AS_WRITTEN)}]
+if {!$as_written} {
+  foreach group [lreverse [tree_groups $view]] {
+    set pin [dict get $group pin]
+    set sense [dict get $group sense]
+    set bound [dict get $group bound]
+    foreach edge {fall rise} {
+      lassign [dict get $group $edge] range old
+      switch $sense {
+        positive_unate { set from $edge }
+        negative_unate { set from [expr {$edge eq "rise" ? "fall" : "rise"}] }
+        default { error "clock tree path of $pin with timing sense $sense" }
+      }
+      if {![dict exists $pin_latencies $pin [list $from $edge] $bound]} {
+        error "no $bound latency $from to $edge for clock pin $pin in $file"
+      }
+      set new [dict get $pin_latencies $pin [list $from $edge] $bound]
+      if {![string is double -strict $old] || $new < $old - 0.001} {
+        error "$bound latency $from to $edge of $pin reads $new ps, the writer gave $old ps"
+      }
+      set view [string replace $view {*}$range [format %.5f $new]]
+      puts [format "%s %s %s clock tree path %s to %s: %s ps, written %s ps" \
+        $design $pin $bound $from $edge [format %.5f $new] $old]
+    }
+  }
+  set handle [open $::env(OUT_LIB) w]
+  puts -nonewline $handle $view
+  close $handle
+}
+
+# Every clock tree path's min must be at or under its max
+set bounds [dict create]
+foreach group [tree_groups $view] {
+  foreach edge {rise fall} {
+    set value [lindex [dict get $group $edge] 1]
+    set key "[dict get $group pin] [dict get $group sense] $edge"
+    if {![string is double -strict $value]} {
+      error "unreadable [dict get $group bound] clock tree path $key in $::env(OUT_LIB): '$value'"
+    }
+    dict set bounds $key [dict get $group bound] $value
+  }
+}
+dict for {key pair} $bounds {
+  if {![dict exists $pair min] || ![dict exists $pair max]} {
+    error "clock tree path $key in $::env(OUT_LIB) lacks its min or max"
+  }
+  if {[dict get $pair min] > [dict get $pair max]} {
+    error "clock tree path $key in $::env(OUT_LIB): min [dict get $pair min] ps above max [dict get $pair max] ps"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Transition limit at the inputs
 # ----------------------------------------------------------------------------
 
