@@ -318,7 +318,19 @@ proc eco_clock::balance {} {
     if {$mean < $top_mean - $::eco_clock::early_tolerance} {
       puts [format "eco_clock: leaf %s, %d sinks, mean %.1f ps (top %.1f)" \
         $name $count $mean $top_mean]
-      if {[string match BUF* [[$leaf getMaster] getName]]} {
+      set output [[lindex $members 0] getNet]
+      set others 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $members $iterm] < 0} { incr others }
+      }
+      if {$others > 0} {
+        # A repeater that also feeds other leaves gets the delay behind it,
+        # for its own registers only. On R03 a delay ahead of wire10285, for
+        # its one register, made the west channel's leaf behind it the latest
+        # of the top by 27 ps.
+        delay_net $output [location_of $leaf] \
+          [list eco_clock::gap_to $members $top_mean] 10.0 4 $members
+      } elseif {[string match BUF* [[$leaf getMaster] getName]]} {
         set input [$leaf findITerm A]
         delay_net [$input getNet] [location_of $leaf] \
           [list eco_clock::gap_to $members $top_mean] 10.0 4 [list $input]
