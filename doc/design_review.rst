@@ -263,10 +263,10 @@ margins. Names such as clock.corners are the cases of
 ====  ========  ===============================  ===========================  ========================  ================
 ID    Severity  Failing case                     Fix                          Covered by                Status
 ====  ========  ===============================  ===========================  ========================  ================
-K1    high      Not from these changes, but      A slew limit at the tile     ``check-review-clock``    fails
-                against section 11.4, which      pins, in the view or the     on R02
-                limits every pin to 320 ps. The  top's constraints, repaired  (slew.flat_tile_inputs)
-                tile view carries no             at the top, and a flat slew
+K1    high      Not from these changes, but      A slew limit at the tile     ``check-flat-slew``       passes on R03
+                against section 11.4, which      pins, in the view or the     on R03, 0 pins over       (290 ps limit
+                limits every pin to 320 ps. The  top's constraints, repaired  (on R02                   in the tile
+                tile view carries no             at the top, and a flat slew  slew.flat_tile_inputs)    views, f95cd88)
                 max_transition, so neither the   check among the own checks.
                 top's repair nor sign-off
                 judges a tile input. Flat at SS
@@ -389,8 +389,13 @@ The first ECO pass of run E05 found one more fault of the retap, which K2
 foresaw in part: the tree buffer ``clkbuf_5_31__f_clk_regs`` was left
 driving nothing once every chain below it had moved up, and flat timing
 counted its net as unannotated. The balance now removes clock buffers that
-drive nothing. K1, K2 and K3 stay open, since each needs the top to be
-built again from placement (K1) or from the tree stage (K2, K3): the tile
-views or the top's constraints need a transition limit at the tile inputs,
-and the retap must move each chain once, judged on all the leaves below it,
-with the repeater spacing kept.
+drive nothing. K1, K2 and K3 stayed open until the top was built again
+from placement. Run R03 did so: the tile views carry a 290 ps transition
+limit on every input (f95cd88, specification section 11.4), and flat no
+pin of the top or the tiles reads over its limit (``check-flat-slew``, the
+top's worst pin 291.7 ps, the tiles' 276.2 ps), which closes K1. R03's tree
+was built by the retap that judges each chain once (T05's script); it moved
+three chains and removed one emptied branch buffer. The flat skew of R03
+misses by 1.7 ps for a cause in the ECO's balance, not in the retap
+(runs/r03_clean_signoff.rst, section 6), so K2 and K3 are not yet shown
+closed by a passing run.

@@ -731,6 +731,21 @@ the balance estimated the top's registers 25 ps later than flat timing
 found them (704.4 against 679.4 ps mean) and the west tiles 17 ps after the
 east tiles, where it estimated 8 ps.
 
+On run R03, the top built again with the tiles' input transition limit,
+the late insertion delay at SS is 675.3 to 777.0 ps on the top's
+registers, 696.3 to 744.8 ps on the SRAM clock pins, 407.7 to 420.1 ps on
+the tile clock inputs and 696.8 to 752.8 ps on the tile flops (at FF 361.7
+to 424.0, 373.6 to 403.6, 233.1 to 241.3 and 387.9 to 425.4 ps, with a late
+skew of 63.7 ps). The late skew over the registers at SS is 101.7 ps (early
+95.2 ps), a miss of 1.7 ps. The
+four latest registers sit on the west channel's leaf behind the repeater
+``wire10285``, and the balance had put a delay ahead of that repeater for
+the one register that it drives itself, which delayed the leaf behind it
+too. The balance now puts such a delay behind the repeater, for that
+repeater's own registers only (commit 7e484ab); on R03's routed top it
+then estimates the top's registers at 692.8 to 752.6 ps, against 692.8 to
+790.5 ps before (runs/r03_clean_signoff.rst, section 6).
+
 11. Budgets
 ===========
 
@@ -792,7 +807,7 @@ placement                  15%             10%             both
 after the clock tree       15%             10%             both
 after the clock tree       30%             20%             top, again
 global route               15%             10%             both
-ECO on the routed top      10%, then 10 ps 10%             top
+ECO on the routed top      10%, 10 ps      10%             top
 =========================  ==============  ==============  =================
 
 At the top, a net repaired to 30% under the limit (224 ps) extracts at up to
@@ -822,7 +837,8 @@ at a pin leaves those loads at 304.5 ps at most, 15.5 ps inside the cells'
 session before it writes the limit, and refuses a limit that fails it: at
 310 ps two loads read 324.3 ps (``make check-view-limit-selftest``).
 Flat, ``check-flat-slew`` judges every pin of the top's and the tiles'
-cells against its own limit. The views' setup and hold arcs stay those of
+cells against its own limit. On run R03 no pin is over it: the top's worst
+is 291.7 ps (28.3 ps of margin) and the tiles' 276.2 ps (43.8 ps). The views' setup and hold arcs stay those of
 an ideal input edge; flat timing, with the real edges, covers the
 difference.
 

@@ -70,6 +70,15 @@ S11   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,
 S12   match_engine  sign-off   +26.8     \-        +4.3      \-        pass   n/a          c6bffcd  p14_closure
 S13   match_engine  sign-off   +26.8     \-        +4.3      \-        pass   n/a          4704f34  p14_closure
 T05   match_engine  tree       +4.2      0         +5.4      \-        \-     62,650       scratch  p14_closure
+R03   both          make       \-        \-        \-        \-        \-     \-           ba2a29c  r03_clean_signoff
+S14   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        ba2a29c  r03_clean_signoff
+P15   match_engine  placement  +19.6     0         +3.3      n/a       n/a    62,562       60c86d2  r03_clean_signoff
+P15   match_engine  tree       +4.9      0         +6.0      \-        \-     62,825       60c86d2  r03_clean_signoff
+P15   match_engine  groute     +1.0      0         +3.7      0         \-     62,864       60c86d2  r03_clean_signoff
+P15   match_engine  route      -14.8     -21.2     -4.8      \-        0      62,864       60c86d2  r03_clean_signoff
+E06   match_engine  ECO        +16.4     0         +3.3      \-        0      n/a          ba2a29c  r03_clean_signoff
+S15   match_engine  sign-off   +24.1     \-        +4.5      \-        pass   n/a          ba2a29c  r03_clean_signoff
+T06   match_engine  ECO        \-        \-        \-        \-        \-     n/a          scratch  r03_clean_signoff
 ====  ============  =========  ========  ========  ========  ========  =====  ===========  =======  ===============
 
 Area is the placed cell area (standard cells; at the top also the tiles and
@@ -78,22 +87,26 @@ SRAMs as macros). P03 and P05 are the current placed databases.
 2. Current state
 ================
 
-The engine is not signed off yet. The tile gives SIGNOFF PASS on the
-databases of run R02 (S11, with the die-area goal). The top was built again
-with the stream slice (RTL change ef213d4) and the clock and slew changes of
-commit beb097a (P14) and taken through two ECO passes (E05). Its sign-off
-run S12 passed 29 groups and failed record only, on figures recorded for
-R02; they were recorded again, and the repeated run S13 gives SIGNOFF PASS
-with 30 groups. Every own check passes on E05, flat timing and flat skew
-among them. The slew at the tiles'
-inputs is not judged by any check (signoff/pending, ``flat_slew``), and no
-``make signoff`` from a clean checkout has run on these changes.
+The engine is not signed off. The last full run, R03, built both levels
+with the tiles' 290 ps input transition limit and the ECO's 10 ps slew
+margin: from a clean checkout of commit 60c86d2 up to the top's routing,
+and, after the first ECO pass stopped on a router error (GRT-0013), from
+the ECO on in the same build at commit ba2a29c. The tile gives SIGNOFF PASS
+(S14, bit-identical to R02's tile), and the top gives SIGNOFF PASS (S15, 29
+groups). Of the own checks, flat slew now passes (design review K1 closed), while flat
+clock skew misses by 1.7 ps (late, at SS) and flat setup by 10.7 ps (scan
+inputs into the east tiles); both are in signoff/pending with their causes,
+and the skew's cause is fixed in commit 7e484ab (trial T06), after the run.
 
 - match_tile: 24,140 cells after routing, 61.3% utilization (58.1% placed) on
   a 53.4 x 104.8 um die, sign-off setup +18.5 ps and hold +1.3 ps, no SLVT.
-- match_engine: die 453.6 x 226.8 um, sign-off setup +26.8 ps and hold
-  +4.3 ps, worst pin slew 319.4 ps, flat skew of the compute clock 79.2 ps
-  early and 89.7 ps late at SS.
+- match_engine (R03): die 453.6 x 226.8 um, sign-off setup +24.1 ps and
+  hold +4.5 ps (S15), worst pin slew 287.3 ps, flat skew of the compute
+  clock 95.2 ps early and 101.7 ps late at SS.
+
+E05 with S13 remains the last routed top that passed every own check
+(section 1); it predates the tile input limit, so 863 pins inside its tiles
+read over 320 ps flat.
 
 For the ECO runs the WNS and hold columns give the flow's own timing on its
 extraction with ``scan_en`` held at 0; S05 ran only slack, electrical and
@@ -138,6 +151,14 @@ SLVT share               every RVT cell of the tile renamed   tile fails at 81.5
                          to SLVT
 mutant proofs            reset of ``stage_valid[9]`` lost in  ``FAIL  lane_valid_reset``, state-out chain
                          a copy of the lane                   output differs at step 24
+view input limit         a limit of 310 ps on the routed      refused, two first loads at 324.3 ps
+                         tile's inputs                        (``make check-view-limit-selftest``)
+flat slew                every limit lowered to 250 ps; and   fails with 171 top and 1,829 tile pins over;
+                         E05's databases as they are          E05 fails with 863 tile pins, up to 605.2 ps
+view clock tree groups   E05's FF view with the writer's      refused, min 314.3 ps above max 209.2 ps
+                         values kept
+abstract keep-out        a LEF without OBS, a DEF without     each refused with its message (pytest cases
+                         the keep-out, a partial cover        in flow/test_handoff_tools.py)
 =======================  ===================================  ==============================================
 
 The ci-flow, scan shift and reset X self-tests run in every CI run; the

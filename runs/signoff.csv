@@ -1,20 +1,20 @@
 name,figure,value
-match_engine,bench_cycles,132492
+match_engine,bench_cycles,132493
 match_engine,bench_pairs_per_cycle,7.91
-match_engine,cell_area_um2,3650.63
+match_engine,cell_area_um2,3860.96
 match_engine,core_area_um2,99231.5
 match_engine,die_area_um2,102876
 match_engine,excepted_endpoints,956
 match_engine,exceptions,16
-match_engine,hold_slack_ns,0.004284
+match_engine,hold_slack_ns,0.004532
 match_engine,max_delays_ns,11.111
 match_engine,period_ns,1.111
-match_engine,power_mw,139.062
-match_engine,setup_slack_ns,0.026804
-match_engine,synth_cells,23529
+match_engine,power_mw,140.12
+match_engine,setup_slack_ns,0.024098
+match_engine,synth_cells,23821
 match_engine,timed_endpoints,26221
-match_engine,wire_length_um,450735
-match_tile,bench_cycles,132492
+match_engine,wire_length_um,467646
+match_tile,bench_cycles,132493
 match_tile,bench_pairs_per_cycle,7.91
 match_tile,cell_area_um2,3192.01
 match_tile,core_area_um2,5257.84
@@ -23,7 +23,7 @@ match_tile,excepted_endpoints,0
 match_tile,exceptions,2
 match_tile,hold_slack_ns,0.001274
 match_tile,period_ns,1.111
-match_tile,power_mw,10.4152
+match_tile,power_mw,10.4151
 match_tile,setup_slack_ns,0.018531
 match_tile,synth_cells,21863
 match_tile,timed_endpoints,9528
