@@ -129,26 +129,19 @@ check-flat-timing                  fail         setup -10.7 ps at SS (``scan_in[
 check-clock-skew                   fail         SS 95.2 ps early, 101.7 ps late; FF 57.7
                                                 and 63.7 ps
 check-flat-slew                    pass         0 pins over; top 291.7 ps, tiles 276.2 ps
-check-slvt                         not run
+check-slvt                         pass         0% at both levels (211,003 cells)
 check-own-selftest                 not run
 check-view-limit-selftest          not run
 check-handoff-readback             not run
 check-handoff-readback-selftest    not run
 =================================  ===========  ==============================================
 
-The flat timing, clock skew and flat slew rows are from sessions of the
-committed scripts (flow/flat_timing.tcl, flow/flat_report.py,
-flow/flat_slew.tcl) started by hand on the run's final databases while
-make signoff was still at its earlier own checks, with the inputs that
-make passes. The rows marked not run had not run when this record
-was written; make signoff was still at the flat timing check, so its own
-verdict line is not in this record.
-
-The flat slew check closes design review K1: on E05, before the limit,
-863 pins inside the tiles read over 320 ps flat, up to 605.2 ps; on R03
-none does, the top's worst pin is ``place9157/A`` at 291.7 ps (28.3 ps of
-margin) and the tiles' worst is ``g_tile[0].u_tile/clone3112/A`` at
-276.2 ps, the tile's own worst pin of S11.
+The flat timing, clock skew and flat slew figures were first read from
+sessions of the committed scripts started by hand on the run's final
+databases, with the inputs that make passes; make's own checks then gave
+the same figures and verdicts. The rows marked not run had not finished
+when this record was written, so make signoff's own last line is not in
+this record.
 
 6. The two flat misses
 ======================

@@ -65,7 +65,7 @@ described in runs/README.rst and the records it names.
 | Routing layers | signals M2 to M7 (top), M2 to M6 (tile) | top M2 to M7 (468 mm of wire), tile M2 to M6 | S15, S14 |
 | M8 and M9 | power only | 0 signal wire on M8 and M9 | S15 |
 | Ports | south edge | every signal port on the south edge | check-floorplan-final on R03 |
-| SLVT share of cells | at most 35% | 0% at both levels (E05; R03 not finished at this commit) | own check on E05 |
+| SLVT share of cells | at most 35% | 0% at both levels, 211,003 cells with the eight tiles | own check on R03 |
 | Die area, frozen outline | tile at most 5,600 um2, top at most 102,900 um2 | tile 5,594.8 um2 (53.4 x 104.8 um), top 102,876 um2 (453.6 x 226.8 um) | S14, S15 |
 | Tile utilization, placed | 58% | 58.1% (61.3% after routing) | P09, f06f19c |
 | Channels between tiles | at most 12 um | 11.88 um widest | check-floorplan-final on R03 |
