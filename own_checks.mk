@@ -23,7 +23,12 @@ FLAT_TOP_NETLIST  ?= $(BUILD)/match_engine/6_final.v
 FLAT_TOP_SPEF     ?= $(call routed_spef,match_engine)
 FLAT_TILE_NETLIST ?= $(BUILD)/match_tile/6_final.v
 FLAT_TILE_SPEF    ?= $(BUILD)/match_tile/5_route.spef
-FLAT_SDC          ?= constraints/match_engine.func.sdc
+# The hand-off SDC, as the timer resolved it on the routed top, so that the
+# port budgets count from the same register as in sign-off and in the
+# integration notes (a top register near the mean of the top's registers).
+# Resolved flat, the mean would take in the tiles' flops as well, 16.5 ps
+# later at SS on run R03.
+FLAT_SDC          ?= $(BUILD)/handoff/match_engine/match_engine.func.sdc
 
 # Timing repair may pick SLVT cells, so the SLVT twin of every RVT library
 # of the flow is read as well.
@@ -131,7 +136,7 @@ check-own-selftest: check-flat-timing-selftest check-flat-annotation-selftest \
 # tiles, which the unchanged inputs must pass.
 check-flat-timing-selftest: $(FLAT_BUILD)/ss/results.txt flow/flat_report.py
 	mkdir -p $(FLAT_SELFTEST)/tight_clock
-	sed 's/^create_clock -name clk -period 1111 /create_clock -name clk -period 1000 /' \
+	sed 's/^create_clock -name clk -period 1111\(\.0*\)\? /create_clock -name clk -period 1000 /' \
 	  $(FLAT_SDC) > $(FLAT_SELFTEST)/tight_clock/func.sdc
 	! cmp -s $(FLAT_SDC) $(FLAT_SELFTEST)/tight_clock/func.sdc
 	@$(call flat_session,ss,$(FLAT_SELFTEST)/tight_clock/ss,$(FLAT_TOP_NETLIST),$(FLAT_SELFTEST)/tight_clock/func.sdc)

@@ -185,14 +185,30 @@ signoff-runs:
 	done; \
 	exit $$status
 
-own-checks:
-	@status=0; \
-	for check in $(OWN_CHECKS); do \
+# The checks on the flat sessions share them and run one after another,
+# beside the rest. Each check's verdict is printed in the list's order.
+OWN_CHECKS_FLAT := check-flat-timing check-clock-skew check-own-selftest
+
+own_check_loop = for check in $(1); do \
 	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own.$$check.log 2>&1; then \
 	    echo "PASS  $$check"; \
 	  else \
-	    echo "FAIL  $$check (see $(BUILD)/own.$$check.log)"; status=1; \
+	    echo "FAIL  $$check (see $(BUILD)/own.$$check.log)"; \
 	  fi; \
+	done
+
+own-checks:
+	@rm -f $(BUILD)/own.flat.out $(BUILD)/own.rest.out
+	@{ $(call own_check_loop,$(OWN_CHECKS_FLAT)); } > $(BUILD)/own.flat.out & \
+	flat=$$!; \
+	{ $(call own_check_loop,$(filter-out $(OWN_CHECKS_FLAT),$(OWN_CHECKS))); } > $(BUILD)/own.rest.out; \
+	wait $$flat; \
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  line=$$(grep -h -E "^(PASS|FAIL)  $$check( |$$)" $(BUILD)/own.flat.out $(BUILD)/own.rest.out); \
+	  if [ -z "$$line" ]; then line="FAIL  $$check (no verdict)"; fi; \
+	  echo "$$line"; \
+	  case "$$line" in PASS*) ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
 

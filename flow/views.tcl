@@ -40,24 +40,124 @@ read_sdc $::env(SDC_FUNC)
 rename set_driving_cell ""
 rename views_set_driving_cell set_driving_cell
 
-# The top derates the view's arcs by its own 5%, so the tile's derates are
-# taken off here to avoid counting them twice.
-unset_timing_derate
-
 # ----------------------------------------------------------------------------
 # View
 # ----------------------------------------------------------------------------
 
+# Transition limit of the inputs, if the level has one (section below)
+set design $::env(DESIGN)
+set input_limits [dict create match_tile 290]
+set limit ""
+if {[dict exists $input_limits $design]} {
+  set limit [dict get $input_limits $design]
+}
+if {[info exists ::env(VIEW_INPUT_MAX_TRANSITION)]} {
+  set limit $::env(VIEW_INPUT_MAX_TRANSITION)
+}
+
+# The checks are scalars that cannot follow the edge at the pin, so setup
+# and recovery are taken from a model written with every data input at its
+# transition limit, the latest data that the next level may deliver. The
+# rest, hold and removal included, comes from a model with ideal edges, the
+# earliest data. On run R03, behind edges of 58 and 66 ps at two tiles' scan
+# inputs, flat timing found 19 and 38 ps less setup slack inside the tile
+# than the ideal-edge arcs had given the top. write_timing_model
+# applies no timing derate (the hold arcs came out identical with the SDC's
+# 5% and without), so the level's derates on the checks are met only in flat
+# timing. The next level derates the delay arcs by its own 5%. A level
+# without an input limit keeps its ideal-edge setup arcs.
+unset_timing_derate
+set late_lib [file rootname $::env(OUT_LIB)].late.lib
+if {$limit ne ""} {
+  set_input_transition $limit [all_inputs -no_clocks]
+  write_timing_model -library_name ${design}_$::env(VIEW_CORNER) \
+    -cell_name $design $late_lib
+  set_input_transition 0 [all_inputs -no_clocks]
+}
+
 # The model keeps the clock tree as min and max clock tree path groups on
 # each clock pin. The next level's timer adds them as latency at the pin, and
 # its clock tree builder balances the block against its registers by them.
-set design $::env(DESIGN)
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) \
   -cell_name $design $::env(OUT_LIB)
 
 set handle [open $::env(OUT_LIB) r]
 set view [read $handle]
 close $handle
+# ----------------------------------------------------------------------------
+# Setup checks at the input limit
+# ----------------------------------------------------------------------------
+
+# Every timing group of a view with its range, related pin and type
+proc timing_groups {text file} {
+  set groups {}
+  foreach match [regexp -all -inline -indices {timing\(\) \{} $text] {
+    set depth 0
+    set end -1
+    set length [string length $text]
+    for {set index [lindex $match 1]} {$index < $length} {incr index} {
+      switch -- [string index $text $index] {
+        "\{" { incr depth }
+        "\}" { if {[incr depth -1] == 0} { set end $index; break } }
+      }
+    }
+    if {$end < 0} {
+      error "unclosed timing group at character [lindex $match 0] of $file"
+    }
+    set body [string range $text [lindex $match 0] $end]
+    set related ""
+    regexp {related_pin : "([^"]+)";} $body -> related
+    if {![regexp {timing_type : (\w+);} $body -> type]} {
+      error "timing group without a type at character [lindex $match 0] of $file"
+    }
+    lappend groups [list [lindex $match 0] $end $related $type]
+  }
+  return $groups
+}
+
+if {$limit ne ""} {
+  set handle [open $late_lib r]
+  set late_view [read $handle]
+  close $handle
+
+  set plain_groups [timing_groups $view $::env(OUT_LIB)]
+  set late_groups [timing_groups $late_view $late_lib]
+  if {[llength $plain_groups] != [llength $late_groups]} {
+    error "[llength $plain_groups] timing groups in $::env(OUT_LIB), [llength $late_groups] in $late_lib"
+  }
+  set number {-?[0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?}
+  set checks 0
+  set widest 0.0
+  foreach plain [lreverse $plain_groups] late [lreverse $late_groups] {
+    lassign $plain start end related type
+    lassign $late late_start late_end late_related late_type
+    if {$late_related ne $related || $late_type ne $type} {
+      error "timing group at character $start of $::env(OUT_LIB) is $related $type, $late_related $late_type in $late_lib"
+    }
+    if {![regexp {^(setup|recovery)_(rising|falling)$} $type]} {
+      continue
+    }
+    set body [string range $late_view $late_start $late_end]
+    set old_body [string range $view $start $end]
+    if {[regsub -all -- $number $old_body # ] ne [regsub -all -- $number $body # ]} {
+      error "$related $type group at character $start differs in shape between the models"
+    }
+    foreach a [regexp -all -inline -- $number $old_body] b [regexp -all -inline -- $number $body] {
+      set widest [expr {max($widest, $b - $a)}]
+    }
+    set view [string replace $view $start $end $body]
+    incr checks
+  }
+  if {$checks == 0} {
+    error "no setup group found in $::env(OUT_LIB)"
+  }
+  set handle [open $::env(OUT_LIB) w]
+  puts -nonewline $handle $view
+  close $handle
+  file delete $late_lib
+  puts [format "%s view: %d setup groups at input edges of %s ps, up to %.1f ps later than at ideal edges" \
+    $design $checks $limit $widest]
+}
 
 # ----------------------------------------------------------------------------
 # Clock tree path groups
@@ -196,16 +296,8 @@ dict for {key pair} $bounds {
 # this session has shown that an edge of that transition at every input
 # leaves every pin inside the level within its own limit.
 # VIEW_INPUT_MAX_TRANSITION overrides the table (the self-test gives one that
-# must fail). The model above was written first, from ideal input edges, so
-# its arcs do not change.
-set input_limits [dict create match_tile 290]
-set limit ""
-if {[dict exists $input_limits $design]} {
-  set limit [dict get $input_limits $design]
-}
-if {[info exists ::env(VIEW_INPUT_MAX_TRANSITION)]} {
-  set limit $::env(VIEW_INPUT_MAX_TRANSITION)
-}
+# must fail). The delay arcs above come from ideal input edges and the setup
+# checks from edges at this limit, so this section changes no arc.
 if {$limit ne ""} {
   set_input_transition $limit [all_inputs]
   set worst 0.0
