@@ -838,9 +838,19 @@ session before it writes the limit, and refuses a limit that fails it: at
 310 ps two loads read 324.3 ps (``make check-view-limit-selftest``).
 Flat, ``check-flat-slew`` judges every pin of the top's and the tiles'
 cells against its own limit. On run R03 no pin is over it: the top's worst
-is 291.7 ps (28.3 ps of margin) and the tiles' 276.2 ps (43.8 ps). The views' setup and hold arcs stay those of
-an ideal input edge; flat timing, with the real edges, covers the
-difference.
+is 291.7 ps (28.3 ps of margin) and the tiles' 276.2 ps (43.8 ps).
+
+The views' setup and hold arcs are scalars, which cannot follow the edge at
+the pin. From commit 0014235 on, the setup and recovery arcs are written
+with every data input at the 290 ps limit, the slowest edge that the top
+may deliver, and the hold and removal arcs with ideal edges, the earliest
+data. On R03's tile the 290 ps edge moves the setup arcs by 29.5 to 61.5 ps.
+Before, with ideal edges throughout, the top's repair passed two scan inputs
+into ``g_tile[7]`` and ``g_tile[4]`` that flat timing found 18.9 and 38.3 ps
+slower inside the tile, behind edges of 58 and 66 ps (run R03). The timing
+model carries no derate (its hold arcs are the same with and without the
+SDC's 5%), so the tile's own derates on these paths are seen only in flat
+timing.
 
 The tile's placement margin already left its worst pin at 276 ps (S09, 44
 ps of margin), so the tile keeps 15%. The capacitance limits hold by a wide
