@@ -311,7 +311,7 @@ handoff-sram-budgets:
 # The pin, supply and obstruction tables come from the top's hand-off LEF,
 # the port arcs from its Liberty views; INTEGRATION_SOURCE names the run.
 INTEGRATION_DOC    := doc/integration.rst
-INTEGRATION_SOURCE ?= run E05
+INTEGRATION_SOURCE ?= run R04
 
 .PHONY: integration-tables check-integration-tables
 

@@ -746,6 +746,34 @@ repeater's own registers only (commit 7e484ab); on R03's routed top it
 then estimates the top's registers at 692.8 to 752.6 ps, against 692.8 to
 790.5 ps before (runs/r03_clean_signoff.rst, section 6).
 
+The following table gives the same figures on run R04 (commit 0014235),
+the last full run.
+
+====================  ==================  ==================
+Part                  SS, ps              FF, ps
+====================  ==================  ==================
+top registers         684.6 to 790.4      363.5 to 424.1
+SRAM clock pins       666.7 to 789.5      357.6 to 427.4
+tile clock inputs     408.0 to 423.4      233.3 to 243.1
+tile flops            697.3 to 756.6      388.4 to 427.4
+====================  ==================  ==================
+
+The skew over registers and SRAM pins at SS is 109.3 ps early and 123.7 ps
+late (61.7 and 69.9 ps at FF), and over the registers alone 95.3 and
+105.8 ps, so the target is missed. Two causes are read on R04's
+databases. The two latest registers (``query_valid[1]_reg`` and
+``state_in_valid[1]_reg``, 790.4 ps) sit at the west group's inner edge
+(x = 130 um) on a leaf that the tree drives from ``clkbuf_4_12_0_clk_regs``
+in the center column (x = 277 um), over 146 um of wire with three
+repeaters. The balance estimated them 78 ps after the top's mean and has no
+means to make a leaf earlier, since it only adds delay. The SRAM clock pins
+spread over 123 ps: the state buffer's two macros at 666.7 ps and key
+macros 0 and 2 at 789.5 ps (696.3 to 744.8 ps on R03). Why the state
+buffer's branch came out earlier than on R03 was not analysed. Neither is
+fixed yet. The registers of the mouth channels need a leaf of their own
+near the mouth, driven from a point of the tree that arrives in time, and
+the SRAM branches a place in the balance.
+
 11. Budgets
 ===========
 

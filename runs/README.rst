@@ -79,6 +79,15 @@ P15   match_engine  route      -14.8     -21.2     -4.8      \-        0      62
 E06   match_engine  ECO        +16.4     0         +3.3      \-        0      n/a          ba2a29c  r03_clean_signoff
 S15   match_engine  sign-off   +24.1     \-        +4.5      \-        pass   n/a          ba2a29c  r03_clean_signoff
 T06   match_engine  ECO        \-        \-        \-        \-        \-     n/a          scratch  r03_clean_signoff
+T07   match_engine  route      \-        \-        \-        \-        \-     n/a          scratch  r04_clean_signoff
+R04   both          make       \-        \-        \-        \-        \-     \-           0014235  r04_clean_signoff
+S16   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        0014235  r04_clean_signoff
+P16   match_engine  placement  +20.7     0         +4.6      n/a       n/a    62,568       0014235  r04_clean_signoff
+P16   match_engine  tree       +6.4      0         +6.0      \-        \-     62,810       0014235  r04_clean_signoff
+P16   match_engine  groute     -26.8     -35.9     +1.3      0         \-     62,833       0014235  r04_clean_signoff
+P16   match_engine  route      -38.2     -55.9     -13.6     \-        0      62,833       0014235  r04_clean_signoff
+E07   match_engine  ECO        +28.4     0         -0.6      \-        0      n/a          0014235  r04_clean_signoff
+S17   match_engine  sign-off   +28.9     \-        +1.1      \-        pass   n/a          0014235  r04_clean_signoff
 ====  ============  =========  ========  ========  ========  ========  =====  ===========  =======  ===============
 
 Area is the placed cell area (standard cells; at the top also the tiles and
@@ -87,24 +96,23 @@ SRAMs as macros). P03 and P05 are the current placed databases.
 2. Current state
 ================
 
-The engine is not signed off. The last full run, R03, built both levels
-with the tiles' 290 ps input transition limit and the ECO's 10 ps slew
-margin: from a clean checkout of commit 60c86d2 up to the top's routing,
-and, after the first ECO pass stopped on a router error (GRT-0013), from
-the ECO on in the same build at commit ba2a29c. The tile gives SIGNOFF PASS
-(S14, bit-identical to R02's tile), and the top gives SIGNOFF PASS (S15, 29
-groups). Of the own checks, flat slew now passes (design review K1 closed), while flat
-clock skew misses by 1.7 ps (late, at SS) and flat setup by 10.7 ps (scan
-inputs into the east tiles); both are in signoff/pending with their causes,
-and the skew's cause is fixed in commit 7e484ab (trial T06), after the run.
+The engine is not signed off. The last full run, R04, was ``make signoff
+SIGNOFF_RUN_ARGS=--record`` from a clean checkout of commit 0014235, with
+no step by hand, in 4 hours 27 minutes. Both levels give SIGNOFF PASS (S16
+for the tile, S17 for the top, 29 groups), and every own check passes but
+the flat clock skew: 105.8 ps late at SS over the registers alone, 123.7 ps
+with the SRAM clock pins, against 100 ps (runs/r04_clean_signoff.rst,
+section 7). That row stays in signoff/pending. Flat setup, which R03
+missed at the scan inputs, passes (+13.5 ps), since the tile views now
+take their setup arcs at the inputs' 290 ps limit.
 
 - match_tile: 24,140 cells after routing, 61.3% utilization (58.1% placed) on
   a 53.4 x 104.8 um die, sign-off setup +18.5 ps and hold +1.3 ps, no SLVT.
-- match_engine (R03): die 453.6 x 226.8 um, sign-off setup +24.1 ps and
-  hold +4.5 ps (S15), worst pin slew 287.3 ps, flat skew of the compute
-  clock 95.2 ps early and 101.7 ps late at SS.
+- match_engine (R04): die 453.6 x 226.8 um, sign-off setup +28.9 ps and
+  hold +1.1 ps (S17), worst pin slew 287.7 ps, flat skew of the compute
+  clock 109.3 ps early and 123.7 ps late at SS.
 
-E05 with S13 remains the last routed top that passed every own check
+E05 with S13 is the last routed top on which the flat clock skew passed
 (section 1); it predates the tile input limit, so 863 pins inside its tiles
 read over 320 ps flat.
 
@@ -159,6 +167,8 @@ view clock tree groups   E05's FF view with the writer's      refused, min 314.3
                          values kept
 abstract keep-out        a LEF without OBS, a DEF without     each refused with its message (pytest cases
                          the keep-out, a partial cover        in flow/test_handoff_tools.py)
+own-checks list          a failing check and a missing        ``FAIL`` line for each, exit status 1
+                         target among passing ones
 =======================  ===================================  ==============================================
 
 The ci-flow, scan shift and reset X self-tests run in every CI run; the
