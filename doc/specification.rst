@@ -770,7 +770,10 @@ means to make a leaf earlier, since it only adds delay. The SRAM clock pins
 spread over 123 ps: the state buffer's two macros at 666.7 ps and key
 macros 0 and 2 at 789.5 ps (696.3 to 744.8 ps on R03). Why the state
 buffer's branch came out earlier than on R03 was not analysed. Neither is
-fixed yet. The registers of the mouth channels need a leaf of their own
+fixed by a routed run yet. The tree's retap now judges each repeater chain
+by the latest of its leaves, not by the mean of all its sinks, and on R04's
+placed top brings the two registers from 770.4 to 734.5 ps at the tree
+stage, under the latest of the other registers (741.0 ps, trial T08). The registers of the mouth channels need a leaf of their own
 near the mouth, driven from a point of the tree that arrives in time, and
 the SRAM branches a place in the balance.
 

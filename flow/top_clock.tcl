@@ -294,9 +294,13 @@ proc place_clock_pins {} {
 # mouth channel beside the tiles' clock pins, is fed through repeaters that
 # the tree builder adds to the long wire, and its sinks come 60 to 80 ps
 # after the rest. Each repeater chain is moved up the tree, one or two
-# levels, to the net whose arrival brings the sinks of every leaf below it
+# levels, to the net whose arrival brings the latest of the leaves below it
 # nearest to the mean of the top's registers. A chain often feeds several
-# leaves, so it is judged once, on all of them.
+# leaves, so it is judged once, on all of them, by the leaf whose sinks come
+# last: the balance on the routed top can delay the earlier leaves, but
+# makes no leaf earlier. Judged by the mean of all sinks, as before, the
+# chain to the west channel's leaf stayed where it was on run R04, its far
+# leaf 78 ps after the top's mean at the balance.
 proc repeater_name {inst} {
   regexp {^(wire|max_length)\d+$} [$inst getName]
 }
@@ -320,6 +324,18 @@ proc late_mean {pins} {
   }
   if {$count == 0} { return "" }
   expr {$sum / $count}
+}
+
+# Latest late mean among the leaves of a chain, from leaf and pin pairs
+proc latest_leaf {pairs} {
+  set groups [dict create]
+  foreach {leaf pin} $pairs { dict lappend groups $leaf $pin }
+  set latest ""
+  dict for {leaf pins} $groups {
+    set mean [late_mean $pins]
+    if {$mean ne "" && ($latest eq "" || $mean > $latest)} { set latest $mean }
+  }
+  return $latest
 }
 
 # A tree buffer left with no load once its chains have moved is taken out,
@@ -368,13 +384,15 @@ proc retap_repeated_leaves {} {
     }
     foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
       if {[$iterm isInputSignal]} {
-        dict lappend chains [$head getName] \
+        dict lappend chains [$head getName] [$leaf getName] \
           [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       }
     }
   }
 
-  dict for {name sinks} $chains {
+  dict for {name pairs} $chains {
+    set sinks {}
+    foreach {leaf pin} $pairs { lappend sinks $pin }
     set head [$block findInst $name]
     set input [$head findITerm A]
     set original [$input getNet]
@@ -395,18 +413,22 @@ proc retap_repeated_leaves {} {
       $input disconnect
       $input connect $candidate
       estimate_parasitics -placement
-      set mean [late_mean $sinks]
-      if {$mean eq ""} { continue }
-      if {$best eq "" || abs($mean - $target) < abs($best_mean - $target)} {
+      set latest [latest_leaf $pairs]
+      if {$latest eq ""} { continue }
+      if {$best eq "" || abs($latest - $target) < abs($best_latest - $target)} {
         set best $candidate
-        set best_mean $mean
+        set best_latest $latest
+        set best_mean [late_mean $sinks]
       }
-      if {$candidate eq $original} { set before $mean }
+      if {$candidate eq $original} {
+        set before $latest
+        set before_mean [late_mean $sinks]
+      }
     }
     $input disconnect
     $input connect $best
-    puts [format "repeated leaves: chain %s (%d sinks) from %s, %.1f ps, was %.1f ps" \
-      $name [llength $sinks] [$best getName] $best_mean $before]
+    puts [format "repeated leaves: chain %s (%d sinks) from %s, latest leaf %.1f ps, mean %.1f ps, was %.1f and %.1f ps" \
+      $name [llength $sinks] [$best getName] $best_latest $best_mean $before $before_mean]
     if {$best ne $original} {
       remove_unloaded_branch $original
     }

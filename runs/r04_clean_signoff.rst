@@ -218,7 +218,38 @@ No fix was made in this run. The mouth channels' registers need a leaf
 near the mouth from a tree point that arrives in time, and the SRAM
 branches need a place in the balance.
 
-8. Not done
+8. Trial T08: the retap judged by its latest leaf
+=================================================
+
+At the tree stage the west leaf's chain is chosen by
+``retap_repeated_leaves`` (flow/top_clock.tcl), which moves each repeater
+chain up to two levels and kept the net that brings the mean of all the
+chain's sinks nearest the top's register mean. The chain
+``max_length10271`` feeds 16 sinks on several leaves. Their mean landed
+on the target (454.6 against 462.9 ps), while its far leaf, the west
+channel's, stayed late. The retap now judges each candidate by the latest
+leaf's mean instead, since the balance after routing can delay the
+earlier leaves but makes none earlier. Trial T08 ran the tree stage
+(flow/cts.tcl) on R04's placed top with that change, and both tree
+databases were read with placement estimates at SS.
+
+==================================  ===============  ===============
+Figure                              R04 tree         T08 tree
+==================================  ===============  ===============
+``max_length10271`` fed from        clknet_4_12_0    clknet_3_6_0
+``query_valid[1]_reg/CLK``, late    770.4 ps         734.5 ps
+latest top register, late           770.4 ps         741.0 ps
+register mean, late                 679.0 ps         679.0 ps
+setup and hold after the tree       +6.4, +6.0 ps    +6.4, +6.0 ps
+==================================  ===============  ===============
+
+The chain's other leaves came earlier, so that the chain's mean fell to
+418.1 ps (latest leaf 501.8 ps, against 574.8 ps fed from the chain's own
+branch); the balance on the routed top then delays them. The early side
+of the tree and the SRAM branches were not measured, and no routed top
+has the change yet.
+
+9. Not done
 ===========
 
 - ``signoff run --release`` was not run: the flat skew keeps an open row

@@ -95,6 +95,10 @@ R04 (commit 0014235) unless the last column names another run.
   buffer) to 789.5 ps (key macros 0 and 2). No fix yet: the mouth
   channels' registers need a leaf of their own near the mouth, and the
   SRAM branches a place in the balance (specification section 10.4).
+  After R04 the tree's retap judges each repeater chain by its latest
+  leaf: trial T08 on R04's placed top brings those two registers from
+  770.4 to 734.5 ps at the tree stage, under the bulk's 741.0 ps. No
+  routed top has it yet, and the SRAM spread is not addressed.
 - Release 1.0: it waits for a run that signs off every target. No
   `signoff run --release` was made.
 - Hold margin at the top: +1.1 ps at FF at a key SRAM data input (S17),
