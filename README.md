@@ -41,6 +41,8 @@ specification section 14).
   passes on R04 (+13.5 ps): the tile views' setup arcs are now written at
   the inputs' 290 ps limit, and flat timing reads the hand-off SDC
   (specification section 11.4).
+- After R04 the tree's retap changed (commit 634369b, trial T08 at the
+  tree stage only), so the flow on this branch is no longer that of R04.
 
 The following table compares the targets with the measured results. Runs are
 described in runs/README.rst and the records it names. Every figure is from
