@@ -96,13 +96,15 @@ check-clock-skew: flat-sessions flow/flat_report.py
 	$(flat_report) skew $(FLAT_BUILD)/clock_skew.txt $(FLAT_BUILD)/ss $(FLAT_BUILD)/ff
 
 # Every pin flat at SS, the tiles' cells included, against its own slew limit
-# (design review K1). Arguments: folder, and a limit that lowers every other.
+# (design review K1), and every SRAM input pin against its library's
+# default_max_transition (design review K13). Arguments: folder, a limit
+# that lowers every other, and a limit that lowers the SRAMs' own.
 flat_slew = $(call flat_require,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) \
 	  $(FLAT_TILE_SPEF) $(FLAT_SDC) $(FLAT_LIBS_ss),flat slew) && \
 	mkdir -p $(1) && rm -f $(1)/flat_slew.txt && \
 	{ FLAT_LIBS="$(FLAT_LIBS_ss)" TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_SDC=$(FLAT_SDC) \
-	  FLAT_OUT=$(1)/flat_slew.txt FLAT_SLEW_DESIGN_LIMIT=$(2) \
+	  FLAT_OUT=$(1)/flat_slew.txt FLAT_SLEW_DESIGN_LIMIT=$(2) FLAT_SRAM_SLEW_LIMIT=$(3) \
 	  timeout $(FLAT_TIMEOUT) $(STA) -no_init -no_splash -threads $(FLAT_THREADS) \
 	  -exit flow/flat_slew.tcl > $(1)/flat_slew.log 2>&1; status=$$?; } && \
 	if [ $$status -ne 0 ]; then grep -E '^Error' $(1)/flat_slew.log | head -5; \
@@ -247,10 +249,17 @@ check-slvt-selftest: flow/check_slvt.py
 	  { echo "selftest: the SLVT tile failed, but not on the tile share"; exit 1; }
 	@echo "selftest: the SLVT tile was caught"
 
-# Every limit lowered to 250 ps must fail the flat slew check.
+# Every limit lowered to 250 ps must fail the flat slew check, and the SRAMs'
+# input limit lowered to 150 ps must fail it on the SRAM pins.
 check-flat-slew-selftest: flow/flat_slew.tcl
 	@$(call flat_slew,$(FLAT_SELFTEST)/slew_250,250)
 	@cat $(FLAT_SELFTEST)/slew_250/flat_slew.txt
 	@grep -q '^FLAT_SLEW FAIL$$' $(FLAT_SELFTEST)/slew_250/flat_slew.txt || \
 	  { echo "selftest: a slew limit of 250 ps was not caught"; exit 1; }
 	@echo "selftest: a slew limit of 250 ps was caught"
+	@$(call flat_slew,$(FLAT_SELFTEST)/slew_sram_150,,150)
+	@cat $(FLAT_SELFTEST)/slew_sram_150/flat_slew.txt
+	@grep -q '^FLAT_SLEW FAIL$$' $(FLAT_SELFTEST)/slew_sram_150/flat_slew.txt && \
+	  grep -q '^sram: [1-9][0-9]* of ' $(FLAT_SELFTEST)/slew_sram_150/flat_slew.txt || \
+	  { echo "selftest: an SRAM input limit of 150 ps was not caught"; exit 1; }
+	@echo "selftest: an SRAM input limit of 150 ps was caught"

@@ -681,6 +681,14 @@ on T11's tree. On R04's tree the retap's chosen and alternative feeds give
 the same register figures (621.2 to 740.7 ps), so retap.latest_register
 does not fail with the two swapped and the self-test fails there.
 
-K13 stays open: no constraint or check judges the slew at an SRAM pin.
+K13 is answered by the check half of its fix. ``check-flat-slew``
+(flow/flat_slew.tcl) now judges every SRAM input pin, the clock pins
+included, flat at SS against the default_max_transition of the SRAM's own
+library (227 ps). On run R05's databases it read 1,346 SRAM input pins,
+none over, the worst being state macro 0's clock pin at 216.8 ps. Its
+self-test lowers that limit to 150 ps and sees the check fail on 55 pins.
+No limit was added to the constraints, so the flow's repair steps still
+do not see the SRAM inputs' limit, and sram.slew_limit_held, which asks
+for a limit held by the timer at the tree stage, still fails.
 K14, K16, K17 and K20 wait for a routed top of this code. Run R05 was
 built before these answers, so its tree has K11 and K12 as the review found them.

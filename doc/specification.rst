@@ -894,11 +894,15 @@ estimated below 200 ps reach up to 2.18 times their estimate (design review
 K7), but none of them extracted above 293 ps on R02, so the worst pin at
 sign-off is reported on each run to show the margin.
 
-The SRAM libraries set no limit on their inputs, so no repair and no own
-check judges the slew at an SRAM clock or data pin, although the SRAM
-tables end at 227 ps (design review K13). The SRAM clock nets get
-repeaters every 60 um at the tree stage, which keeps their pins far below
-that (section 10.1).
+The SRAM libraries give a default_max_transition of 227 ps, the end of
+their tables, which the timer holds on the SRAMs' outputs only. No repair
+step therefore judges the slew at an SRAM clock or data pin (design review
+K13). The own check ``check-flat-slew`` judges every SRAM input pin, flat
+at SS, against the default_max_transition read from its library. On run
+R05's databases it read 1,346 SRAM input pins, none over, the worst being
+state macro 0's clock pin at 216.8 ps (10.2 ps of margin). The SRAM clock
+nets get repeaters every 60 um at the tree stage, which keeps their pins
+far below that limit (section 10.1).
 
 The ECO's slew rounds, after its own repair_design, take every pin within
 10 ps of its own limit (320 ps on the cells, 227 ps on the SRAMs' outputs,

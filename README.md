@@ -111,8 +111,10 @@ R05 (commit 40b3122) unless the last column names another run.
 - SRAM clock nets without repeaters on R05 (design review K12): up to
   216.8 ps of slew at the SRAM clock pins at SS, under the 227 ps that the
   SRAM tables cover. Commit 56a599f adds repeaters (trial T11: 55.1 to
-  134.7 ps at the tree stage). No constraint or check judges the slew at
-  an SRAM pin (review K13).
+  134.7 ps at the tree stage). The own check `check-flat-slew` now judges
+  every SRAM input pin against its library's 227 ps (review K13; on R05's
+  databases 0 of 1,346 over, worst 216.8 ps). No repair step of the flow
+  sees that limit, since the timer holds it on the SRAMs' outputs only.
 - Release 1.0: it waits for a run that signs off every target. No
   `signoff run --release` was made on a run of this design's current flow;
   on R04's databases it gave SIGNOFF PASS at both levels, which releases
