@@ -16,18 +16,30 @@ registers are in doc/specification.rst and doc/interface.rst, which these
 notes refer to and do not repeat.
 
 Every figure names the run that gave it. Runs are described in
-runs/README.rst and the records it names. R04 is the ``make signoff`` run
-from a clean clone of commit 0014235 (runs/r04_clean_signoff.rst), which
-built both levels and wrote their hand-off views. E07 is the top's two ECO
-passes in R04 and the routed and final databases that they gave. The
-tile's databases are bit-identical to those of R03 and R02, and its views
-were written again with the setup arcs of commit 0014235. S16 and S17 are
-the sign-off runs of the tile and the top on this build. The project's own
-checks (R04's own checks) and the read-back of R04's hand-off views ran on
-the same build. H01, the read-back of R02's hand-off views
-(runs/h01_handoff_readback.rst), is named where its figures are compared.
-All timing is in ps. SS is 0.63 V and 100 C, and the SRAMs' views are
-typical only (section 11).
+runs/README.rst and the records it names. The figures come from the runs
+in the following table unless a section names another. All timing is in
+ps. SS is 0.63 V and 100 C, and the SRAMs' views are typical only (section
+11).
+
+==========================  ==================================================================
+Run                         Content
+==========================  ==================================================================
+R05                         ``make signoff SIGNOFF_RUN_ARGS=--record`` from a clean checkout
+                            of commit 40b3122 (runs/r05_clean_signoff.rst), which built both
+                            levels and wrote their hand-off views
+E08                         the top's ECO pass (``5_3_eco``) and its repair pass
+                            (``5_4_eco``) in R05, and the routed and final databases that
+                            they gave
+S18                         sign-off of the tile on R05's build
+S19                         sign-off of the top on R05's build
+R05's own checks            the project's own checks on R05's build
+read-back of R05's views    ``make check-handoff-readback`` on R05's hand-off views
+H01                         the read-back of R02's hand-off views
+                            (runs/h01_handoff_readback.rst), named where compared
+==========================  ==================================================================
+
+The tile was rebuilt from its RTL in R05 and gave the same final netlist
+and the same hand-off LEF and Liberty views as in R04.
 
 Every stream input lands in a register slice beside its pin, and
 ``m_axis_tready`` reaches the output registers' enables through one gate
@@ -35,20 +47,30 @@ Every stream input lands in a register slice beside its pin, and
 at most four beats, as the queue alone did before, so the protocol at the
 ports is unchanged. ``s_axis_tready`` stays registered.
 
-Both levels give SIGNOFF PASS on this build (S17, S16). The release is
-signed off by one ``make signoff`` from a clean checkout, and R04 is such a
-run. It does not sign off, because the own check ``check-clock-skew`` fails:
-the late skew at SS over the registers is 105.8 ps against 100 ps (sections
-7.2 and 12). Every other own check of R04 passes, each self-test included:
-floorplan, keep-out, scan shift, reset X, flat timing, flat slew, SLVT
-share, view input limit and the hand-off read-back.
+The release is signed off by one ``make signoff`` from a clean checkout,
+and R05 is such a run. The following table gives its verdicts.
+
+======================  ============  ===================================================
+Part                    Verdict       Miss
+======================  ============  ===================================================
+``match_tile`` (S18)    SIGNOFF PASS  none
+``match_engine`` (S19)  SIGNOFF FAIL  static IR drop on ``VSS``, 2.40% against the top's
+                                      2.0% (section 5.4); 28 groups pass
+own checks              one fails     ``check-flat-timing``, setup at SS -3.5 ps at
+                                      ``scan_out[30]`` (section 8.2)
+======================  ============  ===================================================
+
+R05 therefore does not sign off, and release 1.0 is not made. Every other
+own check of R05 passes, each self-test included: floorplan, keep-out, scan
+shift, reset X, clock skew, flat slew, SLVT share, view input limit and the
+hand-off read-back. The flow has changed since R05 (section 12).
 
 2. Hand-off
 ===========
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``.
 ``make handoff-as-built`` writes them from the databases as they stand,
-without starting a stage. R04's views were written by ``make handoff``
+without starting a stage. R05's views were written by ``make handoff``
 within the run. The following table lists the views of each level ``LEVEL``
 (``match_tile`` and ``match_engine``).
 
@@ -75,21 +97,21 @@ so they need none of the project's helper scripts. ``MANIFEST`` is
 generated by flow/handoff_manifest.py and says so. The top's netlist reads
 each tile as a cell ``match_tile`` and each SRAM as a cell of its own, so an
 integrator reads it with the tile's views and the platform's SRAM views.
-The tile's views were written in R04 from its databases, which S16 signed
-off again.
+The tile's views were written in R05 from its databases, which S18 signed
+off.
 
 ``make check-handoff-readback`` reads every view back once as an integrator
-would. On R04's views every view read: the manifest's 18 views and 3 model
+would. On R05's views every view read: the manifest's 18 views and 3 model
 files are as listed, LEF, Liberty at each corner and netlist of each level
 agree on the ports (423 at the top, 355 at the tile), the SDC of both modes
 read on the netlists, and each GDS has its level as top cell over exactly
-the LEF's outline (read-back of R04's views).
+the LEF's outline (read-back of R05's views).
 
 3. Outline
 ==========
 
-The following table gives the outlines (S17 and S16, the same in the LEF
-views by the read-back of R04's views).
+The following table gives the outlines (S19 and S18, the same in the LEF
+views by the read-back of R05's views).
 
 ======================  ================  ================  ====================================
 Level                   Die (um)          Core (um)         Routing
@@ -98,11 +120,11 @@ Level                   Die (um)          Core (um)         Routing
 ``match_tile``          53.406 x 104.76   51.246 x 102.6    signals and power M1 to M6
 ======================  ================  ================  ====================================
 
-The top's die is 102,876 um2 (S17), frozen at the RTL freeze (P10). Its
+The top's die is 102,876 um2 (S19), frozen at the RTL freeze (P10). Its
 core starts 2.7 um inside the die on every side. The eight tiles sit in a
 west group (x 3.024 to 121.662 um) and an east group (x 332.208 to
 450.846 um), two by two, with the south row at y 2.7 um and the north row
-at y 119.34 um (E07's final DEF). The four key SRAMs stand in two stacks at
+at y 119.34 um (E08's final DEF). The four key SRAMs stand in two stacks at
 x 187.07 and 233.28 um and the two state SRAMs east of them, at x 268.69
 and 292.32 um. The placed floorplan is in
 doc/images/match_engine_placed.png (run P14). The block is placed as it is
@@ -172,12 +194,12 @@ The abstract obstructs every metal layer, M1 to M9, and the implant layers
 over the core, except the monitor's keep-out, over which only M6 to M9 are
 obstructed (section 6). Nothing of the SoC may route over the rest of the
 block, and the SoC reaches the supply straps from above only (section 5.2).
-The obstruction leaves a strip of about 2.7 um along the west, east and
-north edges open.
+The obstruction leaves a strip of about 2.7 um along the west and east
+edges and 2.6 um along the north edge open.
 
 The keep-out is opened because the hand-off runs flow/lef_keep_out.py on
-the abstract that OpenROAD writes (commit cfb9495). R04's abstract is the
-first one handed off so, and the tables above are generated from it as
+the abstract that OpenROAD writes (commit cfb9495). R04's abstract was the
+first one handed off so, and the tables above are generated from R05's as
 handed off. Abstracts of earlier builds (E05 and R03) obstruct every layer
 over the square.
 
@@ -205,37 +227,38 @@ The supplies are ``VDD`` and ``VSS``, one domain. Their pins are the top's
 
 The M9 straps are the only supply pins. The M8 straps are the block's own
 and are reached through its V8 arrays under every crossing with M9. The
-abstract obstructs M9 around the pins as well (to y 224.123 um, 14 nm past
-their north ends, and from y 0 at the south edge), so an SoC wire on M9
-cannot reach a pin from the side. ASAP7's only layer above M9 is ``Pad``
-(horizontal, via layer V9), which the abstract leaves free. The SoC's grid
-runs its ``Pad`` straps, or its bumps' redistribution, across the block and
-drops V9 arrays onto each of the 42 M9 straps. The block's drop analysis
-(section 5.4) fed every strap over its whole length, so the SoC should
-land on every strap and at several points along it.
+abstract obstructs M9 around the pins as well (to y 224.195 um, 86 nm past
+their north ends, and from y 0 at the south edge, in R05's LEF), so an SoC
+wire on M9 cannot reach a pin from the side. ASAP7's only layer above M9 is
+``Pad`` (horizontal, via layer V9), which the abstract leaves free. The
+SoC's grid runs its ``Pad`` straps, or its bumps' redistribution, across
+the block and drops V9 arrays onto each of the 42 M9 straps. The block's
+drop analysis (section 5.4) fed every strap over its whole length, so the
+SoC should land on every strap and at several points along it.
 
 5.3 Power at the workload
 -------------------------
 
 The following table gives the power of the bench's ``workload`` test
 (147.4 us of simulated time, mode ``func``, corner TT, both clocks at
-their periods), as sign-off measured it (S17 for the top, S16 for one
+their periods), as sign-off measured it (S19 for the top, S18 for one
 tile).
 
 ==============================  ==========  ==========================================
 Part                            mW          Basis
 ==============================  ==========  ==========================================
-whole block                     140.1       S17, 20.66 uJ over the workload
-eight tiles                     83.3        10.42 mW each, from the tile's own run S16
+whole block                     140.2       S19, 20.67 uJ over the workload
+eight tiles                     83.3        10.42 mW each, from the tile's own run S18
 six SRAMs                       41.5        their Liberty views' 15.5 mW and the 26 mW
                                             that signoff/match_engine.toml adds for the
                                             drop analysis (5 and 3 mW a macro)
 top's own cells                 15.3        clock 4.7, sequential 5.5, combinational 5.2
+leakage, top's own cells        0.78        S19
+leakage, one tile               0.007       S18
 ==============================  ==========  ==========================================
 
 Activity comes from a simulation without cell delays, so glitch power is
-left out, and the SRAM figures are estimates (S17's notes). Leakage is
-0.78 mW of the top's cells and 0.007 mW of a tile (S17, S16).
+left out, and the SRAM figures are estimates (S19's notes).
 
 5.4 IR drop
 -----------
@@ -244,50 +267,56 @@ The budget is a static drop of 3% per rail from the supply to any cell. Of
 it, 2.0% falls in the top up to the tile pins and 1.0% inside the tile
 (signoff/match_engine.limits.toml and match_tile.limits.toml). Both were
 measured with ideal supplies at the pins, at 0.7 V with the workload's TT
-power. The following table gives the limits and the measured drops.
+power. The following table gives the limits and the drops measured in S18
+and S19.
 
-======  =====  ======================  ======  =====================  ==============  ================
-Rail    Tile   Tile measured (S16)     Top     Top measured (S17)     Sum measured    Left of the 3%
+======  =====  ======================  ======  ========================  ==============  ================
+Rail    Tile   Tile measured (S18)     Top     Top measured (S19)        Sum measured    Left of the 3%
         limit                          limit
-======  =====  ======================  ======  =====================  ==============  ================
-VDD     1.0%   0.311% (2.18 mV)        2.0%    1.750% (12.25 mV)      2.062%          0.938% (6.6 mV)
-VSS     1.0%   0.307% (2.15 mV)        2.0%    1.698% (11.89 mV)      2.005%          0.995% (7.0 mV)
-======  =====  ======================  ======  =====================  ==============  ================
+======  =====  ======================  ======  ========================  ==============  ================
+VDD     1.0%   0.311% (2.18 mV)        2.0%    1.370% (9.59 mV)          1.682%          1.318% (9.2 mV)
+VSS     1.0%   0.307% (2.15 mV)        2.0%    **2.401%** (16.81 mV)     2.708%          0.292% (2.0 mV)
+======  =====  ======================  ======  ========================  ==============  ================
 
-The sums add each level's worst point as if they met. The top's worst points
-are a repeater on the key data path to the east feeder, beside the west
-state SRAM (``wire11582``, ``VDD``, at 268.1, 139.1 um), and a leaf buffer
-of the register clock tree below the key SRAM stack at x 233.28 um
-(``clkbuf_leaf_315_clk_regs``, ``VSS``, at 256.9, 52.9 um). Neither is a
-tile pin, so the sums are upper bounds. The drop in the SoC's own grid, from
-its supply to the block's M9 straps, comes on top of them. The limits give
-the whole 3% to the block, so by the budget the SoC's grid may add nothing.
-By the measured figures it may add up to 0.94% on ``VDD`` and 0.99% on
-``VSS`` (about 6.6 and 7.0 mV at 0.7 V). The SRAM power is an estimate, and
-this margin is one too.
+The top's drop on ``VSS`` exceeds its 2.0% share, and it is the only check
+on which S19 fails. The worst ``VSS`` point is ``clkbuf_sram_3``, the clock
+buffer of key SRAM 3, below the key SRAM stack at x 233.28 um (at 246.7,
+52.9 um). It stands on the last ``VSS`` rail below key SRAMs 1 and 3, which
+keeps 2 of its 14 M5 via stacks under the SRAM grid's 1 um halo
+(runs/r05_clean_signoff.rst, sections 8 and 10). The worst ``VDD`` point
+is a buffer of the register clock tree below the west state SRAM
+(``clkbuf_5_26__f_clk_regs``, at 273.7, 139.1 um).
+
+The sums add each level's worst point as if they met. Neither worst point
+of the top is a tile pin, so the sums are upper bounds. The drop in the
+SoC's own grid, from its supply to the block's M9 straps, comes on top of
+them. The limits give the whole 3% to the block, so by the budget the SoC's
+grid may add nothing. By the measured figures it may add up to 1.32% on
+``VDD`` and 0.29% on ``VSS`` (about 9.2 and 2.0 mV at 0.7 V). The SRAM
+power is an estimate, and this margin is one too.
 
 6. Monitor keep-out
 ===================
 
 The keep-out for the process and thermal monitor is the square from
 (136.2, 98.4) to (166.2, 128.4) um in the block's coordinates, 30 x 30 um,
-centred at one third of the width and half the height (E07's final DEF,
+centred at one third of the width and half the height (E08's final DEF,
 doc/specification.rst section 9.2). It lies 14.5 um east of the west tile
 group, in front of its mouth.
 
 The block leaves it free of cells (a hard placement blockage) and of every
 shape on M1 to M5, the power grid's included (routing blockages on M1 to
 M5). Neither the database nor the GDS has a cell or an M1 to M5 shape in
-it (R04's own checks ``check-floorplan-final`` and ``check-keep-out``).
-The following table gives what crosses it above M5, counted on E07's final
+it (R05's own checks ``check-floorplan-final`` and ``check-keep-out``).
+The following table gives what crosses it above M5, counted on E08's final
 DEF by flow/keep_out_crossings.py.
 
 ======  ================================  ==========================================
 Layer   Signals                           Supplies
 ======  ================================  ==========================================
-M6      161 nets, 171 wire segments       6 straps of ``VDD`` and 6 of ``VSS``
-V6      38 vias of 20 nets                6 via arrays per supply
-M7      20 nets, 28 wire segments         1 strap per supply
+M6      156 nets, 171 wire segments       6 straps of ``VDD`` and 6 of ``VSS``
+V6      42 vias of 21 nets                6 via arrays per supply
+M7      21 nets, 29 wire segments         1 strap per supply
 V7      none                              1 via array per supply
 M8      none                              1 strap per supply
 V8      none                              2 via arrays per supply
@@ -321,7 +350,7 @@ open item (section 12).
 ---------
 
 The following table gives the clock ports (doc/specification.rst section
-7.1, the SDC, and the LEF and SS Liberty of R04's views).
+7.1, the SDC, and the LEF and SS Liberty of R05's views).
 
 =========  ===========  ======================  ======================  ==============  =================
 Port       Clock        ``func``                ``shift``               Pin             Pin capacitance
@@ -330,7 +359,7 @@ Port       Clock        ``func``                ``shift``               Pin     
 ``clk``    compute      1.111 ns, 900 MHz;      10 ns                   M5, x 226.8 um  1.33 fF
                         uncertainty 33 setup,
                         10 hold
-``pclk``   APB          5 ns, 200 MHz;          10 ns                   M5, x 223.1 um  4.08 fF
+``pclk``   APB          5 ns, 200 MHz;          10 ns                   M5, x 223.1 um  4.07 fF
                         uncertainty 150 setup,
                         10 hold
 =========  ===========  ======================  ======================  ==============  =================
@@ -346,44 +375,64 @@ to the tiles' group mouths (doc/specification.rst section 10).
 7.2 Insertion delay and skew
 ----------------------------
 
-The following table gives the clock's arrival at the register clock pins,
-from the clock pin's edge, with the SDC's 5% derates and its driver at the
-clock pin. Early and late are the min and max latencies of the active
-edge. Sign-off (S17) gives each register the mean of the two and reads
-each tile as its Liberty view, while the flat check on R04 reads the tiles
-as netlists.
+The following table gives the clock's arrival at the clock pins of R05's
+registers, from the clock pin's edge, with the SDC's 5% derates and its
+driver at the clock pin. Early and late are the min and max latencies of
+the active edge. Sign-off (S19) gives each register the mean of the two and
+reads each tile as its Liberty view. The flat figures are those of R05's
+own check ``check-clock-skew``, which reads the tiles as netlists.
 
 ==========  ======  ==========================================  ===========  ====================  ===========
 Clock       Corner  Sinks                                       Earliest     Mean                  Latest
 ==========  ======  ==========================================  ===========  ====================  ===========
-``clk``     SS      top's 4,376 registers (S17, means)          641.9        662.2                 742.5
-``clk``     SS      top's 4,376 registers, flat (R04)           599.2 early  707.2 late            790.4 late
-``clk``     SS      six SRAM clock pins, flat (R04)             585.2 early  732.7 late            789.5 late
-``clk``     SS      each tile's 2,369 flops, flat (R04)         609.7 early  714.7 to 730.8 late   756.6 late
-``clk``     FF      top's 4,376 registers (S17, means)          341.4        354.1                 399.0
-``clk``     FF      top's 4,376 registers, flat (R04)           318.8 early  377.4 late            424.1 late
-``clk``     FF      six SRAM clock pins, flat (R04)             314.6 early  394.0 late            427.4 late
-``clk``     FF      each tile's 2,369 flops, flat (R04)         340.7 early  397.6 to 408.0 late   427.4 late
-``pclk``    SS      86 registers (S17, means)                   104.0        108.1                 112.3
-``pclk``    FF      86 registers (S17, means)                   54.8         57.7                  60.7
+``clk``     SS      top's 4,376 registers (S19, means)          615.4        635.7                 683.6
+``clk``     SS      top's 4,376 registers, flat                 574.4 early  679.0 late            727.3 late
+``clk``     SS      six SRAM clock pins, flat                   579.9 early  663.5 late            671.1 late
+``clk``     SS      each tile's 2,369 flops, flat               599.3 early  703.2 to 709.7 late   735.5 late
+``clk``     SS      eight tile clock inputs, flat               351.9 early  400.2 late            402.5 late
+``clk``     FF      top's 4,376 registers (S19, means)          328.1        340.3                 367.9
+``clk``     FF      top's 4,376 registers, flat                 306.8 early  362.9 late            391.0 late
+``clk``     FF      six SRAM clock pins, flat                   326.8 early  381.1 late            395.8 late
+``clk``     FF      each tile's 2,369 flops, flat               334.2 early  390.5 to 397.9 late   417.4 late
+``clk``     FF      eight tile clock inputs, flat               200.9 early  230.3 late            233.2 late
+``pclk``    SS      86 registers (S19, means)                   104.6        108.1                 112.6
+``pclk``    FF      86 registers (S19, means)                   55.4         57.6                  60.9
 ==========  ======  ==========================================  ===========  ====================  ===========
 
+The tile clock inputs are the loads of each tile's ``clk`` net and are not
+registers. The SRAM clock pins read up to 216.8 ps of slew at SS and
+205.0 ps at FF, because the SRAM clock nets of R05 have no repeaters
+(section 12).
+
 The hand-off views give the same through an integrator's timer. The netlist,
-SPEF and SDC, each tile as its Liberty, report 585.2 to 790.4 ps at SS and
-314.6 to 427.4 ps at FF for ``clk``, the latest at
-``query_valid[1]_reg/CLK``, and 95.8 to 121.8 ps and 50.6 to 65.7 ps for
-``pclk`` (read-back of R04's views, ``report_clock_latency``).
+SPEF and SDC, each tile as its Liberty, report 574.4 to 727.3 ps at SS and
+306.8 to 395.8 ps at FF for ``clk``, the latest at ``query_valid[1]_reg/CLK``
+at SS and at key SRAM 0's clock pin at FF, and 96.2 to 122.1 ps and 51.1 to
+65.9 ps for ``pclk`` (read-back of R05's views, ``report_clock_latency``).
 
 The Liberty views carry the tree as clock tree path groups on each clock
-pin, without derates and without a driver at the pin. For ``pclk`` they give
-75.8 to 89.3 ps at SS, 43.3 to 52.0 ps at FF and 55.3 to 65.3 ps at TT
-(rising edge), for ``clk`` 606.8 to 742.3 ps at SS, 327.2 to 402.3 ps at FF
-and 430.2 to 526.5 ps at TT. The ``clk`` minimum at SS is a tile's clock
-pin, 369.8 ps of network latency and 237.0 ps inside the tile (latency
-report of flow/views.tcl at SS), and at FF and TT both extremes are SRAM
-clock pins. At every corner the minimum lies below the maximum. The groups
-carry no derate and no driver, so they lie inside the read-back's figures
-above.
+pin, without derates and without a driver at the pin. The following table
+gives them for the rising edge (R05's views).
+
+=========  ======  ========  ========  =======================================================
+Clock      Corner  Minimum   Maximum   Sinks at the extremes
+=========  ======  ========  ========  =======================================================
+``clk``    SS      596.0     682.2     ``u_query_loader.shifter[177]_reg``,
+                                       ``query_valid[1]_reg``
+``clk``    FF      318.9     378.8     ``u_query_loader.shifter[177]_reg``, the clock pin of
+                                       ``g_tile[2]`` (213.6 of network latency and 165.2
+                                       inside the tile)
+``clk``    TT      421.0     483.1     ``u_query_loader.shifter[177]_reg``,
+                                       ``query_valid[1]_reg``
+``pclk``   SS      76.4      89.6      ``cfg_positions[0]_reg``, ``apb_pready_reg``
+``pclk``   FF      43.9      52.2      ``cfg_positions[0]_reg``, ``apb_pready_reg``
+``pclk``   TT      55.8      65.6      ``cfg_positions[0]_reg``, ``apb_pready_reg``
+=========  ======  ========  ========  =======================================================
+
+The sinks are those of the latency reports that flow/views.tcl writes
+beside each view. At every corner the minimum lies below the maximum. The
+groups carry no derate and no driver, so they lie inside the read-back's
+figures above.
 
 The groups of earlier views missed the tiles' internal latency. The view
 writer of OpenSTA (``write_timing_model``) picks the earliest and latest
@@ -393,20 +442,17 @@ views the ``clk`` groups therefore read 346.0 to 691.0 ps at SS, and at FF
 a minimum of 314.3 ps above a maximum of 209.2 ps. From commit 89baae7 on,
 flow/views.tcl writes every group again as the timer's latency with the
 macros' internal latency and stops on a minimum above its maximum. R04's
-views are the first of a full run written so.
+views were the first of a full run written so.
 
-The compute clock's skew over every register, tiles included, measured flat,
-is 95.3 ps early and 105.8 ps late at SS and 55.0 and 63.9 ps at FF, against
-a limit of 100 ps, so the late skew at SS misses by 5.8 ps (R04's own check
-``check-clock-skew``, which fails, figures taken from its list of sinks).
-The latest register is ``query_valid[1]_reg/CLK`` at 790.4 ps late and the
-earliest ``key_write_data[99]_reg/CLK`` at 684.6 ps. The check itself counts
-the six SRAM clock pins among the top's registers, although its report sets
-them apart, and so reads 109.3 ps early and 123.7 ps late at SS (61.7 and
-69.9 ps at FF), from the clock pin of ``u_state_buffer.g_macro[1]`` at 666.7
-ps. The 242 registers at the ``clk`` ports lie within 14.6 ps of the mean
-arrival at SS (8.5 ps at FF) against sign-off's limit of 55.6 ps, and the 58
-at the ``pclk`` ports within 4.2 ps (S17).
+The compute clock's skew over every register, tiles included, and the six
+SRAM clock pins, measured flat, is 65.6 ps early and 79.0 ps late at SS and
+57.1 and 67.9 ps at FF, against a limit of 100 ps, so R05's own check
+``check-clock-skew`` passes. Without the SRAM clock pins the figures are
+the same. The earliest sink at SS is ``u_query_loader.shifter[177]_reg/CLK``
+at 656.5 ps late and the latest a flop of ``g_tile[2]`` at 735.5 ps. The
+242 registers at the ``clk`` ports lie within 16.2 ps of the mean arrival
+at SS (9.8 ps at FF) against sign-off's limit of 55.6 ps, and the 58 at
+the ``pclk`` ports within 4.5 ps (S19).
 
 7.3 What the port budgets count from
 ------------------------------------
@@ -415,26 +461,26 @@ The SDC's port budgets (section 8) count from the register nearest the
 mean clock arrival of the top's registers, not from the clock pin. The
 hand-off SDC carries it as ``-reference_pin`` on every ``set_input_delay``
 and ``set_output_delay``. The following table gives those registers'
-arrival under the SDC's derates (read-back of R04's views, the SS figures
-also S17's).
+arrival under the SDC's derates (read-back of R05's views, the SS means
+also S19's).
 
 =========  ==========================================================  ======  ======  ======  ======
 Clock      Reference register pin                                      Corner  Early   Late    Mean
 =========  ==========================================================  ======  ======  ======  ======
-``clk``    ``query_record[87]_reg/CLK``                                SS      618.2   706.2   662.2
-``clk``    ``query_record[87]_reg/CLK``                                FF      329.1   374.5   351.8
-``pclk``   ``snap_busy_reg/CLK``                                       SS      99.4    116.8   108.1
-``pclk``   ``snap_busy_reg/CLK``                                       FF      52.6    61.4    57.0
+``clk``    ``u_state_loader.shifter[105]_reg/CLK``                     SS      592.7   678.7   635.7
+``clk``    ``u_state_loader.shifter[105]_reg/CLK``                     FF      318.7   363.4   341.0
+``pclk``   ``apb_prdata[0]_reg/CLK``                                   SS      99.2    117.0   108.1
+``pclk``   ``apb_prdata[0]_reg/CLK``                                   FF      53.7    63.1    58.4
 =========  ==========================================================  ======  ======  ======  ======
 
 The SDC was resolved at SS. At FF sign-off takes the register nearest the
-mean there, ``u_state_loader.word[28]_reg/CLK`` at 354.1 ps (S17), so with
-the hand-off SDC the FF budgets of ``clk`` count from a point 2.3 ps
-earlier. For ``pclk`` sign-off takes ``apb_prdata[11]_reg/CLK`` at FF, at
-57.7 ps (S17), 0.7 ps after the hand-off SDC's reference. The ``shift`` SDC
+mean there, ``key_tile_done_reg/CLK`` at 340.3 ps (S19), so with the
+hand-off SDC the FF budgets of ``clk`` count from a point 0.7 ps later.
+For ``pclk`` sign-off takes ``apb_prdata[1]_reg/CLK`` at FF, at 57.6 ps
+(S19), 0.8 ps before the hand-off SDC's reference. The ``shift`` SDC
 counts the ``clk`` budgets from another register,
-``u_query_loader.shifter[132]_reg/CLK``, whose mean arrival at SS is 658.5
-ps, 3.7 ps before that of ``func`` (S17).
+``u_finisher.divisor[9]_reg/CLK``, whose mean arrival at SS is 632.4 ps,
+3.3 ps before that of ``func`` (S19).
 
 7.4 What the SoC's clock tree must balance to
 ---------------------------------------------
@@ -442,12 +488,12 @@ ps, 3.7 ps before that of ``func`` (S17).
 The SoC's registers that drive and take the stream ports must be clocked
 as if they were the block's own registers at the mean arrival. The SoC's
 tree treats the block's ``clk`` pin as a sink with an insertion delay of
-662.2 ps at SS and 351.8 to 354.1 ps at FF, and its APB registers treat
-``pclk`` as a sink of 108.1 ps at SS and 57.0 ps at FF (section 7.3). The
-block's own tiles lie later still (714.7 to 730.8 ps mean, flat, at SS),
-but no port is timed against them. Then the port budgets of section 8 hold
-as the SDC states them. Any skew between the SoC's registers and that
-reference comes out of the budgets.
+635.7 ps at SS and 340.3 to 341.0 ps at FF, and its APB registers treat
+``pclk`` as a sink of 108.1 ps at SS and 57.6 to 58.4 ps at FF (R05,
+section 7.3). The block's own tiles lie later still (703.2 to 709.7 ps
+mean, flat, at SS), but no port is timed against them. Then the port
+budgets of section 8 hold as the SDC states them. Any skew between the
+SoC's registers and that reference comes out of the budgets.
 
 8. Port timing
 ==============
@@ -530,20 +576,34 @@ scan chain 36 (pclk)       clock to output, earliest  pclk   294.5    scan_out[3
 The stream inputs ``s_axis_tdata``, ``s_axis_tvalid`` and ``s_axis_tlast``
 go to the slice registers, and ``s_axis_tvalid`` and ``s_axis_tlast`` also
 reach the ``s_axis_tready`` register through a gate or two
-(doc/interface.rst section 5.1). Flat, with the tiles read as netlists and
-the hand-off SDC's budgets, the worst stream input is ``m_axis_tready`` with
-+67.9 ps of setup slack at SS. No ``s_axis_*`` input is among the ten worst
-input paths, the last of which keeps +79.5 ps. The worst output is
-``scan_out[29]`` with +13.5 ps (R04's own check ``check-flat-timing``).
+(doc/interface.rst section 5.1). The following table gives the flat setup
+slack at the ports at SS, with the tiles read as netlists and the hand-off
+SDC's budgets (R05's own check ``check-flat-timing``).
+
+================================  ========  ==================================
+Ports                             Slack     Port
+================================  ========  ==================================
+worst input                       +52.8     ``scan_in[2]``
+worst stream input                +71.3     ``m_axis_tready``
+tenth worst input                 +81.0     ``m_axis_tready``
+worst output                      **-3.5**  ``scan_out[30]``
+second worst output               +2.4      ``scan_out[31]``
+================================  ========  ==================================
+
+No ``s_axis_*`` input is among the ten worst input paths. The miss at
+``scan_out[30]`` starts at a flop of ``g_tile[7]`` and leaves through the
+tile's ``scan_out[2]``. Sign-off, which reads the tile as its Liberty view,
+gives the same path +9.2 ps (S19). The tile's clock-to-output arcs were
+written at an ideal edge at its ``clk`` pin, while the top's trunk delivers
+95.8 ps of slew there at SS (runs/r05_clean_signoff.rst, section 8).
 
 8.3 How far the Liberty can be trusted
 --------------------------------------
 
-The read-back of R04's views timed ten port arcs from the Liberty and from
+The read-back of R05's views timed ten port arcs from the Liberty and from
 the netlist, SPEF and SDC at SS and FF under the SDC's driver and load,
-with no derate and no uncertainty, as H01 did on R02's views
-(runs/h01_handoff_readback.rst). The following table sums up the
-differences (Liberty minus database).
+with no derate and no uncertainty, as H01 did on R02's views. The
+following table sums up the differences (Liberty minus database).
 
 ===============================  =================  =================  ==========================================
 Arcs                             SS                 FF                 For the SoC
@@ -552,23 +612,22 @@ stream inputs, setup and hold    -2.5 to +0.0 ps    -0.8 to -0.2 ps    the Liber
 APB inputs, setup                +6.7 ps            +1.6 ps            pessimistic
 APB inputs, hold                 -9.1 ps            -2.5 ps            optimistic: hold APB inputs 10 ps longer
 outputs, latest                  +5.9 to +12.7 ps   +3.8 to +5.6 ps    pessimistic
-outputs, earliest                +19.9 to +47.1 ps  +11.3 to +22.8 ps  optimistic: the earliest change comes
-                                                                       up to 48 ps (SS) and 23 ps (FF) sooner
+outputs, earliest                +19.9 to +46.7 ps  +11.3 to +22.9 ps  optimistic: the earliest change comes
+                                                                       up to 47 ps (SS) and 23 ps (FF) sooner
 ===============================  =================  =================  ==========================================
 
 The input figures are scalars, so a driver's slower edge moves them, most
-at ``pclk``, whose pin carries 4.08 fF. At the ideal edges at which the
+at ``pclk``, whose pin carries 4.07 fF. At the ideal edges at which the
 views are characterized every input arc agreed to 0.0 ps, as on R02's views
-(read-back of R04's views with every input undriven, the check's
+(read-back of R05's views with every input undriven, the check's
 ``--ideal`` diagnosis). An output has one table per edge, taken from the
 late analysis, so the earliest output change lies before it. Hold checks at
 the SoC's registers behind the block's outputs should therefore use the
-netlist, SPEF and SDC, or take at least 23 ps at FF and 48 ps at SS off the
+netlist, SPEF and SDC, or take at least 23 ps at FF and 47 ps at SS off the
 Liberty's earliest figures. These are the largest differences that the
-read-back of R04's views found over four outputs under the SDC's driver.
-At ideal edges the earliest figures lie up to 50.8 ps (SS) and 24.3 ps
-(FF) above the database, and the latest ones 17.6 to 18.2 ps (SS) and 7.6
-to 7.8 ps (FF).
+read-back found over four outputs under the SDC's driver. At ideal edges
+the earliest figures lie up to 50.4 ps (SS) and 24.4 ps (FF) above the
+database, and the latest ones 17.6 to 18.2 ps (SS) and 7.6 to 7.8 ps (FF).
 
 9. Resets
 =========
@@ -596,7 +655,7 @@ behind it is in reset.
 The block has full scan with the ASAP7 scan flop ``SDFHx*``, which has
 only an inverted output, so each chain inverts. Every flop except the
 synchronizers' first stages is on a chain, and no chain mixes clocks. The
-following table gives the 37 chains as the scan shift check on R04
+following table gives the 37 chains as the scan shift check on R05
 shifted them through the final netlists.
 
 =======================  ======  ===================================  ======================
@@ -617,11 +676,11 @@ Both are 1 in ``shift``, and the SDC of each mode holds them so.
 
 Shift runs at 100 MHz. The ``shift`` SDC clocks ``clk`` and ``pclk`` at 10
 ns, with the scan ports' budgets of 2.5 ns of section 8.1. Sign-off gives
-setup +6,807 ps at SS and hold +27.3 ps at SS and +1.1 ps at FF in ``shift``
-(S17). The longest chain takes 1,093 shift cycles, 10.93 us at 100 MHz.
+setup +6,807 ps at SS and hold +30.0 ps at SS and +4.7 ps at FF in ``shift``
+(S19). The longest chain takes 1,093 shift cycles, 10.93 us at 100 MHz.
 Sign-off's formal comparison of netlist and RTL holds ``scan_en`` and
-``scan_mode`` at 0 and leaves the scan outputs out (S17). That every chain
-shifts through is shown by R04's own check, in a simulation of the final
+``scan_mode`` at 0 and leaves the scan outputs out (S19). That every chain
+shifts through is shown by R05's own check, in a simulation of the final
 netlists that does not use their timing.
 
 11. SRAMs
@@ -632,7 +691,7 @@ words of 256 bits, the key buffer, two banks of two) and two
 ``fakeram_256x128`` (256 words of 128 bits, the state buffer), each
 84 um tall (33.25 and 16.72 um wide). Their LEF and Liberty views come from
 the ASAP7 platform, and they have no layout. Sign-off's DRC and LVS take
-them as black boxes with their LEF pins (S17). The SoC supplies their
+them as black boxes with their LEF pins (S19). The SoC supplies their
 layout, from the memory compiler that replaces them.
 
 Their timing views are typical only (0.7 V, 25 C) and the same at every
@@ -640,12 +699,12 @@ corner: an access time of 218 ps from ``clk`` to ``rd_out``, and setup and
 hold times of 50 ps at every input, whatever the slew and load. The SDC
 derates them by 10% either way (early 0.90, late 1.10), so every figure
 that rests on them is an estimate: the slack of every path through them,
-the block's power and its drop (S17's notes).
+the block's power and its drop (S19's notes).
 
 The following table gives the times that a memory compiler's views must
 meet for the block to keep a slack of at least zero on every path through
 an SRAM. They follow from the worst slack through each macro's read data
-and into its inputs, read from R04's hand-off views with the SDC's derates
+and into its inputs, read from R05's hand-off views with the SDC's derates
 (``make handoff-sram-budgets``). The access time may grow by the setup
 slack through the read data over 1.10, a setup or hold time by the slack
 into the inputs, and the earliest access may shrink by the hold slack
@@ -655,50 +714,63 @@ through the read data over 0.90.
 Macro                 Access time,     Setup time,       Hold time,       Access time,
                       SS view          SS view           FF view          FF view
 ====================  ===============  ================  ===============  ================
-``fakeram7_256x256``  at most 551 ps   at most 412 ps    at most 51 ps    at least 10 ps
-``fakeram_256x128``   at most 803 ps   at most 687 ps    at most 64 ps    at least 38 ps
+``fakeram7_256x256``  at most 637 ps   at most 302 ps    at most 58 ps    at least 21 ps
+``fakeram_256x128``   at most 767 ps   at most 578 ps    at most 65 ps    at least 15 ps
 ====================  ===============  ================  ===============  ================
 
 The following table gives the worst slack behind those limits over the
-instances of each macro, in ps (R04's views).
+instances of each macro, in ps (R05's views).
 
 ====================  =========  =================  ============  =================  ============
 Macro                 Instances  Read data, setup   Inputs,       Read data, hold    Inputs, hold
                                  at SS              setup at SS   at FF              at FF
 ====================  =========  =================  ============  =================  ============
-``fakeram7_256x256``  4          +366.6             +362.9        +187.4             +1.1
-``fakeram_256x128``   2          +643.7             +637.9        +162.7             +15.0
+``fakeram7_256x256``  4          +461.2             +252.8        +178.2             +9.0
+``fakeram_256x128``   2          +604.0             +528.4        +183.3             +15.7
 ====================  =========  =================  ============  =================  ============
 
-The hold time is the tight one, with 1.1 ps of slack into the key SRAMs'
-inputs at FF (``wd_in[28]`` of ``u_key_buffer.g_macro[1]``). A view with a
+The hold time is the tight one, with 9.0 ps of slack into the key SRAMs'
+inputs at FF (``wd_in[27]`` of ``u_key_buffer.g_macro[3]``). A view with a
 longer hold time, or with access and setup times beyond the first table,
 needs the block's timing repair again. Each limit holds with the other times
 as today, the output slews of today's views (9 to 227 ps over 5 to 500 fF)
-and the ``clk`` pin's 25 fF. These figures move with the layout.
+and the ``clk`` pin's 25 fF. The views' tables reach 227 ps of input slew,
+and R05's SRAM clock pins read up to 216.8 ps at SS (section 7.2). These
+figures move with the layout.
 
 12. Open items and known weaknesses
 ===================================
 
-The following items are open on R04:
+The following items are open on R05:
 
-- Flat clock skew. Over the registers, tiles included, the compute clock's
-  late skew at SS is 105.8 ps against the 100 ps limit, from
-  ``key_write_data[99]_reg/CLK`` at 684.6 ps to ``query_valid[1]_reg/CLK``
-  at 790.4 ps (section 7.2), so ``check-clock-skew`` fails. R04 has the
-  clock balance of commit 7e484ab, which puts a repeater's delay behind it,
-  and its tree was built by the retap that judges each repeater chain once
-  (design review K2, K3). The two latest registers, ``query_valid[1]_reg``
-  and ``state_in_valid[1]_reg``, sit at the west group's inner edge on a
-  leaf that the tree drives from the center column over 146 um of wire
-  with three repeaters, 78 ps after the top's mean in the balance's
-  estimate, and the balance only adds delay (runs/r04_clean_signoff.rst,
-  section 7). No fix yet. The check itself
-  counts the six SRAM clock pins among the registers and reads 123.7 ps
-  (section 7.2). It fails with the registers alone as well.
-- Sign-off of the release. R04 is the ``make signoff`` from a clean
-  checkout of one commit on which release 1.0 rests. It does not sign off,
-  because ``check-clock-skew`` fails, so release 1.0 is not made.
+- Static IR drop on ``VSS`` at the top. S19 reads 2.40% (16.8 mV) at
+  ``clkbuf_sram_3`` against the top's 2.0%, so the top does not sign off
+  (section 5.4). The choice of SRAM clock feeds placed key SRAM 3's buffer
+  in the row that was already the worst ``VSS`` node on R04 (1.70%), on a
+  rail that keeps 2 of its 14 M5 via stacks under the SRAM grid's 1 um
+  halo. Commit c70aad8 narrows the halo to 0.3 um (trial T13, all 14 stacks
+  on R05's floorplan). No drop analysis or routed top has it.
+- Flat setup at ``scan_out[30]``. R05's own check ``check-flat-timing``
+  reads -3.5 ps at SS, where sign-off reads +9.2 ps (section 8.2). Commit
+  18dc8cc writes the tile's views at the clock edge that the top's trunk
+  delivers (trial T12, the ``scan_out`` arcs 32.1 ps later). No top has
+  been built on those views.
+- Slew at the SRAM clock pins. R05's SRAM clock nets have no repeaters, and
+  the pins read up to 216.8 ps at SS, under the 227 ps that the SRAM tables
+  cover (doc/design_review.rst section 6.5, K12 and K13). Commit 56a599f
+  adds repeaters (trial T11, 55.1 to 134.7 ps at the tree stage), and no
+  routed run has them. ``check-flat-slew`` now judges every SRAM input pin
+  against the 227 ps of its library, and on R05's databases none of the
+  1,346 pins is over. No repair step of the flow sees that limit, because
+  the timer holds it on the SRAMs' outputs only.
+- Flow after R05. Commits 56a599f, 18dc8cc and c70aad8 changed the flow,
+  so the views of a later run will differ from R05's. A preview of that
+  flow (P18, on R05's copied build) reached global routing with no overflow
+  and -0.5 ps of setup. Nothing after global routing has been run on it.
+- Sign-off of the release. R05 does not sign off, so release 1.0 is not
+  made. It waits for a run that meets every target.
+- ``make check-review-sram`` fails on the trees on which it was run
+  (doc/design_review.rst section 6.5).
 - Mutant survivors (runs/m01_mutant_survivors.rst). Five stay weaknesses:
   the state buffer's macro-0 enable, three lost resets of lane valid bits,
   and the sums-out gate's stall term, which is proved equal only under the
@@ -706,31 +778,33 @@ The following items are open on R04:
   equal at their module's outputs. No test sees any of them at the top's
   ports.
 - Full-size frame. One full-size frame ran bit-exact with random input
-  gaps and output back-pressure, at one seed and one traffic setting
-  (F02). Neither full-frame run is part of CI.
+  gaps and output back-pressure, at two seeds (7 and 11) and one traffic
+  setting (F02). Neither full-frame run is part of CI.
 
-The following items that were open on earlier builds are met on R04:
+The following items that were open on earlier builds are met on R05:
 
-- Flat setup. Flat timing with the hand-off SDC passes, with +13.5 ps at
-  SS on the worst path (into ``scan_out[29]``) and at least +72.5 ps on
-  the scan inputs into the tiles, which missed by 10.7 ps on R03 (R04's
-  own check ``check-flat-timing``). Flat hold at FF keeps +1.1 ps, into
-  ``wd_in[28]`` of a key SRAM, the same path as sign-off's worst hold
-  (S17).
-- Slew margin at the top. The worst pin at sign-off reads 287.7 ps, 32.3 ps
-  under the 320 ps limit (S17, ``_24074_/B``), where E05 kept 0.6 ps.
+- Flat clock skew. R05's own check ``check-clock-skew`` passes at 79.0 ps
+  late at SS with the SRAM clock pins counted (section 7.2), where R04 read
+  123.7 ps. The SRAM clock feeds are chosen by arrival, and the retap judges
+  each repeater chain by its latest leaf (runs/r05_clean_signoff.rst,
+  section 2).
+- Flat hold. Flat hold at FF keeps +1.7 ps, inside ``g_tile[2]`` at a scan
+  input (R05's own check ``check-flat-timing``). Sign-off's worst hold is
+  +4.7 ps at FF (S19).
+- Slew margin at the top. The worst pin at sign-off reads 287.0 ps, 33.0 ps
+  under the 320 ps limit (S19, ``_23824_/B``), where E05 kept 0.6 ps.
 - Slew at the tiles' inputs. Flat at SS no pin of the top or the tiles
-  reads over its limit: the top's worst is 289.9 ps (30.1 ps of margin)
+  reads over its limit. The top's worst is 288.8 ps (31.2 ps of margin)
   and the tiles' 276.2 ps (43.8 ps), where 863 pins inside E05's tiles
-  read over 320 ps (R04's own check ``check-flat-slew``).
+  read over 320 ps (R05's own check ``check-flat-slew``).
 - The abstract opens the monitor's keep-out (section 4), and the Liberty
   views' clock tree path groups of ``clk`` include the tiles' internal
   latency, with each minimum below its maximum (section 7.2).
 
-R04's hand-off has the following weaknesses:
+R05's hand-off has the following weaknesses:
 
-- The Liberty views' earliest clock-to-output delay is up to 47.1 ps (SS)
-  and 22.8 ps (FF) late, optimistic for hold at the SoC's registers, and
+- The Liberty views' earliest clock-to-output delay is up to 46.7 ps (SS)
+  and 22.9 ps (FF) late, optimistic for hold at the SoC's registers, and
   their APB hold figures are up to 9.1 ps short at SS (section 8.3). The
   latest clock-to-output delays are up to 12.7 ps pessimistic at SS. At
   ideal edges they lie 17.6 to 18.2 ps above the database at SS, as they did
@@ -741,16 +815,17 @@ R04's hand-off has the following weaknesses:
   edge at the 290 ps input limit and their hold and removal arcs for an
   ideal edge (doc/specification.rst section 11.4), so neither follows the
   edge at the pin, and the model carries none of the tile's derates, which
-  only flat timing applies.
+  only flat timing applies. Their clock-to-output arcs come from an ideal
+  edge at the tile's ``clk`` pin (section 8.2).
 - How the monitor connects through the opened keep-out is not planned
   (section 6).
 - The M9 supply pins can be reached from above only (section 5.2).
 - The SRAMs have no layout in the GDS and typical-only timing views (section
-  11). The key SRAMs' inputs keep 1.1 ps of hold slack at FF, so a
-  compiler's view with a hold time over 51 ps needs the block's repair
+  11). The key SRAMs' inputs keep 9.0 ps of hold slack at FF, so a
+  compiler's view with a hold time over 58 ps needs the block's repair
   again.
 - The hand-off SDC was resolved at SS. At FF its ``clk`` budgets count from
-  a register 2.3 ps earlier than sign-off's (section 7.3).
-- By the IR-drop limits the SoC's grid has no share of the 3%. The measured
-  figures leave 0.94% on ``VDD`` and 0.99% on ``VSS``
-  (section 5.4).
+  a register 0.7 ps later than sign-off's (section 7.3).
+- By the IR-drop limits the SoC's grid has no share of the 3%, and the top
+  already exceeds its own share on ``VSS``. The measured figures leave
+  1.32% on ``VDD`` and 0.29% on ``VSS`` (section 5.4).
