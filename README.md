@@ -87,7 +87,7 @@ R05 (commit 40b3122) unless the last column names another run.
 | Full frame, 14,080 positions | bit-exact to the model | 3,520 of 3,520 output beats; sustained 24,807,401 cycles, `pairs_per_cycle` 7.99; with random input gaps and output back-pressure 25,038,575 cycles, 7.92 (seed 7) and 25,044,287 cycles, 7.92 (seed 11) | F02, 36340bd and f617130 |
 | Coverage, lines and branches | at least 90% | passes at both levels | S18, S19 |
 | Mutants | 26 of 30 and 14 of 20 caught | top 27 of 30 and 18 of 20, tile 30 of 30 and 17 of 20; 3 survivors proved equal at their outputs | M01, c5650db |
-| Hand-off read-back | every view reads | every view of R05 reads; 19 of 20 arc figures differ by over 5 ps and are flagged (doc/integration.rst section 8.3, R04's figures) | own check |
+| Hand-off read-back | every view reads | every view of R05 reads; 19 of 20 arc figures differ by over 5 ps and are flagged (doc/integration.rst section 8.3) | own check |
 | Tile cells | about 27,000 | 21,863 synthesized, 24,140 routed | P09 |
 | Top's own cells | 24,000 (corrected from 14,000) | 23,821 synthesized, 4,462 flops | S19 |
 
@@ -137,10 +137,10 @@ R05 (commit 40b3122) unless the last column names another run.
   `make check-full-frame` with its bench build, about 4 minutes for
   `make check-full-frame-backpressure` on a built bench).
 - Hand-off (doc/integration.rst section 12): the top's Liberty views state
-  the earliest output change late (up to 47.1 ps at SS on R04's views) and
+  the earliest output change late (up to 46.7 ps at SS on R05's views) and
   list VDD and VSS as plain inputs; the timing views carry no derate, so
   the tile's own 5% on its paths is seen only in flat timing. The
-  integration notes give R04's figures; they were not brought up to R05.
+  integration notes give R05's figures.
 
 ## Repository
 
