@@ -692,3 +692,16 @@ do not see the SRAM inputs' limit, and sram.slew_limit_held, which asks
 for a limit held by the timer at the tree stage, still fails.
 K14, K16, K17 and K20 wait for a routed top of this code. Run R05 was
 built before these answers, so its tree has K11 and K12 as the review found them.
+
+The cases of ``check-review-sram`` were run again on the tree of run R06
+(commit 78ec7e1, the code of 56a599f), with no alternative chain feed
+named, since T09's chain does not exist in that tree. Nine pass and six
+fail: sram.wire_length (73.7 um to key macro 2), sram.aim (key macro 3
+15.6 ps ahead of its aim, against 15 ps), sram.slew_limit_held (K13), and
+the three retap cases, which had no alternative feed to compare. R06 is
+the first routed top of this code. On it K16 holds (sign-off hold +5.4 ps
+at FF, S21), the flat skew passes at 93.0 ps late with key macro 0's
+clock pin the latest sink (775.7 ps), so the balance's SRAM step
+overshoots on that pin (K17), and the retap's earliest registers (K20) are
+inside the early skew of 86.0 ps at SS (runs/r06_clean_signoff.rst,
+sections 6 and 7). K14 was not measured on the routed top.

@@ -824,6 +824,26 @@ margin. The top's register mean is 679.0 ps and the tiles' flops' means
 703.2 to 709.7 ps, so the balance's estimate of the top's registers was
 again later than flat timing (697.4 ps after the balance).
 
+Run R06 (commit 78ec7e1), the latest full run, added repeaters on the SRAM
+clock nets and built the top on tile views written at the trunk's clock
+edge. The following table gives its figures.
+
+====================  ==================  ==================
+Part                  SS, ps              FF, ps
+====================  ==================  ==================
+top registers         684.8 to 765.0      358.2 to 424.4
+SRAM clock pins       682.7 to 775.7      365.5 to 424.7
+tile clock inputs     409.2 to 424.0      233.5 to 244.3
+tile flops            700.2 to 757.4      389.5 to 428.8
+====================  ==================  ==================
+
+The skew over registers and SRAM pins at SS is 86.0 ps early and 93.0 ps
+late (61.2 and 70.6 ps at FF), a margin of 7.0 ps. Key macro 0's clock
+pin is the latest sink, after the balance's SRAM step put three buffers
+ahead of its clock buffer on an estimate that placed the pin 7.0 ps after
+its aim; without the SRAM pins the late skew is 80.2 ps. The SRAM step's
+estimate of the SRAM pins is therefore the weak part of the balance.
+
 11. Budgets
 ===========
 
@@ -901,8 +921,9 @@ K13). The own check ``check-flat-slew`` judges every SRAM input pin, flat
 at SS, against the default_max_transition read from its library. On run
 R05's databases it read 1,346 SRAM input pins, none over, the worst being
 state macro 0's clock pin at 216.8 ps (10.2 ps of margin). The SRAM clock
-nets get repeaters every 60 um at the tree stage, which keeps their pins
-far below that limit (section 10.1).
+nets now get repeaters every 60 um at the tree stage, and on run R06's
+databases the SRAM clock pins read at most 88.6 ps; the worst SRAM input
+there is a key macro's ``wd_in[24]`` at 170.0 ps (57.0 ps of margin).
 
 The ECO's slew rounds, after its own repair_design, take every pin within
 10 ps of its own limit (320 ps on the cells, 227 ps on the SRAMs' outputs,

@@ -105,6 +105,14 @@ T13   match_engine  grid       \-        \-        \-        \-        \-     n/
 P18   match_engine  placement  +20.5     0         +3.4      n/a       n/a    62,566       1ab7a01  r05_clean_signoff
 P18   match_engine  tree       +1.5      0         +6.0      \-        \-     62,807       1ab7a01  r05_clean_signoff
 P18   match_engine  groute     -0.5      -1.1      +6.0      0         \-     62,838       1ab7a01  r05_clean_signoff
+R06   both          make       \-        \-        \-        \-        \-     \-           78ec7e1  r06_clean_signoff
+S20   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        78ec7e1  r06_clean_signoff
+P19   match_engine  placement  +20.5     0         +3.4      n/a       n/a    62,566       78ec7e1  r06_clean_signoff
+P19   match_engine  tree       +1.5      0         +6.0      \-        \-     62,807       78ec7e1  r06_clean_signoff
+P19   match_engine  groute     -0.5      -1.1      +6.0      0         \-     62,838       78ec7e1  r06_clean_signoff
+P19   match_engine  route      -18.9     -69.3     -15.0     \-        0      62,838       78ec7e1  r06_clean_signoff
+E09   match_engine  ECO        +12.0     0         +3.0      \-        1      n/a          78ec7e1  r06_clean_signoff
+S21   match_engine  sign-off   +12.0     \-        +5.4      \-        pass   n/a          78ec7e1  r06_clean_signoff
 ====  ============  =========  ========  ========  ========  ========  =====  ===========  =======  ===============
 
 Area is the placed cell area (standard cells; at the top also the tiles and
@@ -113,32 +121,29 @@ SRAMs as macros). P03 and P05 are the current placed databases.
 2. Current state
 ================
 
-The engine is not signed off. The last full run, R05, was ``make signoff
-SIGNOFF_RUN_ARGS=--record`` from a clean checkout of commit 40b3122, with
-no step by hand, in 3 hours 58 minutes (runs/r05_clean_signoff.rst). The
-tile gives SIGNOFF PASS (S18). The top gives SIGNOFF FAIL on one check:
-static IR drop on VSS reads 2.40% against the top's 2% at
-``clkbuf_sram_3`` (S19, 28 groups passed, listed in signoff/pending).
-Every own check passes but flat timing, which misses setup at SS by 3.5 ps
-at ``scan_out[30]`` (listed in signoff/pending). The flat clock skew,
-which R04 missed, passes: 65.6 ps early and 79.0 ps late at SS with the
-SRAM clock pins. runs/signoff.csv still holds the figures of R04, the
-last run in which both levels signed off. The flow on main has changed
-since R05 (SRAM clock repeaters, tile views at the trunk's clock edge),
-and no top has been built with it.
+The engine is not signed off. The last full run, R06, was ``make signoff
+SIGNOFF_RUN_ARGS=--record`` from a clean checkout of commit 78ec7e1, with
+no step by hand, in 5 hours 3 minutes (runs/r06_clean_signoff.rst). The
+tile gives SIGNOFF PASS (S20). The top gives SIGNOFF FAIL on one miss: the
+routing check reads one router marker, an M2 spacing between the net of
+an ECO repeater and the obstruction of ``g_tile[3]`` (S21, listed in
+signoff/pending); sign-off's drc on the GDS passes. Its ir check failed
+only on R05's pending row for VSS, under which nothing fails any more
+(VSS 1.03%, VDD 1.33%); that row is removed. Every own check passes, flat
+timing (+9.6 ps setup at SS) and flat clock skew (86.0 ps early, 93.0 ps
+late at SS) included. runs/signoff.csv still holds the figures of R04, the
+last run in which both levels signed off.
 
 - match_tile: 24,140 cells after routing, 61.3% utilization (58.1% placed) on
   a 53.4 x 104.8 um die, sign-off setup +18.5 ps and hold +1.3 ps, no SLVT.
-- match_engine (R05): die 453.6 x 226.8 um, sign-off setup +9.2 ps and
-  hold +4.7 ps (S19), worst pin slew 287.0 ps, IR 1.37% on VDD and 2.40%
-  on VSS, flat skew of the compute clock 65.6 ps early and 79.0 ps late at
+- match_engine (R06): die 453.6 x 226.8 um, sign-off setup +12.0 ps and
+  hold +5.4 ps (S21), worst pin slew 285.4 ps, IR 1.33% on VDD and 1.03%
+  on VSS, flat skew of the compute clock 86.0 ps early and 93.0 ps late at
   SS.
 - R04 (commit 0014235) is the last run in which both levels gave SIGNOFF
   PASS (S16, S17); it missed the flat skew (123.7 ps).
 
-E05 with S13 is the last routed top on which the flat clock skew passed
-(section 1); it predates the tile input limit, so 863 pins inside its tiles
-read over 320 ps flat.
+R05 and R06 pass the flat clock skew, which R02 to R04 missed.
 
 For the ECO runs the WNS and hold columns give the flow's own timing on its
 extraction with ``scan_en`` held at 0; S05 ran only slack, electrical and

@@ -12,8 +12,8 @@ clock gating. `LANES` is 1, so a group holds 8 queries.
 
 ![Routed top level (M4 to M7): tile groups west and east with their mouth channels, the key-read channel and feeders in the center column](doc/images/match_engine_routed.png)
 
-The routed picture is of the top after its two ECO passes, from run R05
-(commit 40b3122), drawn by flow/picture.py from that run's final database.
+The routed picture is of the top after its two ECO passes, from run R06
+(commit 78ec7e1), drawn by flow/picture.py from that run's final database.
 
 The placed floorplan, with the SRAMs and the keep-out in front of the west
 mouth, is in doc/images/match_engine_placed.png (run P14); the routed tile is
@@ -26,103 +26,99 @@ was frozen at commit bd4a0af and changed once since, at commit ef213d4 (a
 register slice at the stream input, from the flat timing of run R02;
 specification section 14).
 
-- The latest full run is R05 (runs/r05_clean_signoff.rst): `make signoff
-  SIGNOFF_RUN_ARGS=--record` from a clean checkout of commit 40b3122, with
-  `build/` linked to an empty folder and no step by hand, in 3 hours
-  58 minutes.
-- Tile: SIGNOFF PASS (S18).
-- Top: SIGNOFF FAIL on one check (S19, 28 groups passed): static IR drop
-  on VSS reads 2.40% against the top's 2%, at the SRAM clock buffer
-  `clkbuf_sram_3`. It is listed in signoff/pending.
-- Own checks on R05: every one passes except flat timing, which misses
-  setup at SS by 3.5 ps at `scan_out[30]` (listed in signoff/pending). The
-  flat clock skew, which R04 missed, passes at 79.0 ps late (SRAM clock
-  pins counted), since the SRAM clock feeds are now chosen by arrival and
-  the retap judges each repeater chain by its latest leaf.
+- The latest full run is R06 (runs/r06_clean_signoff.rst): `make signoff
+  SIGNOFF_RUN_ARGS=--record` from a clean checkout of commit 78ec7e1, with
+  `build/` linked to an empty folder and no step by hand, in 5 hours
+  3 minutes.
+- Tile: SIGNOFF PASS (S20).
+- Top: SIGNOFF FAIL (S21, 27 groups passed with drc and lvs). The routing
+  check fails on one router marker, an M2 spacing between the net of an
+  ECO repeater and the obstruction of `g_tile[3]`, which is listed in
+  signoff/pending. The ir check failed only because the clone's pending
+  row for VSS no longer had a miss under it: VSS reads 1.03% and VDD
+  1.33% against the top's 2%, and the row is removed on this branch.
+- Own checks on R06: every one passes, flat timing (+9.6 ps setup at SS,
+  +1.7 ps hold at FF) and flat clock skew (86.0 ps early, 93.0 ps late at
+  SS against 100 ps) included. R05's two misses (VSS drop and flat setup
+  at `scan_out[30]`) are closed by R06.
 - R04 (commit 0014235) remains the last run in which both levels gave
-  SIGNOFF PASS; it missed only the flat skew (123.7 ps). runs/signoff.csv
-  holds R04's figures.
-- After R05 the flow changed three times (commits 56a599f, 18dc8cc and
-  c70aad8: repeaters on the SRAM clock nets, tile views written at the
-  clock edge that the top's trunk delivers, and a 0.3 um SRAM grid halo so
-  that the rail next to each SRAM keeps its via stacks), so the flow on
-  this branch is no longer that of R05. A preview of it (P18, from R05's
-  copied build) reached global routing with no overflow and -0.5 ps of
-  setup; nothing after global routing has been run on it.
+  SIGNOFF PASS; runs/signoff.csv holds R04's figures.
 
 The following table compares the targets with the measured results. Runs are
 described in runs/README.rst and the records it names. Every figure is from
-R05 (commit 40b3122) unless the last column names another run.
+R06 (commit 78ec7e1) unless the last column names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | PASS, 27 groups (setup +18.5 ps, hold +1.3 ps) | S18 |
-| Top sign-off | SIGNOFF PASS | **FAIL**: 28 groups pass with drc, lvs and the die-area goal; ir fails (open) | S19 |
-| Top setup, sign-off | slack at least 0 | +9.2 ps at SS (`scan_out[30]`) | S19 |
-| Top hold, sign-off | slack at least 0 | +4.7 ps at FF, +30.0 ps at SS | S19 |
-| Worst pin slew | 320 ps (tile inputs 290 ps) | top 287.0 ps at `_23824_/B` (33.0 ps of margin); tile 298.2 ps at FF, 276.2 ps at SS (21.8 ps of margin) | S19, S18 |
-| Slew inside the tiles, flat | 320 ps | 0 pins over; top's worst 288.8 ps, tiles' 276.2 ps | own check |
-| Worst output load | the cell's limit | top 7.5 of 23.0 fF; tile 7.9 of 23.0 fF | S19, S18 |
-| Flat timing, SS setup | slack at least 0 | **-3.5 ps** at `scan_out[30]` (open); inside the tiles +18.5, broadcast +316.6, stall +168.7 | own check |
-| Flat timing, FF hold | slack at least 0 | +1.7 ps; broadcast +26.6, stall +142.0 | own check |
-| Stream and scan ports, flat | slack at least 0 | worst input +52.8 ps (`scan_in[2]`); worst output -3.5 ps (`scan_out[30]`) | own check |
-| Compute-clock skew, flat | 100 ps | SS 65.6 ps early, 79.0 ps late with the SRAM clock pins; FF 57.1 and 67.9 ps | own check |
-| Clock insertion delay, SS late | reported | top registers and SRAM pins 656.5 to 727.3 ps (SRAM pins 658.4 to 671.1), tile clock inputs 397.3 to 402.5, tile flops 685.8 to 735.5 (FF in the specification, section 10.4) | own check |
-| Port-register skew | 55.6 ps (clk) | 16.2 ps | S19 |
-| Static IR drop, each rail | 3% in all; top at most 2%, tile at most 1% | VDD: top 1.37% + tile 0.31% = 1.68%; VSS: top **2.40%** (over its 2%) + 0.31% = 2.71% | S19, S18 |
-| Power at the workload (TT) | reported | top 140.2 mW (tiles and SRAMs 124.8 mW of it); tile 10.4 mW | S19, S18 |
-| Routing layers | signals M2 to M7 (top), M2 to M6 (tile) | top M2 to M7 (469 mm of wire), tile M2 to M6 | S19, S18 |
-| M8 and M9 | power only | 0 signal wire on M8 and M9 | S19 |
+| Tile sign-off | SIGNOFF PASS | PASS, 27 groups (setup +18.5 ps, hold +1.3 ps) | S20 |
+| Top sign-off | SIGNOFF PASS | **FAIL**: 27 groups pass with drc, lvs and the die-area goal; routing fails on 1 router marker (open); ir fails only on R05's pending row, now removed | S21 |
+| Top setup, sign-off | slack at least 0 | +12.0 ps at SS (`state_out_ready[2]_reg` to `u_state_loader.word[118]_reg`) | S21 |
+| Top hold, sign-off | slack at least 0 | +5.4 ps at FF, +18.9 ps at SS | S21 |
+| Worst pin slew | 320 ps (tile inputs 290 ps) | top 285.4 ps at `_24283_/B` (34.6 ps of margin); tile 298.2 ps at FF, 276.2 ps at SS (21.8 ps of margin) | S21, S20 |
+| Slew inside the tiles, flat | 320 ps; SRAM inputs 227 ps | 0 pins over; top's worst 292.9 ps, tiles' 276.2 ps; SRAM inputs 0 of 1,346 over, worst 170.0 ps at a key macro's `wd_in[24]` (clock pins at most 88.6 ps) | own check at 222a5ec |
+| Worst output load | the cell's limit | top 7.8 of 23.0 fF; tile 7.9 of 23.0 fF | S21, S20 |
+| Flat timing, SS setup | slack at least 0 | +9.6 ps (`scan_in[16]` into `g_tile[4]`); inside the tiles +18.5, broadcast +275.1, stall +133.7 | own check |
+| Flat timing, FF hold | slack at least 0 | +1.7 ps (inside `g_tile[4]`); broadcast +14.9, stall +141.8 | own check |
+| Stream and scan ports, flat | slack at least 0 | worst input +9.6 ps (`scan_in[16]`); worst output +40.0 ps (`scan_out[11]`) | own check |
+| Compute-clock skew, flat | 100 ps | SS 86.0 ps early, 93.0 ps late with the SRAM clock pins (80.2 ps late without); FF 61.2 and 70.6 ps | own check |
+| Clock insertion delay, SS late | reported | top registers 684.8 to 765.0 ps, SRAM clock pins 682.7 to 775.7, tile clock inputs 409.2 to 424.0, tile flops 700.2 to 757.4 (FF in the specification, section 10.4) | own check |
+| Port-register skew | 55.6 ps (clk) | 12.2 ps | S21 |
+| Static IR drop, each rail | 3% in all; top at most 2%, tile at most 1% | VDD: top 1.33% + tile 0.31% = 1.64%; VSS: top 1.03% + tile 0.31% = 1.34% | S21, S20 |
+| Power at the workload (TT) | reported | top 140.2 mW (tiles and SRAMs 124.8 mW of it); tile 10.4 mW | S21, S20 |
+| Routing layers | signals M2 to M7 (top), M2 to M6 (tile) | top M2 to M7 (467 mm of wire), tile M2 to M6 | S21, S20 |
+| M8 and M9 | power only | 0 signal wire on M8 and M9 | S21 |
 | Ports | south edge | every signal port on the south edge | check-floorplan-final |
 | SLVT share of cells | at most 35% | 0% at both levels | own check |
-| Die area, frozen outline | tile at most 5,600 um2, top at most 102,900 um2 | tile 5,594.8 um2 (53.4 x 104.8 um), top 102,876 um2 (453.6 x 226.8 um) | S18, S19 |
+| Die area, frozen outline | tile at most 5,600 um2, top at most 102,900 um2 | tile 5,594.8 um2 (53.4 x 104.8 um), top 102,876 um2 (453.6 x 226.8 um) | S20, S21 |
 | Tile utilization, placed | 58% | 58.1% (61.3% after routing) | P09, f06f19c |
 | Channels between tiles | at most 12 um | 11.88 um widest | check-floorplan-final |
 | Keep-out, 30 x 30 um | no cells, no M1 to M5 shapes | none in the database or the GDS | own checks |
-| Top global route | no overflow | 0 overflow (M4 to M7 derated 0.10) | P17 |
-| DRC after routing | 0 | tile 0, top 0 router markers; sign-off drc passes | P17, E08, S19 |
+| Top global route | no overflow | 0 overflow (M4 to M7 derated 0.10) | P19 |
+| DRC after routing | 0 | tile 0; top **1 router marker** after the second ECO pass (open), sign-off drc on the GDS passes | E09, S21 |
 | Scan shift through every chain | every chain shifts | tile 4 of 4, top 37 of 37 (32 through the tiles) | own check |
 | Control outputs known after reset | no X or Z | passes | own check |
-| Throughput `pairs_per_cycle` | at least 6.68 | 7.91 (bench `workload`) | S18, S19 |
+| Throughput `pairs_per_cycle` | at least 6.68 | 7.91 (bench `workload`) | S20, S21 |
 | Full frame, 14,080 positions | bit-exact to the model | 3,520 of 3,520 output beats; sustained 24,807,401 cycles, `pairs_per_cycle` 7.99; with random input gaps and output back-pressure 25,038,575 cycles, 7.92 (seed 7) and 25,044,287 cycles, 7.92 (seed 11) | F02, 36340bd and f617130 |
-| Coverage, lines and branches | at least 90% | passes at both levels | S18, S19 |
+| Coverage, lines and branches | at least 90% | passes at both levels (top 99.0% and 98.4%) | S20, S21 |
 | Mutants | 26 of 30 and 14 of 20 caught | top 27 of 30 and 18 of 20, tile 30 of 30 and 17 of 20; 3 survivors proved equal at their outputs | M01, c5650db |
-| Hand-off read-back | every view reads | every view of R05 reads; 19 of 20 arc figures differ by over 5 ps and are flagged (doc/integration.rst section 8.3) | own check |
+| Hand-off read-back | every view reads | every view of R06 reads; 18 arc figures differ by over 5 ps and are flagged (doc/integration.rst section 8.3) | own check |
 | Tile cells | about 27,000 | 21,863 synthesized, 24,140 routed | P09 |
-| Top's own cells | 24,000 (corrected from 14,000) | 23,821 synthesized, 4,462 flops | S19 |
+| Top's own cells | 24,000 (corrected from 14,000) | 23,821 synthesized, 4,462 flops | S21 |
 
 ## What is open
 
-- Static IR drop on VSS at the top (signoff/pending,
-  `match_engine:ir:drop/VSS`): 2.40% against 2% on R05, 16.8 mV at
-  `clkbuf_sram_3` (246.7, 52.9 um). The choice of SRAM clock feeds placed
-  key macro 3's buffer beside its new feed, in the row that was already
-  the worst VSS node on R04 (11.9 mV, 1.70%). That rail, the last below
-  key macros 1 and 3, kept 2 of its 14 M5 via stacks under the SRAM grid's
-  1 um halo. Commit c70aad8 narrows the halo to 0.3 um (trial T13: all 14
-  stacks on R05's floorplan); no drop analysis or routed top has it.
-- Flat setup at `scan_out[30]` (signoff/pending, `flat_setup`): -3.5 ps at
-  SS on R05, from a flop of `g_tile[7]` through the tile's `scan_out[2]`,
-  where sign-off reads +9.2 ps. The tile views' clock-to-output arcs were
-  written at an ideal edge at `clk`, while the top's trunk delivers
-  95.8 ps there. Commit 18dc8cc writes the views at the trunk's edge
-  (trial T12: the `scan_out` arcs 32.1 ps later); no top has been built
-  on them.
-- SRAM clock nets without repeaters on R05 (design review K12): up to
-  216.8 ps of slew at the SRAM clock pins at SS, under the 227 ps that the
-  SRAM tables cover. Commit 56a599f adds repeaters (trial T11: 55.1 to
-  134.7 ps at the tree stage). The own check `check-flat-slew` now judges
-  every SRAM input pin against its library's 227 ps (review K13; on R05's
-  databases 0 of 1,346 over, worst 216.8 ps). No repair step of the flow
-  sees that limit, since the timer holds it on the SRAMs' outputs only.
+- One router marker at the top (signoff/pending,
+  `match_engine:routing:rules/Metal_Spacing/M2`): M2 spacing at
+  (121.668, 72.090) um between `net12560` and the obstruction of
+  `g_tile[3]`, whose abstract covers the whole tile on M1 to M6. The net
+  is driven by the repeater `wire12566`, which the second ECO pass placed
+  1.1 um east of that tile to repair the slew at
+  `g_tile[0].u_tile/scan_in[2]`; the ECO's detailed routing left the
+  marker after 64 iterations. Sign-off's drc on the merged GDS passes, so
+  the marker stands against the abstract, not against the tile's shapes.
+  No fix has been run in a full run (runs/r06_clean_signoff.rst,
+  section 8).
+- Flat clock skew on R06 passes with 7.0 ps of margin at SS late: the
+  latest sink is key macro 0's clock pin at 775.7 ps, 72 ps after the
+  top's mean (703.6 ps). The ECO's SRAM step put three buffers ahead of
+  `clkbuf_sram_0`, on an estimate that placed the pin 7.0 ps after its
+  aim; flat, the six SRAM clock pins spread from 682.7 to 775.7 ps.
+  Without the SRAM pins the late skew is 80.2 ps.
+- SRAM input slew: `check-flat-slew` judges every SRAM input pin against
+  its library's 227 ps (review K13). Run on R06's databases from commit
+  222a5ec it reads 0 of 1,346 pins over, the worst a data input at
+  170.0 ps, and the SRAM clock pins at most 88.6 ps, with repeaters on
+  their nets since commit 56a599f. No repair step of the flow sees that limit, since the timer
+  holds it on the SRAMs' outputs only.
 - Release 1.0: it waits for a run that signs off every target. No
   `signoff run --release` was made on a run of this design's current flow;
   on R04's databases it gave SIGNOFF PASS at both levels, which releases
   nothing since R04 missed the flat skew.
-- `make check-review-sram` fails on the trees it was run on (T11: the SRAM
-  wire segments of 61 to 73 um, the aim, the earliest register after the
-  retap and the missing SRAM slew limit), as doc/design_review.rst section
-  6.5 lists.
+- `make check-review-sram` fails on the trees it was run on (R06's tree:
+  an SRAM wire segment of 73.7 um against the 60 um spacing, the aim
+  missed by 0.6 ps, no slew limit held by the timer at the SRAM pins, and
+  the retap cases, which had no alternative chain feed named for that
+  tree), as doc/design_review.rst section 6.5 lists.
 - Mutant survivors (runs/m01_mutant_survivors.rst): of five at the top and
   three at the tile, three are proved equal at their module's outputs
   (`make check-mutant-proofs`: the lane's stage-7 command reset, drawn
@@ -139,8 +135,7 @@ R05 (commit 40b3122) unless the last column names another run.
 - Hand-off (doc/integration.rst section 12): the top's Liberty views state
   the earliest output change late (up to 46.7 ps at SS on R05's views) and
   list VDD and VSS as plain inputs; the timing views carry no derate, so
-  the tile's own 5% on its paths is seen only in flat timing. The
-  integration notes give R05's figures.
+  the tile's own 5% on its paths is seen only in flat timing.
 
 ## Repository
 
