@@ -215,6 +215,17 @@ The SRAM clock pins read 33.1 to 135.2 ps of slew at the tree stage and
 8. After the run
 ================
 
+``signoff run signoff/match_engine.toml --only routing,ir`` was run from a
+clone of commit 493b40f (VSS row removed, the marker listed) on R06's
+build, with its own ``--out``. Its lines::
+
+  PASS  ir           2 of 2 items passed, 1226 s
+  OPEN  routing      5 of 6 items passed, 1302 s
+  SIGNOFF PARTIAL match_engine (not signed off): 1 passed; open: routing; not run: ...
+
+With the other 27 groups as S21 gave them, R06's top therefore stands at
+SIGNOFF OPEN, with the one router marker as its only open item.
+
 Trial T14 read R06's last ECO database, removed the wire of ``net12560``
 and routed it again from the incremental global route, outside the build.
 Its result is in section 9 if it finished before this record was

@@ -175,7 +175,8 @@ check; `signoff run --early` on the tile's placed database and the top's
 synthesized netlist; and the reset X check and the tile's scan shift check
 with their self-tests; and the tests of the hand-off scripts on small inputs
 (`ci-handoff-tools`). A fresh clone with an empty HOME passed it at commit
-c9f13fd in 8.5 minutes (8.4 minutes at 634369b, alone on the machine).
+493b40f in 12.9 minutes beside two OpenROAD sessions (8.5 minutes at
+c9f13fd, alone on the machine).
 
 The full run, from a clean checkout:
 
