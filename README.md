@@ -37,6 +37,9 @@ specification section 14).
   signoff/pending. The ir check failed only because the clone's pending
   row for VSS no longer had a miss under it: VSS reads 1.03% and VDD
   1.33% against the top's 2%, and the row is removed on this branch.
+  Sign-off's routing and ir checks, run again from commit 493b40f on
+  R06's build, read ir PASS and routing OPEN, so the top stands at
+  SIGNOFF OPEN with the marker as its only open item.
 - Own checks on R06: every one passes, flat timing (+9.6 ps setup at SS,
   +1.7 ps hold at FF) and flat clock skew (86.0 ps early, 93.0 ps late at
   SS against 100 ps) included. R05's two misses (VSS drop and flat setup
