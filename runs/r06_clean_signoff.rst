@@ -228,7 +228,9 @@ SIGNOFF OPEN, with the one router marker as its only open item.
 
 Trial T14 read R06's last ECO database, removed the wire of ``net12560``
 and routed it again from the incremental global route, outside the build.
-Its result is in section 9 if it finished before this record was
-committed. A fix in the flow would move a repeater that the ECO places
+Routing that one net again took the detailed router over the whole die:
+its first iteration ended with 64 markers after about 30 minutes at 6
+threads, and the trial was stopped 20 minutes into the second, so it
+shows nothing about the marker. A fix in the flow would move a repeater that the ECO places
 beside a tile's abstract, or route a net that keeps a marker once more;
 neither is in the flow yet.
