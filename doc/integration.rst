@@ -68,7 +68,10 @@ R06 therefore does not sign off, and release 1.0 is not made. Both rails of
 the top now meet the 2.0% drop limit, so the ir group fails only on a
 pending row that was written before the fix. Removing that row clears the
 ir group, but the routing group still fails on the marker, so the top
-does not sign off on R06's databases with the row removed either. Every
+does not sign off on R06's databases with the row removed either. The row
+has since been removed from signoff/pending, where the marker is listed,
+and sign-off's routing and ir checks run again on R06's databases then
+read ir PASS and routing OPEN (runs/r06_clean_signoff.rst, section 8). Every
 own check of R06 passes, each self-test included: floorplan, keep-out,
 scan shift, reset X, flat timing, clock skew, flat slew, SLVT share, view
 input limit and the hand-off read-back.
@@ -774,12 +777,15 @@ The following items are open on R06:
   which ran its deck on 212 of the die's 1,058 windows, passes with no
   judged marker (S21).
 - Sign-off of the release. R06 does not sign off, because of the router
-  marker above and because its pending list still holds the row
-  ``match_engine:ir:drop/VSS``, which nothing fails any more (section 1).
-  Release 1.0 waits for a run without that row that meets every target.
+  marker above (its pending list also still held the row
+  ``match_engine:ir:drop/VSS``, which nothing failed any more and which
+  is now removed, section 1). Release 1.0 waits for a run that meets
+  every target.
 - SRAM slew limit. ``check-flat-slew`` judges every SRAM input pin against
   the 227 ps of its library from commit 222a5ec on, which is later than
-  R06's commit, so R06's own check did not judge them. No repair step of
+  R06's commit, so R06's own check did not judge them. Run from 222a5ec
+  on R06's databases after the run, it read 0 of 1,346 SRAM input pins
+  over, the worst a key macro's ``wd_in[24]`` at 170.0 ps. No repair step of
   the flow sees that limit, because the timer holds it on the SRAMs'
   outputs only (doc/design_review.rst section 6.5, K13).
 - ``make check-review-sram`` fails on the trees on which it was run
@@ -799,8 +805,9 @@ The following items that were open on earlier builds are met on R06:
 - Static IR drop on ``VSS`` at the top. S21 reads 1.034% (7.24 mV) at
   ``place6978`` against the top's 2.0%, where R05 read 2.40% (section
   5.4). R06 has the SRAM grid halo of 0.3 um of commit c70aad8. The row
-  ``match_engine:ir:drop/VSS`` still stands in the pending list of R06's
-  checkout, so sign-off's ir group reports it (section 1).
+  ``match_engine:ir:drop/VSS`` stood in the pending list of R06's
+  checkout, so sign-off's ir group reported it (section 1); it is removed
+  since.
 - Flat setup. R06's own check ``check-flat-timing`` reads +9.6 ps at SS,
   at ``scan_in[16]``, and ``scan_out[30]``, which missed by 3.5 ps on R05,
   keeps +51.9 ps (section 8.2). The tile's views are written at the clock
