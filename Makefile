@@ -113,12 +113,13 @@ match_engine_MACRO_GDS     := $(TILE_GDS)
 # The routed database that fill and GDS start from. The top's goes through
 # ECO passes on the routed database first (5_3_eco: compute-clock balance,
 # slew, setup and hold repair; 5_4_eco: the same repair on the pass before's
-# routing and extraction, without the balance); the tile, signed off as
-# routed, does not. With the 30% slew margin after the tree, the first pass
+# routing and extraction, without the balance; 5_5_clear: the nets that the
+# last pass left marked routed again, see flow/clear_markers.tcl); the tile,
+# signed off as routed, does not. With the 30% slew margin after the tree, the first pass
 # of run E05 left no violation in the flow's timing, so the third pass
 # (5_5_eco) that runs E01 to E03 needed is no longer part of the flow.
 match_tile_ROUTED          := 5_route
-match_engine_ROUTED        := 5_4_eco
+match_engine_ROUTED        := 5_5_clear
 match_engine_ECO_CLOCK_BALANCE := 1
 routed_spef = $(BUILD)/$(1)/$($(1)_ROUTED).spef
 
@@ -307,6 +308,23 @@ $(BUILD)/%/5_4_eco.odb $(BUILD)/%/5_4_eco.spef $(BUILD)/%/5_4_eco.timing.txt: \
     $(BUILD)/%/5_3_eco.odb $(call src,flow/eco.tcl) \
     $$(call src,constraints/$$*.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
 	$(call eco_repair_pass,5_3_eco,5_4_eco)
+
+# The second pass's router ended run R06 with one marker that its 64
+# iterations did not clear (an M2 via beside g_tile[3]'s abstract). This step
+# routes the nets that the pass's final marker report names again, with an
+# obstruction along the block edge that a marker touches; with no marker it
+# passes the database through. Same thread count as the ECO passes.
+$(BUILD)/%/5_5_clear.odb $(BUILD)/%/5_5_clear.spef $(BUILD)/%/5_5_clear.timing.txt: \
+    $(BUILD)/%/5_4_eco.odb $(call src,flow/clear_markers.tcl flow/drc_markers.tcl) \
+    $$(call src,constraints/$$*.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
+	mkdir -p $(@D)/5_5_clear
+	$(call level_env,$*) IN_DB=$< IN_SPEF=$(@D)/5_4_eco.spef \
+	  IN_MARKERS=$(@D)/5_4_eco/5_3_eco.drc.rpt OUT=$(@D)/5_5_clear \
+	  OUT_DB=$(@D)/5_5_clear.odb OUT_SPEF=$(@D)/5_5_clear.spef \
+	  TIMING_REPORT=$(@D)/5_5_clear.timing.txt \
+	  $(if $($*_GRT_ADJUSTMENTS),GRT_ADJUSTMENTS="$($*_GRT_ADJUSTMENTS)") \
+	  THREADS=$(ECO_THREADS) \
+	  $(OPENROAD) -exit -threads $(ECO_THREADS) -log $(@D)/5_5_clear.log flow/clear_markers.tcl
 
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 PYTEST  ?= /usr/bin/python3 -m pytest
 
 .PHONY: ci ci-model ci-signoff-top ci-signoff-tile ci-early-tile ci-early-top \
-  ci-floorplan ci-reset-x ci-scan-shift ci-handoff-tools
+  ci-floorplan ci-reset-x ci-scan-shift ci-handoff-tools ci-drc-markers
 
 # The signoff runs and the tile flow are independent, so make -j runs them
 # side by side; each writes its own folder under the CI build folder.
@@ -14,7 +14,7 @@ ci:
 	$(MAKE) --no-print-directory -j 3 -O ci-signoff-top ci-signoff-tile ci-flow-all
 	@echo "ci: every check passed"
 
-ci-flow-all: ci-model ci-handoff-tools check-make-stamps ci-reset-x ci-flow ci-flow-selftest ci-floorplan ci-scan-shift \
+ci-flow-all: ci-model ci-handoff-tools ci-drc-markers check-make-stamps ci-reset-x ci-flow ci-flow-selftest ci-floorplan ci-scan-shift \
   ci-early-tile ci-early-top
 
 ci-model:
@@ -24,6 +24,11 @@ ci-model:
 # read-back's parsing, on small inputs of their own
 ci-handoff-tools:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTEST) -q -p no:cacheprovider flow/test_handoff_tools.py
+
+# The router's marker report as the marker-clearing step reads it, on
+# reports of its own that it must read and refuse (tests/cases/drc_markers)
+ci-drc-markers:
+	tclsh flow/test_drc_markers.tcl
 
 ci-signoff-top:
 	$(SIGNOFF) run signoff/match_engine.toml --only lock,design,bench,mutants,coverage \

@@ -90,17 +90,21 @@ R06 (commit 78ec7e1) unless the last column names another run.
 
 ## What is open
 
-- One router marker at the top (signoff/pending,
-  `match_engine:routing:rules/Metal_Spacing/M2`): M2 spacing at
-  (121.668, 72.090) um between `net12560` and the obstruction of
-  `g_tile[3]`, whose abstract covers the whole tile on M1 to M6. The net
-  is driven by the repeater `wire12566`, which the second ECO pass placed
-  1.1 um east of that tile to repair the slew at
-  `g_tile[0].u_tile/scan_in[2]`; the ECO's detailed routing left the
-  marker after 64 iterations. Sign-off's drc on the merged GDS passes, so
-  the marker stands against the abstract, not against the tile's shapes.
-  No fix has been run in a full run (runs/r06_clean_signoff.rst,
-  section 8).
+- One router marker at the top in R06: M2 spacing at (121.668, 72.090) um
+  between `net12560` and the obstruction of `g_tile[3]`, whose abstract
+  covers the whole tile on M1 to M6. The net is driven by the repeater
+  `wire12566`, which the second ECO pass placed 1.1 um east of that tile to
+  repair the slew at `g_tile[0].u_tile/scan_in[2]`. In all 64 iterations of
+  the ECO's detailed routing the router put a via from M2 to M3 on the
+  first M3 track outside the tile's east edge, 27 nm from it, where the
+  via's M2 enclosure comes 13 nm from the obstruction. Sign-off's drc on
+  the merged GDS passes, so the marker stands against the abstract, not
+  against the tile's shapes. The flow now has a step after the second ECO
+  pass, `5_5_clear` (flow/clear_markers.tcl), that reads the pass's marker
+  report, puts a temporary M2 obstruction one spacing wide along the tile
+  edge that a marker touches, and routes the marked nets again. No
+  finished run has that step yet. Its pending row is removed, so a run
+  that leaves the marker fails sign-off's routing check.
 - Flat clock skew on R06 passes with 7.0 ps of margin at SS late: the
   latest sink is key macro 0's clock pin at 775.7 ps, 72 ps after the
   top's mean (703.6 ps). The ECO's SRAM step put three buffers ahead of
