@@ -311,9 +311,10 @@ $(BUILD)/%/5_4_eco.odb $(BUILD)/%/5_4_eco.spef $(BUILD)/%/5_4_eco.timing.txt: \
 
 # The second pass's router ended run R06 with one marker that its 64
 # iterations did not clear (an M2 via beside g_tile[3]'s abstract). This step
-# routes the nets that the pass's final marker report names again, with an
-# obstruction along the block edge that a marker touches; with no marker it
-# passes the database through. Same thread count as the ECO passes.
+# routes the nets that the pass's final marker report names again, with
+# obstructions on the marker's layer and the routing layers beside it along
+# the block edge that a marker touches; with no marker it passes the
+# database through. Same thread count as the ECO passes.
 $(BUILD)/%/5_5_clear.odb $(BUILD)/%/5_5_clear.spef $(BUILD)/%/5_5_clear.timing.txt: \
     $(BUILD)/%/5_4_eco.odb $(call src,flow/clear_markers.tcl flow/drc_markers.tcl) \
     $$(call src,constraints/$$*.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)

@@ -12,15 +12,20 @@
 # of the tile has its first outside track at that distance.
 #
 # This step reads the last pass's marker report. For each marker whose
-# sources include a hardened block (a tile's abstract), it puts a routing
-# obstruction on the marker's layer along the whole edge of that block
-# nearest the marker, as wide as the layer's minimum spacing, so that the
-# router can no longer land a via there; it then takes off the wires of every
-# net named by a marker and routes them again with the incremental global
-# route and the detailed router. The obstructions are removed before the
-# database is written, so the result holds no shape that is not the
-# design's. With no marker the database and extraction pass through
-# unchanged. The step changes no cell.
+# sources include a hardened block (a tile's abstract), it puts routing
+# obstructions along the whole edge of that block nearest the marker, on the
+# marker's layer and the routing layers above and below it (M2 and up), each
+# one spacing plus half a wire wide, so that no wire may use the first track
+# outside the edge and no via may land beside it. An obstruction on the
+# marker's layer alone was not enough: in trial T15 on R06's database the
+# router put the via back on that track in a short with it, since it costs
+# the via's enclosure on the lower layer only when it checks, not when it
+# routes; a wire on the upper layer's first track is blocked outright. The
+# step then takes off the wires of every net named by a marker and routes
+# them again with the incremental global route and the detailed router. The
+# obstructions are removed before the database is written, so the result
+# holds no shape that is not the design's. With no marker the database and
+# extraction pass through unchanged. The step changes no cell.
 #
 # Environment: IN_DB, IN_SPEF, IN_MARKERS (the last pass's final marker
 # report), OUT_DB, OUT_SPEF, TIMING_REPORT, OUT (folder for this step's own
@@ -124,7 +129,19 @@ foreach marker $markers {
   }
   set layer [$tech findLayer [dict get $marker layer]]
   if {$layer eq "NULL"} { error "clear: no layer [dict get $marker layer]" }
-  set width [$layer getSpacing]
+  # The marker's layer and the routing layers beside it, M2 and up
+  set layers {}
+  foreach candidate [list [$layer getLowerLayer] $layer [$layer getUpperLayer]] {
+    if {$candidate eq "NULL"} { continue }
+    # the cut layers between them
+    if {[$candidate getType] eq "CUT"} {
+      set candidate [expr {$candidate eq [$layer getLowerLayer] ?
+        [$candidate getLowerLayer] : [$candidate getUpperLayer]}]
+    }
+    if {$candidate eq "NULL" || [$candidate getType] ne "ROUTING"} { continue }
+    if {[$candidate getRoutingLevel] < 2} { continue }
+    lappend layers $candidate
+  }
   foreach name [dict get $marker insts] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "clear: no instance $name in the database" }
@@ -140,28 +157,31 @@ foreach marker $markers {
     foreach {side gap} $gaps {
       if {$best eq "" || $gap < $best} { set edge $side; set best $gap }
     }
-    switch $edge {
-      west  { set strip [list [expr {[$b xMin] - $width}] [$b yMin] [$b xMin] [$b yMax]] }
-      east  { set strip [list [$b xMax] [$b yMin] [expr {[$b xMax] + $width}] [$b yMax]] }
-      south { set strip [list [$b xMin] [expr {[$b yMin] - $width}] [$b xMax] [$b yMin]] }
-      north { set strip [list [$b xMin] [$b yMax] [$b xMax] [expr {[$b yMax] + $width}]] }
-    }
-    set key "$name $edge [$layer getName]"
-    if {[dict exists $strips $key]} { continue }
-    # No cell pin may lie under the strip, or the strip would take its access
-    lassign $strip sx0 sy0 sx1 sy1
-    foreach other [$block getInsts] {
-      set ob [$other getBBox]
-      if {[$ob xMax] > $sx0 && [$ob xMin] < $sx1 && [$ob yMax] > $sy0 && [$ob yMin] < $sy1
-          && ![[$other getMaster] isBlock]} {
-        error "clear: cell [$other getName] lies under the strip along the $edge edge of $name"
+    foreach strip_layer $layers {
+      set key "$name $edge [$strip_layer getName]"
+      if {[dict exists $strips $key]} { continue }
+      set width [expr {[$strip_layer getSpacing] + [$strip_layer getWidth] / 2}]
+      switch $edge {
+        west  { set strip [list [expr {[$b xMin] - $width}] [$b yMin] [$b xMin] [$b yMax]] }
+        east  { set strip [list [$b xMax] [$b yMin] [expr {[$b xMax] + $width}] [$b yMax]] }
+        south { set strip [list [$b xMin] [expr {[$b yMin] - $width}] [$b xMax] [$b yMin]] }
+        north { set strip [list [$b xMin] [$b yMax] [$b xMax] [expr {[$b yMax] + $width}]] }
       }
+      # No cell may lie under the strip, or the strip would take its access
+      lassign $strip sx0 sy0 sx1 sy1
+      foreach other [$block getInsts] {
+        set ob [$other getBBox]
+        if {[$ob xMax] > $sx0 && [$ob xMin] < $sx1 && [$ob yMax] > $sy0 && [$ob yMin] < $sy1
+            && ![[$other getMaster] isBlock]} {
+          error "clear: cell [$other getName] lies under the strip along the $edge edge of $name"
+        }
+      }
+      dict set strips $key $strip
+      lappend obstructions [odb::dbObstruction_create $block $strip_layer $sx0 $sy0 $sx1 $sy1]
+      puts "clear: obstruction on [$strip_layer getName] along the $edge edge of $name,\
+        ([expr {$sx0 / double($dbu)}], [expr {$sy0 / double($dbu)}]) -\
+        ([expr {$sx1 / double($dbu)}], [expr {$sy1 / double($dbu)}])"
     }
-    dict set strips $key $strip
-    lappend obstructions [odb::dbObstruction_create $block $layer $sx0 $sy0 $sx1 $sy1]
-    puts "clear: obstruction on [$layer getName] along the $edge edge of $name,\
-      ([expr {$sx0 / double($dbu)}], [expr {$sy0 / double($dbu)}]) -\
-      ([expr {$sx1 / double($dbu)}], [expr {$sy1 / double($dbu)}])"
   }
 }
 

@@ -101,9 +101,12 @@ R06 (commit 78ec7e1) unless the last column names another run.
   the merged GDS passes, so the marker stands against the abstract, not
   against the tile's shapes. The flow now has a step after the second ECO
   pass, `5_5_clear` (flow/clear_markers.tcl), that reads the pass's marker
-  report, puts a temporary M2 obstruction one spacing wide along the tile
-  edge that a marker touches, and routes the marked nets again. No
-  finished run has that step yet. Its pending row is removed, so a run
+  report, puts temporary obstructions on M2 and M3 along the tile edge that
+  a marker touches, wide enough that no wire uses the first track outside
+  it and no via lands beside it, and routes the marked nets again. An M2
+  obstruction alone did not clear it: in trial T15 on R06's database the
+  router put the via back on that track, in a short with the obstruction.
+  No finished run has the step yet. Its pending row is removed, so a run
   that leaves the marker fails sign-off's routing check.
 - Flat clock skew on R06 passes with 7.0 ps of margin at SS late: the
   latest sink is key macro 0's clock pin at 775.7 ps, 72 ps after the
