@@ -113,6 +113,10 @@ P19   match_engine  groute     -0.5      -1.1      +6.0      0         \-     62
 P19   match_engine  route      -18.9     -69.3     -15.0     \-        0      62,838       78ec7e1  r06_clean_signoff
 E09   match_engine  ECO        +12.0     0         +3.0      \-        1      n/a          78ec7e1  r06_clean_signoff
 S21   match_engine  sign-off   +12.0     \-        +5.4      \-        pass   n/a          78ec7e1  r06_clean_signoff
+T15   match_engine  clear      \-        \-        \-        \-        2      n/a          fdbcc67  t16_marker_clear
+T16   match_engine  clear      +12.0     0         +3.0      \-        0      n/a          7190019  t16_marker_clear
+T16   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        7190019  t16_marker_clear
+T16   match_engine  sign-off   +12.0     \-        +5.4      \-        pass   n/a          7190019  t16_marker_clear
 ====  ============  =========  ========  ========  ========  ========  =====  ===========  =======  ===============
 
 Area is the placed cell area (standard cells; at the top also the tiles and
@@ -121,18 +125,19 @@ SRAMs as macros). P03 and P05 are the current placed databases.
 2. Current state
 ================
 
-The engine is not signed off. The last full run, R06, was ``make signoff
-SIGNOFF_RUN_ARGS=--record`` from a clean checkout of commit 78ec7e1, with
-no step by hand, in 5 hours 3 minutes (runs/r06_clean_signoff.rst). The
-tile gives SIGNOFF PASS (S20). The top gives SIGNOFF FAIL on one miss: the
-routing check reads one router marker, an M2 spacing between the net of
-an ECO repeater and the obstruction of ``g_tile[3]`` (S21, listed in
-signoff/pending); sign-off's drc on the GDS passes. Its ir check failed
-only on R05's pending row for VSS, under which nothing fails any more
-(VSS 1.03%, VDD 1.33%); that row is removed. Every own check passes, flat
-timing (+9.6 ps setup at SS) and flat clock skew (86.0 ps early, 93.0 ps
-late at SS) included. runs/signoff.csv still holds the figures of R04, the
-last run in which both levels signed off.
+The engine is not signed off. The last full run from a clean checkout,
+R06, was ``make signoff SIGNOFF_RUN_ARGS=--record`` of commit 78ec7e1,
+with no step by hand, in 5 hours 3 minutes (runs/r06_clean_signoff.rst).
+The tile gives SIGNOFF PASS (S20). The top gave SIGNOFF FAIL on one router
+marker, an M2 spacing between the net of an ECO repeater and the
+obstruction of ``g_tile[3]`` (S21), and on R05's pending row for VSS,
+under which nothing failed any more; that row is removed. Commit 7190019
+adds the step ``5_5_clear``, which routes the marked net again. Trial T16,
+a copy of R06's build taken on from the second ECO pass with that commit,
+gives SIGNOFF PASS at both levels with signoff/pending empty, and every
+own check passes (runs/t16_marker_clear.rst). T16 is not a clean run. The
+clean run of 7190019 is R07. runs/signoff.csv still holds the figures of
+R04, the last clean run in which both levels signed off.
 
 - match_tile: 24,140 cells after routing, 61.3% utilization (58.1% placed) on
   a 53.4 x 104.8 um die, sign-off setup +18.5 ps and hold +1.3 ps, no SLVT.
@@ -198,6 +203,9 @@ abstract keep-out        a LEF without OBS, a DEF without     each refused with 
                          the keep-out, a partial cover        in flow/test_handoff_tools.py)
 own-checks list          a failing check and a missing        ``FAIL`` line for each, exit status 1
                          target among passing ones
+router marker report     a marker without its bbox line, a    each refused with file and line
+                         stray line, a source of no known     (``make ci-drc-markers``, cases in
+                         kind, a missing file                 tests/cases/drc_markers)
 =======================  ===================================  ==============================================
 
 The ci-flow, scan shift and reset X self-tests run in every CI run; the

@@ -21,48 +21,51 @@ in doc/images/match_tile_routed.png.
 
 ## Status
 
-The engine is not signed off, and release 1.0 has not been made. The RTL
-was frozen at commit bd4a0af and changed once since, at commit ef213d4 (a
-register slice at the stream input, from the flat timing of run R02;
-specification section 14).
+The engine is not yet released. The RTL was frozen at commit bd4a0af and
+changed once since, at commit ef213d4 (a register slice at the stream
+input, from the flat timing of run R02; specification section 14).
 
-- The latest full run is R06 (runs/r06_clean_signoff.rst): `make signoff
-  SIGNOFF_RUN_ARGS=--record` from a clean checkout of commit 78ec7e1, with
-  `build/` linked to an empty folder and no step by hand, in 5 hours
-  3 minutes.
-- Tile: SIGNOFF PASS (S20).
-- Top: SIGNOFF FAIL (S21, 27 groups passed with drc and lvs). The routing
-  check fails on one router marker, an M2 spacing between the net of an
-  ECO repeater and the obstruction of `g_tile[3]`, which is listed in
-  signoff/pending. The ir check failed only because the clone's pending
-  row for VSS no longer had a miss under it: VSS reads 1.03% and VDD
-  1.33% against the top's 2%, and the row is removed on this branch.
-  Sign-off's routing and ir checks, run again from commit 493b40f on
-  R06's build, read ir PASS and routing OPEN, so the top stands at
-  SIGNOFF OPEN with the marker as its only open item.
-- Own checks on R06: every one passes, flat timing (+9.6 ps setup at SS,
-  +1.7 ps hold at FF) and flat clock skew (86.0 ps early, 93.0 ps late at
-  SS against 100 ps) included. R05's two misses (VSS drop and flat setup
-  at `scan_out[30]`) are closed by R06.
-- R04 (commit 0014235) remains the last run in which both levels gave
-  SIGNOFF PASS; runs/signoff.csv holds R04's figures.
+- The latest full run from a clean checkout is R06
+  (runs/r06_clean_signoff.rst): `make signoff SIGNOFF_RUN_ARGS=--record`
+  from commit 78ec7e1, with `build/` linked to an empty folder and no step
+  by hand, in 5 hours 3 minutes. The tile gave SIGNOFF PASS (S20). The
+  top gave SIGNOFF FAIL (S21) on one router marker (an M2 spacing between
+  the net of an ECO repeater and the abstract of `g_tile[3]`) and on a
+  stale pending row; every own check passed.
+- Commit 7190019 adds a step after the last ECO pass, `5_5_clear`
+  (flow/clear_markers.tcl), that routes again every net the pass left
+  with a marker, with temporary obstructions along the tile edge that the
+  marker touches (runs/t16_marker_clear.rst). Trial T16 took a copy of
+  R06's build on from the second ECO pass with that commit: the step left
+  0 markers, both levels gave SIGNOFF PASS (tile 28 groups, top 30) with
+  signoff/pending empty, and every own check passed. T16 is not a clean
+  run, since its stages up to the second ECO pass are R06's.
+- Run R07, `make signoff SIGNOFF_RUN_ARGS=--record` from a clean checkout
+  of 7190019, was started to sign off that commit; its stages through
+  global routing came out bit-identical to R06's. It had not finished
+  when this was written, so no run of 7190019 from a clean checkout has
+  signed off yet.
+- R04 (commit 0014235) remains the last clean run in which both levels
+  gave SIGNOFF PASS; runs/signoff.csv holds R04's figures.
 
 The following table compares the targets with the measured results. Runs are
 described in runs/README.rst and the records it names. Every figure is from
-R06 (commit 78ec7e1) unless the last column names another run.
+R06 (commit 78ec7e1) unless the last column names another run. Trial T16
+(commit 7190019 on R06's build) gave the same sign-off figures except in
+the rows that name it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile sign-off | SIGNOFF PASS | PASS, 27 groups (setup +18.5 ps, hold +1.3 ps) | S20 |
-| Top sign-off | SIGNOFF PASS | **FAIL**: 27 groups pass with drc, lvs and the die-area goal; routing fails on 1 router marker (open); ir fails only on R05's pending row, now removed | S21 |
+| Top sign-off | SIGNOFF PASS | R06: **FAIL** on 1 router marker and a stale pending row (27 groups pass with drc, lvs and the die-area goal); T16: PASS, 30 groups | S21, T16 |
 | Top setup, sign-off | slack at least 0 | +12.0 ps at SS (`state_out_ready[2]_reg` to `u_state_loader.word[118]_reg`) | S21 |
 | Top hold, sign-off | slack at least 0 | +5.4 ps at FF, +18.9 ps at SS | S21 |
-| Worst pin slew | 320 ps (tile inputs 290 ps) | top 285.4 ps at `_24283_/B` (34.6 ps of margin); tile 298.2 ps at FF, 276.2 ps at SS (21.8 ps of margin) | S21, S20 |
+| Worst pin slew | 320 ps (tile inputs 290 ps) | top: R06 285.4 ps at `_24283_/B` (34.6 ps of margin), T16 256.0 ps at `g_tile[0].u_tile/scan_in[2]` (34.0 ps of margin); tile 298.2 ps at FF, 276.2 ps at SS (21.8 ps of margin) | S21, T16, S20 |
 | Slew inside the tiles, flat | 320 ps; SRAM inputs 227 ps | 0 pins over; top's worst 292.9 ps, tiles' 276.2 ps; SRAM inputs 0 of 1,346 over, worst 170.0 ps at a key macro's `wd_in[24]` (clock pins at most 88.6 ps) | own check at 222a5ec |
 | Worst output load | the cell's limit | top 7.8 of 23.0 fF; tile 7.9 of 23.0 fF | S21, S20 |
-| Flat timing, SS setup | slack at least 0 | +9.6 ps (`scan_in[16]` into `g_tile[4]`); inside the tiles +18.5, broadcast +275.1, stall +133.7 | own check |
+| Flat timing, SS setup | slack at least 0 | +9.6 ps (`scan_in[16]` into `g_tile[4]`), +9.4 ps in T16; inside the tiles +18.5, broadcast +275.1, stall +133.7 | own check |
 | Flat timing, FF hold | slack at least 0 | +1.7 ps (inside `g_tile[4]`); broadcast +14.9, stall +141.8 | own check |
-| Stream and scan ports, flat | slack at least 0 | worst input +9.6 ps (`scan_in[16]`); worst output +40.0 ps (`scan_out[11]`) | own check |
+| Stream and scan ports, flat | slack at least 0 | worst input +9.6 ps (`scan_in[16]`; +9.4 ps in T16); worst output +40.0 ps (`scan_out[11]`) | own check |
 | Compute-clock skew, flat | 100 ps | SS 86.0 ps early, 93.0 ps late with the SRAM clock pins (80.2 ps late without); FF 61.2 and 70.6 ps | own check |
 | Clock insertion delay, SS late | reported | top registers 684.8 to 765.0 ps, SRAM clock pins 682.7 to 775.7, tile clock inputs 409.2 to 424.0, tile flops 700.2 to 757.4 (FF in the specification, section 10.4) | own check |
 | Port-register skew | 55.6 ps (clk) | 12.2 ps | S21 |
@@ -77,7 +80,7 @@ R06 (commit 78ec7e1) unless the last column names another run.
 | Channels between tiles | at most 12 um | 11.88 um widest | check-floorplan-final |
 | Keep-out, 30 x 30 um | no cells, no M1 to M5 shapes | none in the database or the GDS | own checks |
 | Top global route | no overflow | 0 overflow (M4 to M7 derated 0.10) | P19 |
-| DRC after routing | 0 | tile 0; top **1 router marker** after the second ECO pass (open), sign-off drc on the GDS passes | E09, S21 |
+| DRC after routing | 0 | tile 0; top 1 router marker after the second ECO pass in R06, 0 after `5_5_clear` in T16; sign-off drc on the GDS passes | E09, S21, T16 |
 | Scan shift through every chain | every chain shifts | tile 4 of 4, top 37 of 37 (32 through the tiles) | own check |
 | Control outputs known after reset | no X or Z | passes | own check |
 | Throughput `pairs_per_cycle` | at least 6.68 | 7.91 (bench `workload`) | S20, S21 |
@@ -90,24 +93,16 @@ R06 (commit 78ec7e1) unless the last column names another run.
 
 ## What is open
 
-- One router marker at the top in R06: M2 spacing at (121.668, 72.090) um
-  between `net12560` and the obstruction of `g_tile[3]`, whose abstract
-  covers the whole tile on M1 to M6. The net is driven by the repeater
-  `wire12566`, which the second ECO pass placed 1.1 um east of that tile to
-  repair the slew at `g_tile[0].u_tile/scan_in[2]`. In all 64 iterations of
-  the ECO's detailed routing the router put a via from M2 to M3 on the
+- Sign-off of a clean run with the marker step. R06's one router marker
+  (M2 spacing between `net12560` and the abstract of `g_tile[3]`: in all
+  64 iterations of the ECO's detailed routing the router kept a via on the
   first M3 track outside the tile's east edge, 27 nm from it, where the
-  via's M2 enclosure comes 13 nm from the obstruction. Sign-off's drc on
-  the merged GDS passes, so the marker stands against the abstract, not
-  against the tile's shapes. The flow now has a step after the second ECO
-  pass, `5_5_clear` (flow/clear_markers.tcl), that reads the pass's marker
-  report, puts temporary obstructions on M2 and M3 along the tile edge that
-  a marker touches, wide enough that no wire uses the first track outside
-  it and no via lands beside it, and routes the marked nets again. An M2
-  obstruction alone did not clear it: in trial T15 on R06's database the
-  router put the via back on that track, in a short with the obstruction.
-  No finished run has the step yet. Its pending row is removed, so a run
-  that leaves the marker fails sign-off's routing check.
+  via's M2 enclosure comes 13 nm from the obstruction) is cleared by
+  `5_5_clear` in trial T16, where the net now runs up the second track.
+  An M2 obstruction alone did not clear it (trial T15: the via came back
+  on the first track, in a short with the obstruction). Until a clean run
+  of commit 7190019 signs off, the engine is not signed off and release
+  1.0 is not made.
 - Flat clock skew on R06 passes with 7.0 ps of margin at SS late: the
   latest sink is key macro 0's clock pin at 775.7 ps, 72 ps after the
   top's mean (703.6 ps). The ECO's SRAM step put three buffers ahead of
@@ -120,10 +115,8 @@ R06 (commit 78ec7e1) unless the last column names another run.
   170.0 ps, and the SRAM clock pins at most 88.6 ps, with repeaters on
   their nets since commit 56a599f. No repair step of the flow sees that limit, since the timer
   holds it on the SRAMs' outputs only.
-- Release 1.0: it waits for a run that signs off every target. No
-  `signoff run --release` was made on a run of this design's current flow;
-  on R04's databases it gave SIGNOFF PASS at both levels, which releases
-  nothing since R04 missed the flat skew.
+- Release 1.0: it waits for the clean run R07 and for `signoff run
+  --release` on both levels of it.
 - `make check-review-sram` fails on the trees it was run on (R06's tree:
   an SRAM wire segment of 73.7 um against the 60 um spacing, the aim
   missed by 0.6 ps, no slew limit held by the timer at the SRAM pins, and
@@ -183,17 +176,19 @@ at both levels; the tile through global placement with its stage checks
 macro legality) and their self-test on faulty inputs; the floorplan and scan
 check; `signoff run --early` on the tile's placed database and the top's
 synthesized netlist; and the reset X check and the tile's scan shift check
-with their self-tests; and the tests of the hand-off scripts on small inputs
-(`ci-handoff-tools`). A fresh clone with an empty HOME passed it at commit
-493b40f in 12.9 minutes beside two OpenROAD sessions (8.5 minutes at
-c9f13fd, alone on the machine).
+with their self-tests; the tests of the hand-off scripts on small inputs
+(`ci-handoff-tools`); and the self-test of the router marker report's
+reader on good and bad reports (`ci-drc-markers`). A fresh clone with an empty HOME passed it at commit
+7190019 in 14.5 minutes beside a full run and a sign-off run (8.5 minutes
+at c9f13fd, alone on the machine).
 
 The full run, from a clean checkout:
 
     make signoff
 
 It builds both levels to GDS (the top through its ECO passes on the routed
-database) and their hand-off views (GDS, LEF, Liberty at SS, FF and TT,
+database and a step that routes again any net that the last pass left
+with a router marker) and their hand-off views (GDS, LEF, Liberty at SS, FF and TT,
 netlist, SPEF and the SDC of `func` and `shift`, with `build/handoff/MANIFEST`
 of names, sizes and SHA-256 and a copy of the reference model, in
 `build/handoff/`), runs
