@@ -122,3 +122,15 @@ stages up to the second ECO pass are R06's, built from commit 78ec7e1,
 whose flow differs from 7190019 only in the new step and in
 ``check-flat-slew`` (commit 222a5ec). The clean run of commit 7190019 is
 R07 (runs/r07_clean_signoff.rst).
+
+5. Release bars on T16
+======================
+
+``signoff run --release`` was run on T16's build for both levels, from
+the trial's clone of 7190019 and with its own ``--out``, beside run R07::
+
+  SIGNOFF PASS match_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS match_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+This shows that the release bars hold on these databases. It releases
+nothing, because T16 is not a clean run.

@@ -38,8 +38,10 @@ input, from the flat timing of run R02; specification section 14).
   marker touches (runs/t16_marker_clear.rst). Trial T16 took a copy of
   R06's build on from the second ECO pass with that commit: the step left
   0 markers, both levels gave SIGNOFF PASS (tile 28 groups, top 30) with
-  signoff/pending empty, and every own check passed. T16 is not a clean
-  run, since its stages up to the second ECO pass are R06's.
+  signoff/pending empty, and every own check passed; `signoff run
+  --release` on T16's build passed at both levels too. T16 is not a clean
+  run, since its stages up to the second ECO pass are R06's, so nothing
+  is released from it.
 - Run R07, `make signoff SIGNOFF_RUN_ARGS=--record` from a clean checkout
   of 7190019, was started to sign off that commit; its stages through
   global routing came out bit-identical to R06's. It had not finished
