@@ -43,10 +43,11 @@ input, from the flat timing of run R02; specification section 14).
   run, since its stages up to the second ECO pass are R06's, so nothing
   is released from it.
 - Run R07, `make signoff SIGNOFF_RUN_ARGS=--record` from a clean checkout
-  of 7190019, was started to sign off that commit; its stages through
-  global routing came out bit-identical to R06's. It had not finished
-  when this was written, so no run of 7190019 from a clean checkout has
-  signed off yet.
+  of 7190019, was started to sign off that commit. Its tile, its views
+  and the top's stages through the first ECO pass came out bit-identical
+  to R06's (the SPEF apart from its date line). It had not finished when
+  this was written, so no run of 7190019 from a clean checkout has signed
+  off yet.
 - R04 (commit 0014235) remains the last clean run in which both levels
   gave SIGNOFF PASS; runs/signoff.csv holds R04's figures.
 
