@@ -44,7 +44,7 @@ input, from the flat timing of run R02; specification section 14).
   is released from it.
 - Run R07, `make signoff SIGNOFF_RUN_ARGS=--record` from a clean checkout
   of 7190019, was started to sign off that commit. Its tile, its views
-  and the top's stages through the first ECO pass came out bit-identical
+  and the top's stages through the second ECO pass came out bit-identical
   to R06's (the SPEF apart from its date line). It had not finished when
   this was written, so no run of 7190019 from a clean checkout has signed
   off yet.
