@@ -43,11 +43,13 @@ input, from the flat timing of run R02; specification section 14).
   run, since its stages up to the second ECO pass are R06's, so nothing
   is released from it.
 - Run R07, `make signoff SIGNOFF_RUN_ARGS=--record` from a clean checkout
-  of 7190019, was started to sign off that commit. Its tile, its views
-  and the top's stages through the second ECO pass came out bit-identical
-  to R06's (the SPEF apart from its date line). It had not finished when
-  this was written, so no run of 7190019 from a clean checkout has signed
-  off yet.
+  of 7190019 (runs/r07_clean_signoff.rst), repeated R06 byte for byte up
+  to the second ECO pass and T16 from there on: its routed and final
+  databases and netlists equal T16's, and its hand-off views differ from
+  T16's in date fields only. Its tile gave SIGNOFF PASS (S22). The top's
+  sign-off and the own checks had started but not finished when the
+  session ended, so no run of 7190019 from a clean checkout has signed
+  off at the top yet.
 - R04 (commit 0014235) remains the last clean run in which both levels
   gave SIGNOFF PASS; runs/signoff.csv holds R04's figures.
 
