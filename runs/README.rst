@@ -120,6 +120,7 @@ T16   match_engine  sign-off   +12.0     \-        +5.4      \-        pass   n/
 R07   both          make       \-        \-        \-        \-        \-     \-           7190019  r07_clean_signoff
 S22   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        7190019  r07_clean_signoff
 E10   match_engine  clear      +12.0     0         +3.0      \-        0      n/a          7190019  r07_clean_signoff
+S23   match_engine  sign-off   +12.0     \-        +5.4      \-        pass   n/a          7190019  r07_clean_signoff
 ====  ============  =========  ========  ========  ========  ========  =====  ===========  =======  ===============
 
 Area is the placed cell area (standard cells; at the top also the tiles and
@@ -140,8 +141,8 @@ a copy of R06's build taken on from the second ECO pass with that commit,
 gives SIGNOFF PASS at both levels with signoff/pending empty, and every
 own check passes (runs/t16_marker_clear.rst). T16 is not a clean run. The
 clean run of 7190019, R07, equals T16 in every database and netlist and
-signed off the tile (S22), but stopped before the top's sign-off ended
-(runs/r07_clean_signoff.rst). runs/signoff.csv still holds the figures of
+gave SIGNOFF PASS at both levels (S22, S23), but stopped before its own
+checks ended (runs/r07_clean_signoff.rst). runs/signoff.csv still holds the figures of
 R04, the last clean run in which both levels signed off.
 
 - match_tile: 24,140 cells after routing, 61.3% utilization (58.1% placed) on

@@ -82,12 +82,15 @@ With ``--record`` its record group writes the figures instead of
 comparing them, so it counts as not applicable; the figures it wrote
 equal those that runs/signoff.csv already holds.
 
-4. Not finished
-===============
+4. Top sign-off and what did not finish
+=======================================
 
-The top's sign-off run (S23) and the own checks started at about 06:45.
-The session ended before they did, which stopped the run, so R07 has no
-top verdict and no own-check result, and ``signoff run --release`` was
-not run on its build. Because R07's databases and views equal T16's, the
-top's sign-off on them is expected to repeat T16's SIGNOFF PASS, but that
-is not shown by R07 itself. Release 1.0 is not made.
+The top's sign-off run of R07 (S23) started at about 06:45, beside the
+own checks, and ended before the session did::
+
+  match_engine: SIGNOFF PASS match_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks were still running when the session ended, which stopped
+them, so R07 has no own-check result of its own (T16's, on equal
+databases, all passed), and ``signoff run --release`` was not run on
+R07's build. Release 1.0 is not made.

@@ -46,10 +46,9 @@ input, from the flat timing of run R02; specification section 14).
   of 7190019 (runs/r07_clean_signoff.rst), repeated R06 byte for byte up
   to the second ECO pass and T16 from there on: its routed and final
   databases and netlists equal T16's, and its hand-off views differ from
-  T16's in date fields only. Its tile gave SIGNOFF PASS (S22). The top's
-  sign-off and the own checks had started but not finished when the
-  session ended, so no run of 7190019 from a clean checkout has signed
-  off at the top yet.
+  T16's in date fields only. Both levels gave SIGNOFF PASS (S22, S23).
+  Its own checks had not finished when the session ended, and `signoff
+  run --release` was not run on its build, so release 1.0 is not made.
 - R04 (commit 0014235) remains the last clean run in which both levels
   gave SIGNOFF PASS; runs/signoff.csv holds R04's figures.
 
