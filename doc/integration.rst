@@ -24,25 +24,25 @@ ps. SS is 0.63 V and 100 C, and the SRAMs' views are typical only (section
 ==========================  ==================================================================
 Run                         Content
 ==========================  ==================================================================
-R06                         ``make signoff SIGNOFF_RUN_ARGS=--record`` from a clean checkout
-                            of commit 78ec7e1, which built both levels and wrote their
+R07                         ``make signoff SIGNOFF_RUN_ARGS=--record`` from a clean checkout
+                            of commit 7190019, which built both levels and wrote their
                             hand-off views
-E09                         the top's ECO pass (``5_3_eco``) and its repair pass
-                            (``5_4_eco``) in R06, and the routed and final databases that
-                            they gave
-S20                         sign-off of the tile on R06's build
-S21                         sign-off of the top on R06's build
-R06's own checks            the project's own checks on R06's build
-read-back of R06's views    ``make check-handoff-readback`` on R06's hand-off views
+E10                         the top's ECO pass (``5_3_eco``), its repair pass
+                            (``5_4_eco``) and the step that routes the marked nets again
+                            (``5_5_clear``) in R07, and the routed and final databases
+                            that they gave
+S22                         sign-off of the tile on R07's build
+S23                         sign-off of the top on R07's build
+R07's own checks            the project's own checks on R07's build
+read-back of R07's views    ``make check-handoff-readback`` on R07's hand-off views
 H01                         the read-back of R02's hand-off views
                             (runs/h01_handoff_readback.rst), named where compared
 ==========================  ==================================================================
 
-The tile was rebuilt from its RTL in R06 and gave the same final netlist
-and database as in R05, and the same hand-off netlist and LEF. Its Liberty
-views differ, because commit 18dc8cc writes them with an edge of 100, 85
-and 75 ps at ``clk`` (SS, TT and FF), the edge that the top's trunk
-delivers.
+The tile was rebuilt from its RTL in R07 and gave the same final netlist,
+database and hand-off views as in R06. Its Liberty views are written with
+an edge of 100, 85 and 75 ps at ``clk`` (SS, TT and FF), the edge that the
+top's trunk delivers (commit 18dc8cc).
 
 Every stream input lands in a register slice beside its pin, and
 ``m_axis_tready`` reaches the output registers' enables through one gate
@@ -51,37 +51,32 @@ at most four beats, as the queue alone did before, so the protocol at the
 ports is unchanged. ``s_axis_tready`` stays registered.
 
 The release is signed off by one ``make signoff`` from a clean checkout,
-and R06 is such a run. The following table gives its verdicts.
+and R07 is such a run. The following table gives its verdicts.
 
 ======================  ============  ===================================================
 Part                    Verdict       Miss
 ======================  ============  ===================================================
-``match_tile`` (S20)    SIGNOFF PASS  none
-``match_engine`` (S21)  SIGNOFF FAIL  routing, one M2 spacing marker at (121.668,
-                                      72.090) um (section 12); ir, "nothing fails under
-                                      the pending row match_engine:ir:drop/VSS: remove
-                                      the row" (section 5.4); 27 groups pass
+``match_tile`` (S22)    SIGNOFF PASS  none, 28 groups pass
+``match_engine`` (S23)  SIGNOFF PASS  none, 30 groups pass
 own checks              all pass      none
 ======================  ============  ===================================================
 
-R06 therefore does not sign off, and release 1.0 is not made. Both rails of
-the top now meet the 2.0% drop limit, so the ir group fails only on a
-pending row that was written before the fix. Removing that row clears the
-ir group, but the routing group still fails on the marker, so the top
-does not sign off on R06's databases with the row removed either. The row
-has since been removed from signoff/pending, where the marker is listed,
-and sign-off's routing and ir checks run again on R06's databases then
-read ir PASS and routing OPEN (runs/r06_clean_signoff.rst, section 8). Every
-own check of R06 passes, each self-test included: floorplan, keep-out,
-scan shift, reset X, flat timing, clock skew, flat slew, SLVT share, view
-input limit and the hand-off read-back.
+Both levels of R07 sign off. The router marker that failed the top's
+routing group in R06 is gone, because the step ``5_5_clear`` after the
+second ECO pass routes the marked net again and ends with 0 markers
+(section 12). The pending row of ``VSS``, under which nothing failed in
+R06, is no longer in signoff/pending, so the ir group passes as well.
+Every own check of R07 passes, each self-test included: floorplan,
+keep-out, scan shift, reset X, flat timing, clock skew, flat slew, SLVT
+share, view input limit and the hand-off read-back. Section 12 states
+when release 1.0 is made.
 
 2. Hand-off
 ===========
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``.
 ``make handoff-as-built`` writes them from the databases as they stand,
-without starting a stage. R06's views were written by ``make handoff``
+without starting a stage. R07's views were written by ``make handoff``
 within the run. The following table lists the views of each level ``LEVEL``
 (``match_tile`` and ``match_engine``).
 
@@ -108,21 +103,21 @@ so they need none of the project's helper scripts. ``MANIFEST`` is
 generated by flow/handoff_manifest.py and says so. The top's netlist reads
 each tile as a cell ``match_tile`` and each SRAM as a cell of its own, so an
 integrator reads it with the tile's views and the platform's SRAM views.
-The tile's views were written in R06 from its databases, which S20 signed
+The tile's views were written in R07 from its databases, which S22 signed
 off.
 
 ``make check-handoff-readback`` reads every view back once as an integrator
-would. On R06's views every view read: the manifest's 18 views and 3 model
+would. On R07's views every view read: the manifest's 18 views and 3 model
 files are as listed, LEF, Liberty at each corner and netlist of each level
 agree on the ports (423 at the top, 355 at the tile), the SDC of both modes
 read on the netlists, and each GDS has its level as top cell over exactly
-the LEF's outline (read-back of R06's views).
+the LEF's outline (read-back of R07's views).
 
 3. Outline
 ==========
 
-The following table gives the outlines (S21 and S20, the same in the LEF
-views by the read-back of R06's views).
+The following table gives the outlines (S23 and S22, the same in the LEF
+views by the read-back of R07's views).
 
 ======================  ================  ================  ====================================
 Level                   Die (um)          Core (um)         Routing
@@ -131,11 +126,11 @@ Level                   Die (um)          Core (um)         Routing
 ``match_tile``          53.406 x 104.76   51.246 x 102.6    signals and power M1 to M6
 ======================  ================  ================  ====================================
 
-The top's die is 102,876 um2 (S21), frozen at the RTL freeze (P10). Its
+The top's die is 102,876 um2 (S23), frozen at the RTL freeze (P10). Its
 core starts 2.7 um inside the die on every side. The eight tiles sit in a
 west group (x 3.024 to 121.662 um) and an east group (x 332.208 to
 450.846 um), two by two, with the south row at y 2.7 um and the north row
-at y 119.34 um (E09's final DEF). The four key SRAMs stand in two stacks at
+at y 119.34 um (E10's final DEF). The four key SRAMs stand in two stacks at
 x 187.07 and 233.28 um and the two state SRAMs east of them, at x 268.69
 and 292.32 um. The placed floorplan is in
 doc/images/match_engine_placed.png (run P14). The block is placed as it is
@@ -153,10 +148,10 @@ chains, east of it the two streams and the scan ports of the east tiles'
 chains.
 
 .. BEGIN GENERATED lef_pin_table
-.. Generated by flow/lef_pin_table.py from the top's hand-off LEF of run R06 with the keep-out opened by flow/lef_keep_out.py; do not edit by hand.
+.. Generated by flow/lef_pin_table.py from the top's hand-off LEF of run R07 with the keep-out opened by flow/lef_keep_out.py; do not edit by hand.
 
 The following table gives the signal pins of the abstract by interface,
-generated from the top's hand-off LEF of run R06 with the keep-out opened by
+generated from the top's hand-off LEF of run R07 with the keep-out opened by
 flow/lef_keep_out.py. The span is the x extent of the pins' shapes along the
 edge, on the 453.6 x 226.8 um outline, and the shape a pin's width along the
 edge by its depth into the die.
@@ -210,7 +205,7 @@ edges and 2.6 um along the north edge open.
 
 The keep-out is opened because the hand-off runs flow/lef_keep_out.py on
 the abstract that OpenROAD writes (commit cfb9495). R04's abstract was the
-first one handed off so, and the tables above are generated from R06's as
+first one handed off so, and the tables above are generated from R07's as
 handed off. Abstracts of earlier builds (E05 and R03) obstruct every layer
 over the square.
 
@@ -239,7 +234,7 @@ The supplies are ``VDD`` and ``VSS``, one domain. Their pins are the top's
 The M9 straps are the only supply pins. The M8 straps are the block's own
 and are reached through its V8 arrays under every crossing with M9. The
 abstract obstructs M9 around the pins as well (to y 224.195 um, 86 nm past
-their north ends, and from y 0 at the south edge, in R06's LEF), so an SoC
+their north ends, and from y 0 at the south edge, in R07's LEF), so an SoC
 wire on M9 cannot reach a pin from the side. ASAP7's only layer above M9 is
 ``Pad`` (horizontal, via layer V9), which the abstract leaves free. The
 SoC's grid runs its ``Pad`` straps, or its bumps' redistribution, across
@@ -252,24 +247,24 @@ SoC should land on every strap and at several points along it.
 
 The following table gives the power of the bench's ``workload`` test
 (147.4 us of simulated time, mode ``func``, corner TT, both clocks at
-their periods), as sign-off measured it (S21 for the top, S20 for one
+their periods), as sign-off measured it (S23 for the top, S22 for one
 tile).
 
 ==============================  ==========  ==========================================
 Part                            mW          Basis
 ==============================  ==========  ==========================================
-whole block                     140.2       S21, 20.68 uJ over the workload
-eight tiles                     83.3        10.42 mW each, from the tile's own run S20
+whole block                     140.2       S23, 20.68 uJ over the workload
+eight tiles                     83.3        10.42 mW each, from the tile's own run S22
 six SRAMs                       41.5        their Liberty views' 15.5 mW and the 26 mW
                                             that signoff/match_engine.toml adds for the
                                             drop analysis (5 and 3 mW a macro)
 top's own cells                 15.4        clock 4.7, sequential 5.5, combinational 5.2
-leakage, top's own cells        0.78        S21
-leakage, one tile               0.007       S20
+leakage, top's own cells        0.78        S23
+leakage, one tile               0.007       S22
 ==============================  ==========  ==========================================
 
 Activity comes from a simulation without cell delays, so glitch power is
-left out, and the SRAM figures are estimates (S21's notes).
+left out, and the SRAM figures are estimates (S23's notes).
 
 5.4 IR drop
 -----------
@@ -278,15 +273,15 @@ The budget is a static drop of 3% per rail from the supply to any cell. Of
 it, 2.0% falls in the top up to the tile pins and 1.0% inside the tile
 (signoff/match_engine.limits.toml and match_tile.limits.toml). Both were
 measured with ideal supplies at the pins, at 0.7 V with the workload's TT
-power. The following table gives the limits and the drops measured in S20
-and S21.
+power. The following table gives the limits and the drops measured in S22
+and S23.
 
 ======  =====  ======================  ======  ========================  ==============  ================
-Rail    Tile   Tile measured (S20)     Top     Top measured (S21)        Sum measured    Left of the 3%
+Rail    Tile   Tile measured (S22)     Top     Top measured (S23)        Sum measured    Left of the 3%
         limit                          limit
 ======  =====  ======================  ======  ========================  ==============  ================
 VDD     1.0%   0.311% (2.18 mV)        2.0%    1.333% (9.33 mV)          1.644%          1.356% (9.5 mV)
-VSS     1.0%   0.307% (2.15 mV)        2.0%    1.034% (7.24 mV)          1.341%          1.659% (11.6 mV)
+VSS     1.0%   0.307% (2.15 mV)        2.0%    1.035% (7.24 mV)          1.342%          1.658% (11.6 mV)
 ======  =====  ======================  ======  ========================  ==============  ================
 
 Both rails meet the top's 2.0% share. The worst ``VDD`` point is
@@ -295,7 +290,7 @@ Both rails meet the top's 2.0% share. The worst ``VDD`` point is
 placement stage, ``place6978``, in the center column (at 227.0,
 105.3 um). On R05 ``VSS`` read 2.40% at ``clkbuf_sram_3``, below key SRAM
 3, on a rail that kept 2 of its 14 M5 via stacks under the SRAM grid's
-1 um halo. R06 has the halo of 0.3 um of commit c70aad8.
+1 um halo. R06 and R07 have the halo of 0.3 um of commit c70aad8.
 
 The sums add each level's worst point as if they met. Neither worst point
 of the top is a tile pin, so the sums are upper bounds. The drop in the
@@ -310,15 +305,15 @@ power is an estimate, and this margin is one too.
 
 The keep-out for the process and thermal monitor is the square from
 (136.2, 98.4) to (166.2, 128.4) um in the block's coordinates, 30 x 30 um,
-centred at one third of the width and half the height (E09's final DEF,
+centred at one third of the width and half the height (E10's final DEF,
 doc/specification.rst section 9.2). It lies 14.5 um east of the west tile
 group, in front of its mouth.
 
 The block leaves it free of cells (a hard placement blockage) and of every
 shape on M1 to M5, the power grid's included (routing blockages on M1 to
 M5). Neither the database nor the GDS has a cell or an M1 to M5 shape in
-it (R06's own checks ``check-floorplan-final`` and ``check-keep-out``).
-The following table gives what crosses it above M5, counted on E09's final
+it (R07's own checks ``check-floorplan-final`` and ``check-keep-out``).
+The following table gives what crosses it above M5, counted on E10's final
 DEF by flow/keep_out_crossings.py.
 
 ======  ================================  ==========================================
@@ -360,7 +355,7 @@ open item (section 12).
 ---------
 
 The following table gives the clock ports (doc/specification.rst section
-7.1, the SDC, and the LEF and SS Liberty of R06's views).
+7.1, the SDC, and the LEF and SS Liberty of R07's views).
 
 =========  ===========  ======================  ======================  ==============  =================
 Port       Clock        ``func``                ``shift``               Pin             Pin capacitance
@@ -385,28 +380,28 @@ to the tiles' group mouths (doc/specification.rst section 10).
 7.2 Insertion delay and skew
 ----------------------------
 
-The following table gives the clock's arrival at the clock pins of R06's
+The following table gives the clock's arrival at the clock pins of R07's
 registers, from the clock pin's edge, with the SDC's 5% derates and its
 driver at the clock pin. Early and late are the min and max latencies of
-the active edge. Sign-off (S21) gives each register the mean of the two and
-reads each tile as its Liberty view. The flat figures are those of R06's
+the active edge. Sign-off (S23) gives each register the mean of the two and
+reads each tile as its Liberty view. The flat figures are those of R07's
 own check ``check-clock-skew``, which reads the tiles as netlists.
 
 ==========  ======  ==========================================  ===========  ====================  ===========
 Clock       Corner  Sinks                                       Earliest     Mean                  Latest
 ==========  ======  ==========================================  ===========  ====================  ===========
-``clk``     SS      top's 4,376 registers (S21, means)          640.1        658.5                 719.1
-``clk``     SS      top's 4,376 registers, flat                 595.4 early  703.5 late            765.0 late
-``clk``     SS      six SRAM clock pins, flat                   598.0 early  732.7 late            775.7 late
+``clk``     SS      top's 4,376 registers (S23, means)          640.4        658.6                 719.3
+``clk``     SS      top's 4,376 registers, flat                 595.6 early  703.6 late            765.2 late
+``clk``     SS      six SRAM clock pins, flat                   598.2 early  733.0 late            775.9 late
 ``clk``     SS      each tile's 2,369 flops, flat               612.3 early  717.6 to 731.6 late   757.4 late
 ``clk``     SS      eight tile clock inputs, flat               362.6 early  416.6 late            424.0 late
-``clk``     FF      top's 4,376 registers (S21, means)          335.9        350.3                 399.7
-``clk``     FF      top's 4,376 registers, flat                 313.7 early  373.4 late            424.4 late
-``clk``     FF      six SRAM clock pins, flat                   321.3 early  400.4 late            424.7 late
+``clk``     FF      top's 4,376 registers (S23, means)          336.1        350.3                 399.8
+``clk``     FF      top's 4,376 registers, flat                 313.8 early  373.5 late            424.5 late
+``clk``     FF      six SRAM clock pins, flat                   321.4 early  400.5 late            424.9 late
 ``clk``     FF      each tile's 2,369 flops, flat               341.6 early  398.7 to 409.3 late   428.8 late
 ``clk``     FF      eight tile clock inputs, flat               207.0 early  238.9 late            244.3 late
-``pclk``    SS      86 registers (S21, means)                   107.7        110.5                 114.1
-``pclk``    FF      86 registers (S21, means)                   56.4         58.5                  61.1
+``pclk``    SS      86 registers (S23, means)                   107.7        110.5                 114.1
+``pclk``    FF      86 registers (S23, means)                   56.4         58.5                  61.1
 ==========  ======  ==========================================  ===========  ====================  ===========
 
 The tile clock inputs are the loads of each tile's ``clk`` net and are not
@@ -415,23 +410,23 @@ registers. The SRAM clock pins read up to 88.6 ps of slew at SS and
 clock nets (R05, without them, read 216.8 and 205.0 ps).
 
 The hand-off views give the same through an integrator's timer. The netlist,
-SPEF and SDC, each tile as its Liberty, report 595.4 to 775.7 ps at SS and
-313.7 to 424.7 ps at FF for ``clk``, the latest at key SRAM 0's clock pin
+SPEF and SDC, each tile as its Liberty, report 595.7 to 775.9 ps at SS and
+313.8 to 424.8 ps at FF for ``clk``, the latest at key SRAM 0's clock pin
 at both corners, and 99.1 to 123.7 ps and 52.2 to 66.0 ps for ``pclk``
-(read-back of R06's views, ``report_clock_latency``).
+(read-back of R07's views, ``report_clock_latency``).
 
 The Liberty views carry the tree as clock tree path groups on each clock
 pin, without derates and without a driver at the pin. The following table
-gives them for the rising edge (R06's views).
+gives them for the rising edge (R07's views).
 
 =========  ======  ========  ========  =======================================================
 Clock      Corner  Minimum   Maximum   Sinks at the extremes
 =========  ======  ========  ========  =======================================================
-``clk``    SS      618.1     728.3     ``east_data[29]_reg``, the clock pin of key SRAM 0
-``clk``    FF      326.2     405.1     ``east_data[29]_reg``, the clock pin of ``g_tile[3]``
+``clk``    SS      618.3     728.5     ``east_data[29]_reg``, the clock pin of key SRAM 0
+``clk``    FF      326.3     405.1     ``east_data[29]_reg``, the clock pin of ``g_tile[3]``
                                        (224.1 of network latency and 181.0 inside the
                                        tile)
-``clk``    TT      432.5     519.6     ``east_data[29]_reg``, the clock pin of key SRAM 0
+``clk``    TT      432.7     519.7     ``east_data[29]_reg``, the clock pin of key SRAM 0
 ``pclk``   SS      77.6      89.3      ``cfg_positions[4]_reg``, ``apb_prdata[8]_reg``
 ``pclk``   FF      44.3      51.6      ``u_clock_crossing.snapshot_stale_reg``,
                                        ``apb_prdata[8]_reg``
@@ -454,15 +449,15 @@ macros' internal latency and stops on a minimum above its maximum. R04's
 views were the first of a full run written so.
 
 The compute clock's skew over every register, tiles included, and the six
-SRAM clock pins, measured flat, is 86.0 ps early and 93.0 ps late at SS and
-61.2 and 70.6 ps at FF, against a limit of 100 ps, so R06's own check
+SRAM clock pins, measured flat, is 85.9 ps early and 93.0 ps late at SS and
+61.1 and 70.4 ps at FF, against a limit of 100 ps, so R07's own check
 ``check-clock-skew`` passes. At SS both extremes are SRAM clock pins, the
-earliest that of state SRAM 1 at 682.7 ps late and the latest that of key
-SRAM 0 at 775.7 ps. Without the SRAM clock pins the skew at SS is 77.8 ps
-early and 80.2 ps late, and at FF the figures are the same. The
+earliest that of state SRAM 1 at 682.9 ps late and the latest that of key
+SRAM 0 at 775.9 ps. Without the SRAM clock pins the skew at SS is 77.8 ps
+early and 80.1 ps late, and at FF the figures are the same. The
 242 registers at the ``clk`` ports lie within 12.2 ps of the mean arrival
 at SS (7.9 ps at FF) against sign-off's limit of 55.6 ps, and the 58 at
-the ``pclk`` ports within 3.6 ps (S21).
+the ``pclk`` ports within 3.6 ps (S23).
 
 7.3 What the port budgets count from
 ------------------------------------
@@ -471,26 +466,26 @@ The SDC's port budgets (section 8) count from the register nearest the
 mean clock arrival of the top's registers, not from the clock pin. The
 hand-off SDC carries it as ``-reference_pin`` on every ``set_input_delay``
 and ``set_output_delay``. The following table gives those registers'
-arrival under the SDC's derates (read-back of R06's views, the SS means
-also S21's).
+arrival under the SDC's derates (read-back of R07's views, the SS means
+also S23's).
 
 =========  ==========================================================  ======  ======  ======  ======
 Clock      Reference register pin                                      Corner  Early   Late    Mean
 =========  ==========================================================  ======  ======  ======  ======
-``clk``    ``key_write_data[200]_reg/CLK``                             SS      613.3   703.8   658.5
-``clk``    ``key_write_data[200]_reg/CLK``                             FF      327.1   373.9   350.5
+``clk``    ``u_finisher.remainder_y[34]_reg/CLK``                      SS      613.3   703.9   658.6
+``clk``    ``u_finisher.remainder_y[34]_reg/CLK``                      FF      330.0   377.1   353.5
 ``pclk``   ``start_toggle_reg/CLK``                                    SS      101.7   119.3   110.5
 ``pclk``   ``start_toggle_reg/CLK``                                    FF      53.5    62.4    58.0
 =========  ==========================================================  ======  ======  ======  ======
 
 The SDC was resolved at SS. At FF sign-off takes the register nearest the
-mean there, ``key_write_data[2]_reg/CLK`` at 350.3 ps (S21), so with the
-hand-off SDC the FF budgets of ``clk`` count from a point 0.2 ps later.
-For ``pclk`` sign-off takes ``u_apb_registers.scale_write_reg/CLK`` at FF,
-at 58.6 ps (S21), 0.6 ps after the hand-off SDC's reference. The ``shift``
-SDC counts the ``clk`` budgets from another register,
-``u_stream_input.u_chunk_walker.tile[2]_reg/CLK``, whose mean arrival at SS
-is 656.4 ps, 2.1 ps before that of ``func`` (S21).
+mean there, ``u_finisher.held_sum_y[12]_reg/CLK`` at 350.3 ps (S23), so
+with the hand-off SDC the FF budgets of ``clk`` count from a point 3.2 ps
+later. For ``pclk`` sign-off takes ``u_apb_registers.scale_write_reg/CLK``
+at FF, at 58.6 ps (S23), 0.6 ps after the hand-off SDC's reference. The
+``shift`` SDC counts the ``clk`` budgets from another register,
+``u_stream_output.queue_data[0][108]_reg/CLK``, whose mean arrival at SS
+is 656.6 ps, 2.0 ps before that of ``func`` (S23).
 
 7.4 What the SoC's clock tree must balance to
 ---------------------------------------------
@@ -498,8 +493,8 @@ is 656.4 ps, 2.1 ps before that of ``func`` (S21).
 The SoC's registers that drive and take the stream ports must be clocked
 as if they were the block's own registers at the mean arrival. The SoC's
 tree treats the block's ``clk`` pin as a sink with an insertion delay of
-658.5 ps at SS and 350.3 to 350.5 ps at FF, and its APB registers treat
-``pclk`` as a sink of 110.5 ps at SS and 58.0 to 58.6 ps at FF (R06,
+658.6 ps at SS and 350.3 to 353.5 ps at FF, and its APB registers treat
+``pclk`` as a sink of 110.5 ps at SS and 58.0 to 58.6 ps at FF (R07,
 section 7.3). The block's own tiles lie later still (717.6 to 731.6 ps
 mean, flat, at SS), but no port is timed against them. Then the port
 budgets of section 8 hold as the SDC states them. Any skew between the
@@ -548,10 +543,10 @@ the clock pins, which the SoC applies itself. There is no view of mode
 ``shift``. Its timing is in the netlist, SPEF and ``shift`` SDC.
 
 .. BEGIN GENERATED lib_port_table
-.. Generated by flow/lib_port_table.py from the top's hand-off Liberty views of run R06; do not edit by hand.
+.. Generated by flow/lib_port_table.py from the top's hand-off Liberty views of run R07; do not edit by hand.
 
 The following table gives the worst port arc of each interface in the top's
-Liberty views, generated from the top's hand-off Liberty views of run R06:
+Liberty views, generated from the top's hand-off Liberty views of run R07:
 the latest setup and hold figure of an input and the latest and earliest
 clock-to-output delay of an output at a 5 fF load, in ps from the clock
 pin's edge, with the port that has it.
@@ -559,22 +554,22 @@ pin's edge, with the port that has it.
 =========================  =========================  =====  =======  ================  =======  ================
 Interface                  Arc                        Clock  SS (ps)  SS port           FF (ps)  FF port
 =========================  =========================  =====  =======  ================  =======  ================
-input stream               setup                      clk    -238.1   s_axis_tlast      -155.8   s_axis_tlast
-input stream               hold                       clk    517.2    s_axis_tvalid     283.5    s_axis_tvalid
-input stream               clock to output, latest    clk    903.7    s_axis_tready     468.4    s_axis_tready
-input stream               clock to output, earliest  clk    895.8    s_axis_tready     466.7    s_axis_tready
-output stream              setup                      clk    -207.8   m_axis_tready     -108.9   m_axis_tready
-output stream              hold                       clk    504.5    m_axis_tready     275.1    m_axis_tready
-output stream              clock to output, latest    clk    907.3    m_axis_tlast      468.3    m_axis_tlast
-output stream              clock to output, earliest  clk    817.5    m_axis_tdata[97]  428.7    m_axis_tdata[34]
+input stream               setup                      clk    -238.2   s_axis_tlast      -155.8   s_axis_tlast
+input stream               hold                       clk    517.3    s_axis_tvalid     283.6    s_axis_tvalid
+input stream               clock to output, latest    clk    903.8    s_axis_tready     468.5    s_axis_tready
+input stream               clock to output, earliest  clk    895.9    s_axis_tready     466.7    s_axis_tready
+output stream              setup                      clk    -207.9   m_axis_tready     -108.9   m_axis_tready
+output stream              hold                       clk    504.6    m_axis_tready     275.1    m_axis_tready
+output stream              clock to output, latest    clk    907.4    m_axis_tlast      468.4    m_axis_tlast
+output stream              clock to output, earliest  clk    817.7    m_axis_tdata[97]  428.7    m_axis_tdata[34]
 APB                        setup                      pclk   412.7    apb_paddr[5]      204.1    apb_paddr[5]
 APB                        hold                       pclk   21.8     apb_pwdata[5]     24.6     apb_pwdata[5]
 APB                        clock to output, latest    pclk   334.5    apb_prdata[0]     161.4    apb_prdata[0]
 APB                        clock to output, earliest  pclk   264.2    apb_pready        134.8    apb_pready
-scan chains 0 to 35 (clk)  setup                      clk    -183.9   scan_in[16]       -88.2    scan_in[18]
-scan chains 0 to 35 (clk)  hold                       clk    538.6    scan_in[35]       287.9    scan_in[35]
-scan chains 0 to 35 (clk)  clock to output, latest    clk    1208.9   scan_out[11]      679.2    scan_out[24]
-scan chains 0 to 35 (clk)  clock to output, earliest  clk    872.8    scan_out[32]      452.0    scan_out[32]
+scan chains 0 to 35 (clk)  setup                      clk    -184.0   scan_in[16]       -88.2    scan_in[18]
+scan chains 0 to 35 (clk)  hold                       clk    538.7    scan_in[35]       287.9    scan_in[35]
+scan chains 0 to 35 (clk)  clock to output, latest    clk    1208.8   scan_out[11]      679.2    scan_out[24]
+scan chains 0 to 35 (clk)  clock to output, earliest  clk    872.9    scan_out[32]      452.1    scan_out[32]
 scan chain 36 (pclk)       setup                      pclk   37.7     scan_in[36]       8.9      scan_in[36]
 scan chain 36 (pclk)       hold                       pclk   1.2      scan_in[36]       14.0     scan_in[36]
 scan chain 36 (pclk)       clock to output, latest    pclk   288.4    scan_out[36]      143.3    scan_out[36]
@@ -588,16 +583,16 @@ go to the slice registers, and ``s_axis_tvalid`` and ``s_axis_tlast`` also
 reach the ``s_axis_tready`` register through a gate or two
 (doc/interface.rst section 5.1). The following table gives the flat setup
 slack at the ports at SS, with the tiles read as netlists and the hand-off
-SDC's budgets (R06's own check ``check-flat-timing``).
+SDC's budgets (R07's own check ``check-flat-timing``).
 
 ================================  ========  ==================================
 Ports                             Slack     Port
 ================================  ========  ==================================
-worst input                       +9.6      ``scan_in[16]``
+worst input                       +9.4      ``scan_in[16]``
 worst stream input                +32.0     ``m_axis_tready``
-tenth worst input                 +50.2     ``scan_in[31]``
-worst output                      +40.0     ``scan_out[11]``
-second worst output               +41.8     ``scan_out[4]``
+tenth worst input                 +50.0     ``scan_in[31]``
+worst output                      +40.1     ``scan_out[11]``
+second worst output               +42.0     ``scan_out[4]``
 ================================  ========  ==================================
 
 No ``s_axis_*`` input is among the ten worst input paths. The worst input
@@ -605,16 +600,16 @@ path runs from ``scan_in[16]`` into a scan flop of ``g_tile[4]`` and is the
 worst setup path of the flat analysis. The worst output starts at a flop of
 ``g_tile[2]`` and leaves through the tile's ``scan_out[3]``. On R05, whose
 tile views were written at an ideal edge at ``clk``, ``scan_out[30]``
-missed by 3.5 ps. R06's tile views are written with an edge of 100 ps at
-``clk`` at SS (section 1), and ``scan_out[30]`` keeps +51.9 ps. The top's
+missed by 3.5 ps. R07's tile views are written with an edge of 100 ps at
+``clk`` at SS (section 1), and ``scan_out[30]`` keeps +52.1 ps. The top's
 trunk delivers up to 102.4 ps of slew at the tiles' ``clk`` pins at SS and
-79.1 ps at FF (R06's own check ``check-clock-skew``), slightly more than
+79.1 ps at FF (R07's own check ``check-clock-skew``), slightly more than
 the views assume.
 
 8.3 How far the Liberty can be trusted
 --------------------------------------
 
-The read-back of R06's views timed ten port arcs from the Liberty and from
+The read-back of R07's views timed ten port arcs from the Liberty and from
 the netlist, SPEF and SDC at SS and FF under the SDC's driver and load,
 with no derate and no uncertainty, as H01 did on R02's views. The
 following table sums up the differences (Liberty minus database).
@@ -626,14 +621,14 @@ stream inputs, setup and hold    -2.6 to +0.0 ps    -0.9 to -0.2 ps    the Liber
 APB inputs, setup                +7.5 ps            +1.9 ps            pessimistic
 APB inputs, hold                 -9.9 ps            -2.8 ps            optimistic: hold APB inputs 10 ps longer
 outputs, latest                  +5.0 to +12.5 ps   +3.5 to +5.5 ps    pessimistic
-outputs, earliest                +17.6 to +49.9 ps  +10.2 to +24.4 ps  optimistic: the earliest change comes
+outputs, earliest                +17.6 to +50.0 ps  +10.2 to +24.4 ps  optimistic: the earliest change comes
                                                                        up to 50 ps (SS) and 25 ps (FF) sooner
 ===============================  =================  =================  ==========================================
 
 The input figures are scalars, so a driver's slower edge moves them, most
 at ``pclk``, whose pin carries 4.36 fF. At the ideal edges at which the
 views are characterized every input arc agreed to 0.0 ps, as on R02's views
-(read-back of R06's views with every input undriven, the check's
+(read-back of R07's views with every input undriven, the check's
 ``--ideal`` diagnosis). An output has one table per edge, taken from the
 late analysis, so the earliest output change lies before it. Hold checks at
 the SoC's registers behind the block's outputs should therefore use the
@@ -669,7 +664,7 @@ behind it is in reset.
 The block has full scan with the ASAP7 scan flop ``SDFHx*``, which has
 only an inverted output, so each chain inverts. Every flop except the
 synchronizers' first stages is on a chain, and no chain mixes clocks. The
-following table gives the 37 chains as the scan shift check on R06
+following table gives the 37 chains as the scan shift check on R07
 shifted them through the final netlists.
 
 =======================  ======  ===================================  ======================
@@ -690,11 +685,11 @@ Both are 1 in ``shift``, and the SDC of each mode holds them so.
 
 Shift runs at 100 MHz. The ``shift`` SDC clocks ``clk`` and ``pclk`` at 10
 ns, with the scan ports' budgets of 2.5 ns of section 8.1. Sign-off gives
-setup +6,810 ps at SS and hold +18.9 ps at SS and +5.4 ps at FF in ``shift``
-(S21). The longest chain takes 1,093 shift cycles, 10.93 us at 100 MHz.
+setup +6,810 ps at SS and hold +18.8 ps at SS and +5.4 ps at FF in ``shift``
+(S23). The longest chain takes 1,093 shift cycles, 10.93 us at 100 MHz.
 Sign-off's formal comparison of netlist and RTL holds ``scan_en`` and
-``scan_mode`` at 0 and leaves the scan outputs out (S21). That every chain
-shifts through is shown by R06's own check, in a simulation of the final
+``scan_mode`` at 0 and leaves the scan outputs out (S23). That every chain
+shifts through is shown by R07's own check, in a simulation of the final
 netlists that does not use their timing.
 
 11. SRAMs
@@ -705,7 +700,7 @@ words of 256 bits, the key buffer, two banks of two) and two
 ``fakeram_256x128`` (256 words of 128 bits, the state buffer), each
 84 um tall (33.25 and 16.72 um wide). Their LEF and Liberty views come from
 the ASAP7 platform, and they have no layout. Sign-off's DRC and LVS take
-them as black boxes with their LEF pins (S21). The SoC supplies their
+them as black boxes with their LEF pins (S23). The SoC supplies their
 layout, from the memory compiler that replaces them.
 
 Their timing views are typical only (0.7 V, 25 C) and the same at every
@@ -713,12 +708,12 @@ corner: an access time of 218 ps from ``clk`` to ``rd_out``, and setup and
 hold times of 50 ps at every input, whatever the slew and load. The SDC
 derates them by 10% either way (early 0.90, late 1.10), so every figure
 that rests on them is an estimate: the slack of every path through them,
-the block's power and its drop (S21's notes).
+the block's power and its drop (S23's notes).
 
 The following table gives the times that a memory compiler's views must
 meet for the block to keep a slack of at least zero on every path through
 an SRAM. They follow from the worst slack through each macro's read data
-and into its inputs, read from R06's hand-off views with the SDC's derates
+and into its inputs, read from R07's hand-off views with the SDC's derates
 (``make handoff-sram-budgets``). The access time may grow by the setup
 slack through the read data over 1.10, a setup or hold time by the slack
 into the inputs, and the earliest access may shrink by the hold slack
@@ -728,66 +723,55 @@ through the read data over 0.90.
 Macro                 Access time,     Setup time,       Hold time,       Access time,
                       SS view          SS view           FF view          FF view
 ====================  ===============  ================  ===============  ================
-``fakeram7_256x256``  at most 573 ps   at most 422 ps    at most 55 ps    no lower limit
+``fakeram7_256x256``  at most 573 ps   at most 421 ps    at most 55 ps    no lower limit
 ``fakeram_256x128``   at most 759 ps   at most 625 ps    at most 58 ps    at least 6 ps
 ====================  ===============  ================  ===============  ================
 
 The following table gives the worst slack behind those limits over the
-instances of each macro, in ps (R06's views).
+instances of each macro, in ps (R07's views).
 
 ====================  =========  =================  ============  =================  ============
 Macro                 Instances  Read data, setup   Inputs,       Read data, hold    Inputs, hold
                                  at SS              setup at SS   at FF              at FF
 ====================  =========  =================  ============  =================  ============
-``fakeram7_256x256``  4          +391.3             +372.1        +216.3             +5.8
+``fakeram7_256x256``  4          +391.2             +371.9        +216.4             +5.8
 ``fakeram_256x128``   2          +595.9             +575.2        +191.5             +8.5
 ====================  =========  =================  ============  =================  ============
 
 The hold time is the tight one, with 5.8 ps of slack into the key SRAMs'
 inputs at FF (``wd_in[252]`` of ``u_key_buffer.g_macro[3]``) and 8.5 ps
 into the state SRAMs' (``wd_in[49]`` of ``u_state_buffer.g_macro[1]``).
-The key SRAMs' read data keep 216.3 ps of hold slack at FF, which over 0.90
+The key SRAMs' read data keep 216.4 ps of hold slack at FF, which over 0.90
 exceeds the whole access time of 218 ps, so their earliest access has no
 lower limit. A view with a
 longer hold time, or with access and setup times beyond the first table,
 needs the block's timing repair again. Each limit holds with the other times
 as today, the output slews of today's views (9 to 227 ps over 5 to 500 fF)
 and the ``clk`` pin's 25 fF. The views' tables reach 227 ps of input slew,
-and R06's SRAM clock pins read up to 88.6 ps at SS (section 7.2). These
+and R07's SRAM clock pins read up to 88.6 ps at SS (section 7.2). These
 figures move with the layout.
 
 12. Open items and known weaknesses
 ===================================
 
-The following items are open on R06:
+The following items are open on R07:
 
 - Late clock skew at the SRAM clock pins. The latest flat sink at SS is
-  the clock pin of key SRAM 0 at 775.7 ps, so the late skew with the SRAM
+  the clock pin of key SRAM 0 at 775.9 ps, so the late skew with the SRAM
   clock pins counted is 93.0 ps, 7.0 ps inside the 100 ps limit, where the
-  registers alone read 80.2 ps (section 7.2). The ECO's SRAM step put three
+  registers alone read 80.1 ps (section 7.2). The ECO's SRAM step put three
   buffers ahead of ``clkbuf_sram_0``, which by the step's own estimate left
-  that pin 7.0 ps past its target of 659.1 ps (E09). ``check-clock-skew``
+  that pin 7.0 ps past its target of 659.1 ps (E10). ``check-clock-skew``
   passes, but with the smallest margin of the flat clock figures.
-- Router marker after the second ECO pass. ``5_4_eco`` left one M2
-  spacing marker between the net of repeater ``wire12566``, which drives
-  ``g_tile[0].u_tile/scan_in[2]``, and the obstruction of ``g_tile[3]``
-  (E09). Sign-off's routing group fails on it (S21,
-  ``rules/Metal_Spacing/M2`` on ``net12560`` at 121.668, 72.090 um), so
-  the top does not sign off on R06's databases. Sign-off's drc group,
-  which ran its deck on 212 of the die's 1,058 windows, passes with no
-  judged marker (S21).
-- Sign-off of the release. R06 does not sign off, because of the router
-  marker above (its pending list also still held the row
-  ``match_engine:ir:drop/VSS``, which nothing failed any more and which
-  is now removed, section 1). Release 1.0 waits for a run that meets
-  every target.
-- SRAM slew limit. ``check-flat-slew`` judges every SRAM input pin against
-  the 227 ps of its library from commit 222a5ec on, which is later than
-  R06's commit, so R06's own check did not judge them. Run from 222a5ec
-  on R06's databases after the run, it read 0 of 1,346 SRAM input pins
-  over, the worst a key macro's ``wd_in[24]`` at 170.0 ps. No repair step of
-  the flow sees that limit, because the timer holds it on the SRAMs'
-  outputs only (doc/design_review.rst section 6.5, K13).
+- Release 1.0. Both levels of R07 sign off and every own check passes
+  (section 1). The release is made from commit 7190019 once R07 and
+  ``signoff run --release`` on both levels pass, and README.md states its
+  status.
+- SRAM slew limit. R07's own check ``check-flat-slew`` judges every SRAM
+  input pin against the 227 ps of its library and reads 0 of 1,346 over,
+  the worst a key macro's ``wd_in[24]`` at 170.0 ps (57.0 ps of margin).
+  No repair step of the flow sees that limit, because the timer holds it
+  on the SRAMs' outputs only (doc/design_review.rst section 6.5, K13).
 - ``make check-review-sram`` fails on the trees on which it was run
   (doc/design_review.rst section 6.5).
 - Mutant survivors (runs/m01_mutant_survivors.rst). Five stay weaknesses:
@@ -800,41 +784,54 @@ The following items are open on R06:
   gaps and output back-pressure, at two seeds (7 and 11) and one traffic
   setting (F02). Neither full-frame run is part of CI.
 
-The following items that were open on earlier builds are met on R06:
+The following items that were open on earlier builds are met on R07:
 
-- Static IR drop on ``VSS`` at the top. S21 reads 1.034% (7.24 mV) at
+- Router marker after the second ECO pass. ``5_4_eco`` leaves one M2
+  spacing marker between ``net12560``, the net of repeater ``wire12566``
+  that drives ``g_tile[0].u_tile/scan_in[2]``, and the obstruction of
+  ``g_tile[3]``, as it did in R06. The step ``5_5_clear``
+  (flow/clear_markers.tcl) puts temporary obstructions on M2 and M3 along
+  that tile's east edge, routes the net again and takes the obstructions
+  off, and its detailed routing ends with 0 markers (E10). Sign-off's
+  routing group passes with 0 violations, and its drc group, which ran its
+  deck on 212 of the die's 1,058 windows, passes with no judged marker
+  (S23).
+- Static IR drop on ``VSS`` at the top. S23 reads 1.035% (7.24 mV) at
   ``place6978`` against the top's 2.0%, where R05 read 2.40% (section
-  5.4). R06 has the SRAM grid halo of 0.3 um of commit c70aad8. The row
-  ``match_engine:ir:drop/VSS`` stood in the pending list of R06's
-  checkout, so sign-off's ir group reported it (section 1); it is removed
-  since.
-- Flat setup. R06's own check ``check-flat-timing`` reads +9.6 ps at SS,
+  5.4). R06 and R07 have the SRAM grid halo of 0.3 um of commit c70aad8.
+  The row ``match_engine:ir:drop/VSS`` is no longer in the pending list,
+  so sign-off's ir group passes (S23).
+- Flat setup. R07's own check ``check-flat-timing`` reads +9.4 ps at SS,
   at ``scan_in[16]``, and ``scan_out[30]``, which missed by 3.5 ps on R05,
-  keeps +51.9 ps (section 8.2). The tile's views are written at the clock
+  keeps +52.1 ps (section 8.2). The tile's views are written at the clock
   edge that the top's trunk delivers (commit 18dc8cc).
-- Slew at the SRAM clock pins. R06's SRAM clock nets have repeaters
+- Slew at the SRAM clock pins. R07's SRAM clock nets have repeaters
   (commit 56a599f), and the pins read up to 88.6 ps at SS and 83.8 ps at
-  FF, where R05 read 216.8 and 205.0 ps (R06's own check
+  FF, where R05 read 216.8 and 205.0 ps (R07's own check
   ``check-clock-skew``).
-- Flat clock skew. R06's own check ``check-clock-skew`` passes at 93.0 ps
+- Flat clock skew. R07's own check ``check-clock-skew`` passes at 93.0 ps
   late at SS with the SRAM clock pins counted (section 7.2), where R04 read
   123.7 ps.
 - Flat hold. Flat hold at FF keeps +1.7 ps, inside ``g_tile[4]`` at a scan
-  input (R06's own check ``check-flat-timing``). Sign-off's worst hold is
-  +5.4 ps at FF, from ``scan_in[35]`` (S21).
-- Slew margin at the top. The worst pin at sign-off reads 285.4 ps, 34.6 ps
-  under the 320 ps limit (S21, ``_24283_/B``), where E05 kept 0.6 ps.
+  input (R07's own check ``check-flat-timing``). Sign-off's worst hold is
+  +5.4 ps at FF, from ``key_write_data[193]_reg`` to the scan input of
+  ``query_record[76]_reg`` (S23).
+- Slew margin at the top. The worst pin at sign-off is
+  ``g_tile[0].u_tile/scan_in[2]``, the load of the net that ``5_5_clear``
+  routes again, at 256.0 ps, 34.0 ps under the tiles' input limit of
+  290 ps (S23), where E05 kept 0.6 ps. On R06 the worst pin was
+  ``_24283_/B`` at 285.4 ps, 34.6 ps under 320 ps (S21).
 - Slew at the tiles' inputs. Flat at SS no pin of the top or the tiles
   reads over its limit. The top's worst is 292.9 ps (27.1 ps of margin)
   and the tiles' 276.2 ps (43.8 ps), where 863 pins inside E05's tiles
-  read over 320 ps (R06's own check ``check-flat-slew``).
+  read over 320 ps (R07's own check ``check-flat-slew``).
 - The abstract opens the monitor's keep-out (section 4), and the Liberty
   views' clock tree path groups of ``clk`` include the tiles' internal
   latency, with each minimum below its maximum (section 7.2).
 
-R06's hand-off has the following weaknesses:
+R07's hand-off has the following weaknesses:
 
-- The Liberty views' earliest clock-to-output delay is up to 49.9 ps (SS)
+- The Liberty views' earliest clock-to-output delay is up to 50.0 ps (SS)
   and 24.4 ps (FF) late, optimistic for hold at the SoC's registers, and
   their APB hold figures are up to 9.9 ps short at SS (section 8.3). The
   latest clock-to-output delays are up to 12.5 ps pessimistic at SS. At
@@ -857,6 +854,6 @@ R06's hand-off has the following weaknesses:
   compiler's view with a hold time over 55 ps needs the block's repair
   again.
 - The hand-off SDC was resolved at SS. At FF its ``clk`` budgets count from
-  a register 0.2 ps later than sign-off's (section 7.3).
+  a register 3.2 ps later than sign-off's (section 7.3).
 - By the IR-drop limits the SoC's grid has no share of the 3%. The measured
   figures leave 1.36% on ``VDD`` and 1.66% on ``VSS`` (section 5.4).
