@@ -217,6 +217,11 @@ own-checks:
 # the rest. The tile's sign-off run starts once the tile and its views are
 # built and runs beside the top's build; the top's runs beside the own
 # checks. Neither has make prerequisites, so nothing is built twice at once.
+# The top's run reads the tile's run under build/signoff (its verdict on the
+# same GDS, and its power), and a run empties its folder when it starts, so
+# the top's run starts only once the tile's has ended. When no stage needs
+# building, the two runs would otherwise start together, and the top's found
+# no tile run (levels failed and the power lacked the tiles, R07 section 5).
 signoff:
 	@if [ "$(BUILD)" != build ]; then \
 	  echo "signoff: the sign-off configurations read build/, so BUILD must be build"; \
@@ -226,10 +231,10 @@ signoff:
 	$(MAKE) --no-print-directory signoff-run-match_tile > $(BUILD)/signoff-run.match_tile.out 2>&1 & \
 	tile_run=$$!; \
 	$(MAKE) --no-print-directory -k final-top handoff || status=1; \
+	wait $$tile_run || status=1; \
 	$(MAKE) --no-print-directory signoff-run-match_engine > $(BUILD)/signoff-run.match_engine.out 2>&1 & \
 	top_run=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	wait $$tile_run || status=1; \
 	wait $$top_run || status=1; \
 	cat $(BUILD)/signoff-run.match_tile.out $(BUILD)/signoff-run.match_engine.out; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off"; exit 1; fi; \
