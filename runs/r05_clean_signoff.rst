@@ -66,16 +66,16 @@ alone, found one net for key macro 0 and missed the whole estimate by up
 to 50 ps; it was stopped. The version committed gives, before the tiles'
 trunk is matched (register mean 466.1 ps before the moves, aim 456.1 ps):
 
-=============  ================  =====================  ===============
-SRAM           feed before       feed chosen            ps, before/after
-=============  ================  =====================  ===============
-key macro 0    ``net10282``      ``clknet_3_7_0``       547.3 / 478.7
-key macro 1    ``net10283``      ``clknet_3_2_0``       491.3 / 450.8
-key macro 2    ``net10282``      ``clknet_3_7_0``       536.3 / 464.2
-key macro 3    ``net10283``      ``clknet_3_4_0``       492.8 / 453.6
-state macro 0  ``clknet_4_15_0``  ``net10273``          437.8 / 453.0
-state macro 1  ``clknet_4_15_0``  ``net10273``          439.9 / 462.2
-=============  ================  =====================  ===============
+=============  =================  =====================  ================
+SRAM           feed before        feed chosen            ps, before/after
+=============  =================  =====================  ================
+key macro 0    ``net10282``       ``clknet_3_7_0``       547.3 / 478.7
+key macro 1    ``net10283``       ``clknet_3_2_0``       491.3 / 450.8
+key macro 2    ``net10282``       ``clknet_3_7_0``       536.3 / 464.2
+key macro 3    ``net10283``       ``clknet_3_4_0``       492.8 / 453.6
+state macro 0  ``clknet_4_15_0``  ``net10273``           437.8 / 453.0
+state macro 1  ``clknet_4_15_0``  ``net10273``           439.9 / 462.2
+=============  =================  =====================  ================
 
 (The "before" figures are the whole estimate with the first feed; the
 "after" ones are read once the buffers are legalised.) The SRAM pins then

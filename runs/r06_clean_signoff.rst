@@ -20,7 +20,7 @@ Commit     Change                                               Trial
 56a599f    SRAM clock nets get repeaters every 60 um; a feed    T11
            left without load is removed with its repeaters;
            the balance's SRAM step takes the mean after step 1
-18dc8cc    tile views written with 100, 85 and 75 ps at        T12
+18dc8cc    tile views written with 100, 85 and 75 ps at         T12
            ``clk`` (SS, TT, FF), the edge the top's trunk
            delivers
 c70aad8    SRAM grid halo 0.3 um, so that the core's M5 straps  T13
