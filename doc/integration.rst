@@ -33,7 +33,12 @@ E10                         the top's ECO pass (``5_3_eco``), its repair pass
                             that they gave
 S22                         sign-off of the tile on R07's build
 S23                         sign-off of the top on R07's build
-R07's own checks            the project's own checks on R07's build
+S26, S27                    ``signoff run --release`` of the tile and the top on R07's
+                            build
+S28, S29                    sign-off of the tile and the top by ``make signoff`` at
+                            commit 131abaf on R07's build, which rebuilt no stage
+R07's own checks            the project's own checks on R07's build, in the same
+                            ``make signoff`` as S28 and S29
 read-back of R07's views    ``make check-handoff-readback`` on R07's hand-off views
 H01                         the read-back of R02's hand-off views
                             (runs/h01_handoff_readback.rst), named where compared
@@ -50,16 +55,27 @@ Every stream input lands in a register slice beside its pin, and
 at most four beats, as the queue alone did before, so the protocol at the
 ports is unchanged. ``s_axis_tready`` stays registered.
 
-The release is signed off by one ``make signoff`` from a clean checkout,
-and R07 is such a run. The following table gives its verdicts.
+These notes describe release 1.0 (tag ``v1.0``). Its RTL, constraints,
+flow and sign-off configurations are those of commit 7190019, apart from
+the order of the two sign-off runs in ``make signoff`` (commit 131abaf);
+the views are those that R07 wrote. The release is signed off by
+``make signoff`` from a clean checkout. R07 ran it from a clean clone of
+7190019 and gave SIGNOFF PASS at both levels (S22, S23), and its own
+checks were stopped by the end of a session. ``make signoff`` at commit
+131abaf was then run on R07's build, which it found up to date, and
+judged both levels and every own check again. The following table gives
+the verdicts (runs/r07_clean_signoff.rst).
 
-======================  ============  ===================================================
-Part                    Verdict       Miss
-======================  ============  ===================================================
-``match_tile`` (S22)    SIGNOFF PASS  none, 28 groups pass
-``match_engine`` (S23)  SIGNOFF PASS  none, 30 groups pass
-own checks              all pass      none
-======================  ============  ===================================================
+==========================  ============  ===============================================
+Part                        Verdict       Miss
+==========================  ============  ===============================================
+``match_tile``, S22, S28    SIGNOFF PASS  none, 28 groups pass (27 and record under
+                                          S22's ``--record``)
+``match_engine``, S23, S29  SIGNOFF PASS  none, 30 groups pass (29 and record under
+                                          S23's ``--record``)
+release bars, S26, S27      SIGNOFF PASS  none, at both levels
+own checks                  all pass      none
+==========================  ============  ===============================================
 
 Both levels of R07 sign off. The router marker that failed the top's
 routing group in R06 is gone, because the step ``5_5_clear`` after the
@@ -68,8 +84,7 @@ second ECO pass routes the marked net again and ends with 0 markers
 R06, is no longer in signoff/pending, so the ir group passes as well.
 Every own check of R07 passes, each self-test included: floorplan,
 keep-out, scan shift, reset X, flat timing, clock skew, flat slew, SLVT
-share, view input limit and the hand-off read-back. Section 12 states
-when release 1.0 is made.
+share, view input limit and the hand-off read-back.
 
 2. Hand-off
 ===========
@@ -77,7 +92,10 @@ when release 1.0 is made.
 ``make handoff`` writes the views of both levels into ``build/handoff/``.
 ``make handoff-as-built`` writes them from the databases as they stand,
 without starting a stage. R07's views were written by ``make handoff``
-within the run. The following table lists the views of each level ``LEVEL``
+within the run. ``make signoff`` at commit 131abaf copied the reference
+model again from its new checkout and wrote the manifest again, which then
+names that commit as its source; the 18 views kept their dates from R07
+and were not written again, and the manifest's SHA-256 match them. The following table lists the views of each level ``LEVEL``
 (``match_tile`` and ``match_engine``).
 
 ==============================  ==================================================
@@ -754,7 +772,8 @@ figures move with the layout.
 12. Open items and known weaknesses
 ===================================
 
-The following items are open on R07:
+Nothing is open against a sign-off check or a target of the
+requirements. The following items stay open as weaknesses of R07:
 
 - Late clock skew at the SRAM clock pins. The latest flat sink at SS is
   the clock pin of key SRAM 0 at 775.9 ps, so the late skew with the SRAM
@@ -763,10 +782,6 @@ The following items are open on R07:
   buffers ahead of ``clkbuf_sram_0``, which by the step's own estimate left
   that pin 7.0 ps past its target of 659.1 ps (E10). ``check-clock-skew``
   passes, but with the smallest margin of the flat clock figures.
-- Release 1.0. Both levels of R07 sign off and every own check passes
-  (section 1). The release is made from commit 7190019 once R07 and
-  ``signoff run --release`` on both levels pass, and README.md states its
-  status.
 - SRAM slew limit. R07's own check ``check-flat-slew`` judges every SRAM
   input pin against the 227 ps of its library and reads 0 of 1,346 over,
   the worst a key macro's ``wd_in[24]`` at 170.0 ps (57.0 ps of margin).

@@ -824,7 +824,7 @@ margin. The top's register mean is 679.0 ps and the tiles' flops' means
 703.2 to 709.7 ps, so the balance's estimate of the top's registers was
 again later than flat timing (697.4 ps after the balance).
 
-Run R06 (commit 78ec7e1), the latest full run, added repeaters on the SRAM
+Run R06 (commit 78ec7e1) added repeaters on the SRAM
 clock nets and built the top on tile views written at the trunk's clock
 edge. The following table gives its figures.
 
@@ -843,6 +843,27 @@ pin is the latest sink, after the balance's SRAM step put three buffers
 ahead of its clock buffer on an estimate that placed the pin 7.0 ps after
 its aim; without the SRAM pins the late skew is 80.2 ps. The SRAM step's
 estimate of the SRAM pins is therefore the weak part of the balance.
+
+Run R07 (commit 7190019), the run of release 1.0, repeats R06's databases
+byte for byte up to the second ECO pass, and its last routing step
+(``5_5_clear``) changes the wire of one signal net, so its clock tree is
+R06's. The following table gives its figures (R07's own check
+``check-clock-skew``, flat with each tile read as its netlist and SPEF).
+The top's row counts the SRAM clock pins.
+
+====================  ==================  ==================
+Part                  SS, ps              FF, ps
+====================  ==================  ==================
+top registers, SRAMs  682.9 to 775.9      358.3 to 424.9
+SRAM clock pins       682.9 to 775.9      365.6 to 424.9
+tile clock inputs     409.2 to 424.0      233.5 to 244.3
+tile flops            700.2 to 757.4      389.5 to 428.8
+====================  ==================  ==================
+
+The skew over registers and SRAM pins at SS is 85.9 ps early and 93.0 ps
+late (61.1 and 70.4 ps at FF), a margin of 7.0 ps to the 100 ps target,
+with key macro 0's clock pin the latest sink as on R06. Without the SRAM
+pins the skew at SS is 77.8 ps early and 80.1 ps late.
 
 11. Budgets
 ===========
@@ -961,6 +982,14 @@ model carries no derate (its hold arcs are the same with and without the
 SDC's 5%), so the tile's own derates on these paths are seen only in flat
 timing.
 
+On run R07, the run of release 1.0, sign-off reads the top's worst pin
+at ``g_tile[0].u_tile/scan_in[2]``, 256.0 ps against the tiles' input
+limit of 290 ps (34.0 ps of margin), and the tile's at ``clone3112/A``,
+276.2 ps at SS and 298.2 ps at FF against 320 ps (21.8 ps of margin at
+FF). Flat at SS, ``check-flat-slew`` reads no pin over its limit on R07:
+the top's worst is 292.9 ps, the tiles' 276.2 ps and the SRAM inputs'
+170.0 ps.
+
 The tile's placement margin already left its worst pin at 276 ps (S09, 44
 ps of margin), so the tile keeps 15%. The capacitance limits hold by a wide
 margin at both levels (worst top output at 11.3 of 23.0 fF in S10).
@@ -1025,3 +1054,18 @@ ef213d4    register slice at the stream input;  flat timing of run R02: setup
 The change touches the top only (``stream_input``, ``stream_output``). The
 top's own logic then has 23,835 cells and 4,462 flops after synthesis, 130
 flops more than before (run P14).
+
+15. Releases
+============
+
+The following table lists the releases of the block. A release names the
+commit whose design and flow it holds and the run that signed it off.
+
+=======  =======  ===========================================================
+Release  Tag      Design, flow and sign-off
+=======  =======  ===========================================================
+1.0      v1.0     RTL, constraints and flow of commit 7190019 (the order of
+                  the sign-off runs in ``make signoff`` from 131abaf); run R07
+                  (runs/r07_clean_signoff.rst), SIGNOFF PASS at both levels
+                  with every own check passing and the release bars met
+=======  =======  ===========================================================

@@ -121,40 +121,55 @@ R07   both          make       \-        \-        \-        \-        \-     \-
 S22   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        7190019  r07_clean_signoff
 E10   match_engine  clear      +12.0     0         +3.0      \-        0      n/a          7190019  r07_clean_signoff
 S23   match_engine  sign-off   +12.0     \-        +5.4      \-        pass   n/a          7190019  r07_clean_signoff
+S24   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        7190019  r07_clean_signoff
+S25   match_engine  sign-off   +12.0     \-        +5.4      \-        pass   n/a          7190019  r07_clean_signoff
+S26   match_tile    release    +18.5     \-        +1.3      \-        pass   3,192        7190019  r07_clean_signoff
+S27   match_engine  release    +12.0     \-        +5.4      \-        pass   n/a          7190019  r07_clean_signoff
+S28   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        131abaf  r07_clean_signoff
+S29   match_engine  sign-off   +12.0     \-        +5.4      \-        pass   n/a          131abaf  r07_clean_signoff
 ====  ============  =========  ========  ========  ========  ========  =====  ===========  =======  ===============
 
 Area is the placed cell area (standard cells; at the top also the tiles and
-SRAMs as macros). P03 and P05 are the current placed databases.
+SRAMs as macros). P03 and P05 are the current placed databases. The DRC
+column of a sign-off run gives its drc group. S25 gave SIGNOFF FAIL on
+its levels and record groups, because it started while the tile's run
+S24 had emptied its folder (runs/r07_clean_signoff.rst, section 5).
 
 2. Current state
 ================
 
-The engine is not signed off. The last full run from a clean checkout,
-R06, was ``make signoff SIGNOFF_RUN_ARGS=--record`` of commit 78ec7e1,
-with no step by hand, in 5 hours 3 minutes (runs/r06_clean_signoff.rst).
-The tile gives SIGNOFF PASS (S20). The top gave SIGNOFF FAIL on one router
-marker, an M2 spacing between the net of an ECO repeater and the
-obstruction of ``g_tile[3]`` (S21), and on R05's pending row for VSS,
-under which nothing failed any more; that row is removed. Commit 7190019
-adds the step ``5_5_clear``, which routes the marked net again. Trial T16,
-a copy of R06's build taken on from the second ECO pass with that commit,
-gives SIGNOFF PASS at both levels with signoff/pending empty, and every
-own check passes (runs/t16_marker_clear.rst). T16 is not a clean run. The
-clean run of 7190019, R07, equals T16 in every database and netlist and
-gave SIGNOFF PASS at both levels (S22, S23), but stopped before its own
-checks ended (runs/r07_clean_signoff.rst). runs/signoff.csv still holds the figures of
-R04, the last clean run in which both levels signed off.
+Release 1.0 (tag ``v1.0``) is signed off on run R07
+(runs/r07_clean_signoff.rst). Its RTL, constraints and flow are those of
+commit 7190019, with the order of the sign-off runs in ``make signoff``
+from commit 131abaf. signoff/pending is empty.
 
-- match_tile: 24,140 cells after routing, 61.3% utilization (58.1% placed) on
-  a 53.4 x 104.8 um die, sign-off setup +18.5 ps and hold +1.3 ps, no SLVT.
-- match_engine (R06): die 453.6 x 226.8 um, sign-off setup +12.0 ps and
-  hold +5.4 ps (S21), worst pin slew 285.4 ps, IR 1.33% on VDD and 1.03%
-  on VSS, flat skew of the compute clock 86.0 ps early and 93.0 ps late at
-  SS.
-- R04 (commit 0014235) is the last run in which both levels gave SIGNOFF
-  PASS (S16, S17); it missed the flat skew (123.7 ps).
+- R07 was ``make signoff SIGNOFF_RUN_ARGS=--record`` from a clean clone of
+  7190019, with ``build/`` linked to an empty folder and no step by hand.
+  It built both levels and their hand-off views and gave SIGNOFF PASS at
+  both levels (S22, S23); the end of a session stopped its own checks.
+- ``make signoff`` again in that clone on the same build rebuilt no
+  stage; every own check passed and the tile passed (S24), but the top's
+  run failed its levels and record groups (S25), because it started while
+  the tile's run had emptied its folder. Commit 131abaf starts the top's
+  run after the tile's.
+- ``signoff run --release`` passed at both levels of R07's build (S26,
+  S27).
+- ``make signoff`` from a clean clone of 131abaf on R07's build rebuilt no
+  stage, gave SIGNOFF PASS at both levels (S28, S29), passed every own
+  check and ended with "every level passed and every own check passed".
+- runs/signoff.csv holds R07's figures (renewed by S23).
 
-R05 and R06 pass the flat clock skew, which R02 to R04 missed.
+Figures of R07:
+
+- match_tile: die 53.4 x 104.8 um (5,594.8 um2), 3,192 um2 of cells,
+  61.3% utilization after routing, sign-off setup +18.5 ps and hold
+  +1.3 ps, worst pin 298.2 ps at FF, IR 0.31% on each rail, 10.4 mW, no
+  SLVT.
+- match_engine: die 453.6 x 226.8 um (102,876 um2), sign-off setup
+  +12.0 ps and hold +5.4 ps, worst pin 256.0 ps at a tile input (34.0 ps
+  inside its 290 ps), IR 1.33% on VDD and 1.03% on VSS, 140.2 mW, 0
+  router markers; flat setup +9.4 ps and hold +1.7 ps, flat skew of the
+  compute clock 85.9 ps early and 93.0 ps late at SS.
 
 For the ECO runs the WNS and hold columns give the flow's own timing on its
 extraction with ``scan_en`` held at 0; S05 ran only slack, electrical and

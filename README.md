@@ -12,120 +12,113 @@ clock gating. `LANES` is 1, so a group holds 8 queries.
 
 ![Routed top level (M4 to M7): tile groups west and east with their mouth channels, the key-read channel and feeders in the center column](doc/images/match_engine_routed.png)
 
-The routed picture is of the top after its two ECO passes, from run R06
-(commit 78ec7e1), drawn by flow/picture.py from that run's final database.
+The routed picture is of the top of run R07 (commit 7190019), the run of
+release 1.0, after its ECO passes and the step that routes marked nets
+again, drawn by flow/picture.py from that run's final database. The placed
+floorplan, with the SRAMs and the keep-out in front of the west mouth, is
+in doc/images/match_engine_placed.png, and the routed tile in
+doc/images/match_tile_routed.png, both from R07 too.
 
-The placed floorplan, with the SRAMs and the keep-out in front of the west
-mouth, is in doc/images/match_engine_placed.png (run P14); the routed tile is
-in doc/images/match_tile_routed.png.
+## Release 1.0
 
-## Status
+Release 1.0 is tag `v1.0`. Its RTL, constraints, flow and sign-off
+configurations are those of commit 7190019, except that commit 131abaf
+starts the top's sign-off run in `make signoff` only after the tile's has
+ended; the other commits after 7190019 change only documents, pictures
+and the sign-off figures in runs/signoff.csv. The RTL was frozen at
+commit bd4a0af and changed once since, at commit ef213d4 (a register
+slice at the stream input, from the flat timing of run R02;
+specification section 14).
 
-The engine is not yet released. The RTL was frozen at commit bd4a0af and
-changed once since, at commit ef213d4 (a register slice at the stream
-input, from the flat timing of run R02; specification section 14).
+Both levels are signed off on run R07 (runs/r07_clean_signoff.rst), and
+signoff/pending is empty:
 
-- The latest full run from a clean checkout is R06
-  (runs/r06_clean_signoff.rst): `make signoff SIGNOFF_RUN_ARGS=--record`
-  from commit 78ec7e1, with `build/` linked to an empty folder and no step
-  by hand, in 5 hours 3 minutes. The tile gave SIGNOFF PASS (S20). The
-  top gave SIGNOFF FAIL (S21) on one router marker (an M2 spacing between
-  the net of an ECO repeater and the abstract of `g_tile[3]`) and on a
-  stale pending row; every own check passed.
-- Commit 7190019 adds a step after the last ECO pass, `5_5_clear`
-  (flow/clear_markers.tcl), that routes again every net the pass left
-  with a marker, with temporary obstructions along the tile edge that the
-  marker touches (runs/t16_marker_clear.rst). Trial T16 took a copy of
-  R06's build on from the second ECO pass with that commit: the step left
-  0 markers, both levels gave SIGNOFF PASS (tile 28 groups, top 30) with
-  signoff/pending empty, and every own check passed; `signoff run
-  --release` on T16's build passed at both levels too. T16 is not a clean
-  run, since its stages up to the second ECO pass are R06's, so nothing
-  is released from it.
-- Run R07, `make signoff SIGNOFF_RUN_ARGS=--record` from a clean checkout
-  of 7190019 (runs/r07_clean_signoff.rst), repeated R06 byte for byte up
-  to the second ECO pass and T16 from there on: its routed and final
-  databases and netlists equal T16's, and its hand-off views differ from
-  T16's in date fields only. Both levels gave SIGNOFF PASS (S22, S23).
-  Its own checks had not finished when the session ended, and `signoff
-  run --release` was not run on its build, so release 1.0 is not made.
-- R04 (commit 0014235) remains the last clean run in which both levels
-  gave SIGNOFF PASS; runs/signoff.csv holds R04's figures.
+- `make signoff SIGNOFF_RUN_ARGS=--record` from a clean clone of 7190019,
+  with `build/` linked to an empty cache folder and no step by hand, built
+  both levels, the top's ECO passes and the hand-off views, and gave
+  SIGNOFF PASS at both levels (S22, S23). The session ended while its own
+  checks ran, which stopped them.
+- `make signoff` again in that clone on the same build rebuilt no stage
+  (every stage's sources had the checksums of its stamps). Every own check
+  passed, and the tile gave SIGNOFF PASS (S24). The top gave SIGNOFF FAIL
+  (S25) on its levels and record groups: with nothing to build, its run
+  started while the tile's run had emptied its folder, so it found no tile
+  verdict and no tile power. Commit 131abaf orders the two runs.
+- `signoff run --release` on both levels of R07's build gave SIGNOFF PASS
+  (S26, S27).
+- `make signoff` from a clean clone of 131abaf, with `build/` linked to
+  R07's build, rebuilt no stage, gave SIGNOFF PASS at both levels (S28,
+  S29), passed every own check and ended with "signoff: every level
+  passed and every own check passed".
 
-The following table compares the targets with the measured results. Runs are
-described in runs/README.rst and the records it names. Every figure is from
-R06 (commit 78ec7e1) unless the last column names another run. Trial T16
-(commit 7190019 on R06's build) gave the same sign-off figures except in
-the rows that name it.
+R07 repeats run R06 byte for byte up to the top's second ECO pass; the
+step `5_5_clear` then routes again the one net that the pass left with a
+router marker (runs/t16_marker_clear.rst).
+
+The following table compares the targets with the measured results. Runs
+are described in runs/README.rst and the records it names. Every figure is
+from R07 (commit 7190019): S28 is the tile's sign-off, S29 the top's, and
+"own check" the project's own checks of R07, unless the last column names
+another run. S22 to S27 gave the same figures, apart from the power of S25 (section above).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | PASS, 27 groups (setup +18.5 ps, hold +1.3 ps) | S20 |
-| Top sign-off | SIGNOFF PASS | R06: **FAIL** on 1 router marker and a stale pending row (27 groups pass with drc, lvs and the die-area goal); T16: PASS, 30 groups | S21, T16 |
-| Top setup, sign-off | slack at least 0 | +12.0 ps at SS (`state_out_ready[2]_reg` to `u_state_loader.word[118]_reg`) | S21 |
-| Top hold, sign-off | slack at least 0 | +5.4 ps at FF, +18.9 ps at SS | S21 |
-| Worst pin slew | 320 ps (tile inputs 290 ps) | top: R06 285.4 ps at `_24283_/B` (34.6 ps of margin), T16 256.0 ps at `g_tile[0].u_tile/scan_in[2]` (34.0 ps of margin); tile 298.2 ps at FF, 276.2 ps at SS (21.8 ps of margin) | S21, T16, S20 |
-| Slew inside the tiles, flat | 320 ps; SRAM inputs 227 ps | 0 pins over; top's worst 292.9 ps, tiles' 276.2 ps; SRAM inputs 0 of 1,346 over, worst 170.0 ps at a key macro's `wd_in[24]` (clock pins at most 88.6 ps) | own check at 222a5ec |
-| Worst output load | the cell's limit | top 7.8 of 23.0 fF; tile 7.9 of 23.0 fF | S21, S20 |
-| Flat timing, SS setup | slack at least 0 | +9.6 ps (`scan_in[16]` into `g_tile[4]`), +9.4 ps in T16; inside the tiles +18.5, broadcast +275.1, stall +133.7 | own check |
-| Flat timing, FF hold | slack at least 0 | +1.7 ps (inside `g_tile[4]`); broadcast +14.9, stall +141.8 | own check |
-| Stream and scan ports, flat | slack at least 0 | worst input +9.6 ps (`scan_in[16]`; +9.4 ps in T16); worst output +40.0 ps (`scan_out[11]`) | own check |
-| Compute-clock skew, flat | 100 ps | SS 86.0 ps early, 93.0 ps late with the SRAM clock pins (80.2 ps late without); FF 61.2 and 70.6 ps | own check |
-| Clock insertion delay, SS late | reported | top registers 684.8 to 765.0 ps, SRAM clock pins 682.7 to 775.7, tile clock inputs 409.2 to 424.0, tile flops 700.2 to 757.4 (FF in the specification, section 10.4) | own check |
-| Port-register skew | 55.6 ps (clk) | 12.2 ps | S21 |
-| Static IR drop, each rail | 3% in all; top at most 2%, tile at most 1% | VDD: top 1.33% + tile 0.31% = 1.64%; VSS: top 1.03% + tile 0.31% = 1.34% | S21, S20 |
-| Power at the workload (TT) | reported | top 140.2 mW (tiles and SRAMs 124.8 mW of it); tile 10.4 mW | S21, S20 |
-| Routing layers | signals M2 to M7 (top), M2 to M6 (tile) | top M2 to M7 (467 mm of wire), tile M2 to M6 | S21, S20 |
-| M8 and M9 | power only | 0 signal wire on M8 and M9 | S21 |
+| Tile sign-off | SIGNOFF PASS | PASS, 28 groups (setup +18.5 ps, hold +1.3 ps); release bars pass | S28, S26 |
+| Top sign-off | SIGNOFF PASS | PASS, 30 groups, with drc, lvs and the die-area goal; release bars pass | S29, S27 |
+| Top setup, sign-off | slack at least 0 | +12.0 ps at SS (`state_out_ready[2]_reg` to `u_state_loader.word[118]_reg`) | S29 |
+| Top hold, sign-off | slack at least 0 | +5.4 ps at FF, +18.8 ps at SS | S29 |
+| Worst pin slew | 320 ps (tile inputs 290 ps) | top 256.0 ps at `g_tile[0].u_tile/scan_in[2]` (34.0 ps of margin); tile 298.2 ps at FF, 276.2 ps at SS (21.8 ps of margin) | S29, S28 |
+| Slew inside the tiles, flat | 320 ps; SRAM inputs 227 ps | 0 pins over; top's worst 292.9 ps, tiles' 276.2 ps; SRAM inputs 0 of 1,346 over, worst 170.0 ps at a key macro's `wd_in[24]` (clock pins at most 88.6 ps) | own check |
+| Worst output load | the cell's limit | top 7.8 of 23.0 fF; tile 7.9 of 23.0 fF | S29, S28 |
+| Flat timing, SS setup | slack at least 0 | +9.4 ps (`scan_in[16]` into `g_tile[4]`); inside the tiles +18.5, broadcast +276.1, stall +133.1 | own check |
+| Flat timing, FF hold | slack at least 0 | +1.7 ps (inside `g_tile[4]`); broadcast +15.1, stall +142.1 | own check |
+| Stream and scan ports, flat | slack at least 0 | worst input +9.4 ps (`scan_in[16]`), worst stream input +32.0 ps (`m_axis_tready`); worst output +40.1 ps (`scan_out[11]`) | own check |
+| Compute-clock skew, flat | 100 ps | SS 85.9 ps early, 93.0 ps late with the SRAM clock pins (80.1 ps late without); FF 61.1 and 70.4 ps | own check |
+| Clock insertion delay, SS late | reported | top registers and SRAM clock pins 682.9 to 775.9 ps, tile clock inputs 409.2 to 424.0, tile flops 700.2 to 757.4 (FF in the specification, section 10.4) | own check |
+| Port-register skew | 55.6 ps (clk) | 12.2 ps | S29 |
+| Static IR drop, each rail | 3% in all; top at most 2%, tile at most 1% | VDD: top 1.33% + tile 0.31% = 1.64%; VSS: top 1.03% + tile 0.31% = 1.34% | S29, S28 |
+| Power at the workload (TT) | reported | top 140.2 mW (tiles and SRAMs 124.8 mW of it); tile 10.4 mW | S29, S28 |
+| Routing layers | signals M2 to M7 (top), M2 to M6 (tile) | top M2 to M7 (467 mm of wire), tile M2 to M6 (98 mm) | S29, S28 |
+| M8 and M9 | power only | 0 signal wire on M8 and M9 | S29, S28 |
 | Ports | south edge | every signal port on the south edge | check-floorplan-final |
 | SLVT share of cells | at most 35% | 0% at both levels | own check |
-| Die area, frozen outline | tile at most 5,600 um2, top at most 102,900 um2 | tile 5,594.8 um2 (53.4 x 104.8 um), top 102,876 um2 (453.6 x 226.8 um) | S20, S21 |
+| Die area, frozen outline | tile at most 5,600 um2, top at most 102,900 um2 | tile 5,594.8 um2 (53.4 x 104.8 um), top 102,876 um2 (453.6 x 226.8 um) | S28, S29 |
 | Tile utilization, placed | 58% | 58.1% (61.3% after routing) | P09, f06f19c |
 | Channels between tiles | at most 12 um | 11.88 um widest | check-floorplan-final |
 | Keep-out, 30 x 30 um | no cells, no M1 to M5 shapes | none in the database or the GDS | own checks |
-| Top global route | no overflow | 0 overflow (M4 to M7 derated 0.10) | P19 |
-| DRC after routing | 0 | tile 0; top 1 router marker after the second ECO pass in R06, 0 after `5_5_clear` in T16; sign-off drc on the GDS passes | E09, S21, T16 |
+| Top global route | no overflow | 0 overflow (M4 to M7 derated 0.10) | R07 (as P19) |
+| DRC after routing | 0 | tile 0; top 0 after `5_5_clear` (1 router marker after the second ECO pass); sign-off drc on the GDS passes | E10, S29 |
 | Scan shift through every chain | every chain shifts | tile 4 of 4, top 37 of 37 (32 through the tiles) | own check |
 | Control outputs known after reset | no X or Z | passes | own check |
-| Throughput `pairs_per_cycle` | at least 6.68 | 7.91 (bench `workload`) | S20, S21 |
+| Throughput `pairs_per_cycle` | at least 6.68 | 7.91 (bench `workload`) | S28, S29 |
 | Full frame, 14,080 positions | bit-exact to the model | 3,520 of 3,520 output beats; sustained 24,807,401 cycles, `pairs_per_cycle` 7.99; with random input gaps and output back-pressure 25,038,575 cycles, 7.92 (seed 7) and 25,044,287 cycles, 7.92 (seed 11) | F02, 36340bd and f617130 |
-| Coverage, lines and branches | at least 90% | passes at both levels (top 99.0% and 98.4%) | S20, S21 |
+| Coverage, lines and branches | at least 90% | passes at both levels (top 99.0% and 98.4%, tile 100% and 100%) | S29, S28 |
 | Mutants | 26 of 30 and 14 of 20 caught | top 27 of 30 and 18 of 20, tile 30 of 30 and 17 of 20; 3 survivors proved equal at their outputs | M01, c5650db |
-| Hand-off read-back | every view reads | every view of R06 reads; 18 arc figures differ by over 5 ps and are flagged (doc/integration.rst section 8.3) | own check |
-| Tile cells | about 27,000 | 21,863 synthesized, 24,140 routed | P09 |
-| Top's own cells | 24,000 (corrected from 14,000) | 23,821 synthesized, 4,462 flops | S21 |
+| Hand-off read-back | every view reads | every view of R07 reads; arc figures over 5 ps apart are flagged (doc/integration.rst section 8.3) | own check |
+| Tile cells | about 27,000 | 21,863 synthesized, 2,369 flops | S28 |
+| Top's own cells | 24,000 (corrected from 14,000) | 23,821 synthesized, 4,462 flops | S29 |
 
 ## What is open
 
-- Sign-off of a clean run with the marker step. R06's one router marker
-  (M2 spacing between `net12560` and the abstract of `g_tile[3]`: in all
-  64 iterations of the ECO's detailed routing the router kept a via on the
-  first M3 track outside the tile's east edge, 27 nm from it, where the
-  via's M2 enclosure comes 13 nm from the obstruction) is cleared by
-  `5_5_clear` in trial T16, where the net now runs up the second track.
-  An M2 obstruction alone did not clear it (trial T15: the via came back
-  on the first track, in a short with the obstruction). Until a clean run
-  of commit 7190019 signs off, the engine is not signed off and release
-  1.0 is not made.
-- Flat clock skew on R06 passes with 7.0 ps of margin at SS late: the
-  latest sink is key macro 0's clock pin at 775.7 ps, 72 ps after the
-  top's mean (703.6 ps). The ECO's SRAM step put three buffers ahead of
+Nothing is open against a sign-off check or a target of the requirements.
+The following weaknesses stay listed:
+
+- Flat clock skew passes with 7.0 ps of margin at SS late: the latest
+  sink is key macro 0's clock pin at 775.9 ps, 72 ps after the top's mean
+  (703.7 ps). The ECO's SRAM step put three buffers ahead of
   `clkbuf_sram_0`, on an estimate that placed the pin 7.0 ps after its
-  aim; flat, the six SRAM clock pins spread from 682.7 to 775.7 ps.
-  Without the SRAM pins the late skew is 80.2 ps.
+  aim; flat, the six SRAM clock pins spread from 682.9 to 775.9 ps.
+  Without the SRAM pins the late skew is 80.1 ps.
 - SRAM input slew: `check-flat-slew` judges every SRAM input pin against
-  its library's 227 ps (review K13). Run on R06's databases from commit
-  222a5ec it reads 0 of 1,346 pins over, the worst a data input at
-  170.0 ps, and the SRAM clock pins at most 88.6 ps, with repeaters on
-  their nets since commit 56a599f. No repair step of the flow sees that limit, since the timer
+  its library's 227 ps (review K13) and reads 0 of 1,346 pins over on
+  R07, the worst a data input at 170.0 ps and the SRAM clock pins at most
+  88.6 ps. No repair step of the flow sees that limit, since the timer
   holds it on the SRAMs' outputs only.
-- Release 1.0: it waits for the clean run R07 and for `signoff run
-  --release` on both levels of it.
-- `make check-review-sram` fails on the trees it was run on (R06's tree:
-  an SRAM wire segment of 73.7 um against the 60 um spacing, the aim
-  missed by 0.6 ps, no slew limit held by the timer at the SRAM pins, and
-  the retap cases, which had no alternative chain feed named for that
-  tree), as doc/design_review.rst section 6.5 lists.
+- `make check-review-sram` fails on the trees it was run on (R06's tree,
+  which R07 repeats: an SRAM wire segment of 73.7 um against the 60 um
+  spacing, the aim missed by 0.6 ps, no slew limit held by the timer at
+  the SRAM pins, and the retap cases, which had no alternative chain feed
+  named for that tree), as doc/design_review.rst section 6.5 lists.
 - Mutant survivors (runs/m01_mutant_survivors.rst): of five at the top and
   three at the tile, three are proved equal at their module's outputs
   (`make check-mutant-proofs`: the lane's stage-7 command reset, drawn
@@ -140,9 +133,11 @@ the rows that name it.
   `make check-full-frame` with its bench build, about 4 minutes for
   `make check-full-frame-backpressure` on a built bench).
 - Hand-off (doc/integration.rst section 12): the top's Liberty views state
-  the earliest output change late (up to 46.7 ps at SS on R05's views) and
+  the earliest output change late (up to 50.0 ps at SS on R07's views) and
   list VDD and VSS as plain inputs; the timing views carry no derate, so
-  the tile's own 5% on its paths is seen only in flat timing.
+  the tile's own 5% on its paths is seen only in flat timing; the SRAMs'
+  timing views are typical only, so every figure that rests on them is an
+  estimate.
 
 ## Repository
 
@@ -182,9 +177,10 @@ check; `signoff run --early` on the tile's placed database and the top's
 synthesized netlist; and the reset X check and the tile's scan shift check
 with their self-tests; the tests of the hand-off scripts on small inputs
 (`ci-handoff-tools`); and the self-test of the router marker report's
-reader on good and bad reports (`ci-drc-markers`). A fresh clone with an empty HOME passed it at commit
-7190019 in 14.5 minutes beside a full run and a sign-off run (8.5 minutes
-at c9f13fd, alone on the machine).
+reader on good and bad reports (`ci-drc-markers`). A fresh clone with an
+empty HOME passed it at commit 2562ee9 in 16 minutes beside a `make
+signoff` (14.5 minutes at 7190019 beside a full run, 8.5 minutes at
+c9f13fd alone on the machine).
 
 The full run, from a clean checkout:
 
@@ -196,8 +192,9 @@ with a router marker) and their hand-off views (GDS, LEF, Liberty at SS, FF and 
 netlist, SPEF and the SDC of `func` and `shift`, with `build/handoff/MANIFEST`
 of names, sizes and SHA-256 and a copy of the reference model, in
 `build/handoff/`), runs
-`signoff run` on `signoff/match_tile.toml` (beside the top's build) and
-on `signoff/match_engine.toml` (beside the own checks), and the project's
+`signoff run` on `signoff/match_tile.toml` (beside the top's build) and,
+once that has ended, on `signoff/match_engine.toml` (beside the own
+checks; the top's run reads the tile's), and the project's
 own checks: floorplan
 targets on the placed and final databases, the keep-out in the GDS, scan
 shift through every chain of both levels, the reset X check, flat timing
