@@ -655,6 +655,12 @@ Liberty's earliest figures. These are the largest differences that the
 read-back found over four outputs under the SDC's driver. At ideal edges
 the earliest figures lie up to 53.7 ps (SS) and 25.9 ps (FF) above the
 database, and the latest ones 17.6 to 18.1 ps (SS) and 7.6 to 7.7 ps (FF).
+Probe H02 (runs/h02_output_arc_probe.rst) shows that this offset of the
+latest figures is made inside the model writer: under the writer's own
+conditions the timer reads ``m_axis_tdata[0]`` 18.0 ps before the view's
+table at the table's load points, and reaches the table's figures only
+behind an edge of about 49 ps at ``clk``. The SDC's 5 fF load does not
+enter the tables. Where the writer takes that edge from was not found.
 
 9. Resets
 =========
@@ -851,7 +857,10 @@ R07's hand-off has the following weaknesses:
   their APB hold figures are up to 9.9 ps short at SS (section 8.3). The
   latest clock-to-output delays are up to 12.5 ps pessimistic at SS. At
   ideal edges they lie 17.6 to 18.1 ps above the database at SS, as they did
-  on R02's views (H01), for a cause not proven.
+  on R02's views (H01). Probe H02 places that offset inside the model
+  writer, which acts as though the edge at ``clk`` were about 49 ps slow;
+  the SDC's output load does not enter the tables. Its source in the
+  writer was not found.
 - The Liberty views list ``VDD`` and ``VSS`` as plain inputs of no
   capacitance, not as supply pins, and model mode ``func`` only.
 - The tile's views are scalars. Their setup and recovery arcs hold for an

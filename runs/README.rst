@@ -59,6 +59,7 @@ S10   match_engine  sign-off   +6.2      \-        +2.7      \-        pass   n/
 F01   match_engine  bench      pass      \-        \-        \-        \-     \-           b0ddfc4  f01_full_frame
 F02   match_engine  bench      pass      \-        \-        \-        \-     \-           36340bd  f02_full_frame_backpressure
 H01   both          hand-off   \-        \-        \-        \-        \-     \-           59f3bd2  h01_handoff_readback
+H02   match_engine  views      \-        \-        \-        \-        \-     \-           131abaf  h02_output_arc_probe
 M01   both          mutants    pass      \-        \-        \-        \-     \-           c5650db  m01_mutant_survivors
 P14   match_engine  placement  +21.3     0         +5.3      n/a       n/a    n/a          ef213d4  p14_closure
 P14   match_engine  tree       +1.7      0         +5.4      \-        \-     62,652       beb097a  p14_closure

@@ -133,8 +133,10 @@ The following weaknesses stay listed:
   `make check-full-frame` with its bench build, about 4 minutes for
   `make check-full-frame-backpressure` on a built bench).
 - Hand-off (doc/integration.rst section 12): the top's Liberty views state
-  the earliest output change late (up to 50.0 ps at SS on R07's views) and
-  list VDD and VSS as plain inputs; the timing views carry no derate, so
+  the earliest output change late (up to 50.0 ps at SS on R07's views),
+  state the latest about 18 ps (SS) and 8 ps (FF) late at an ideal edge,
+  an offset made inside the model writer (probe H02,
+  runs/h02_output_arc_probe.rst), and list VDD and VSS as plain inputs; the timing views carry no derate, so
   the tile's own 5% on its paths is seen only in flat timing; the SRAMs'
   timing views are typical only, so every figure that rests on them is an
   estimate.
