@@ -24,8 +24,8 @@ doc/images/match_tile_routed.png, both from R07 too.
 Release 1.0 is tag `v1.0`. Its RTL, constraints, flow and sign-off
 configurations are those of commit 7190019, except that commit 131abaf
 starts the top's sign-off run in `make signoff` only after the tile's has
-ended; the other commits after 7190019 change only documents, pictures
-and the sign-off figures in runs/signoff.csv. The RTL was frozen at
+ended; the other commits after 7190019 change only documents, pictures,
+run records and the sign-off figures in runs/signoff.csv. The RTL was frozen at
 commit bd4a0af and changed once since, at commit ef213d4 (a register
 slice at the stream input, from the flat timing of run R02;
 specification section 14).
