@@ -180,9 +180,9 @@ synthesized netlist; and the reset X check and the tile's scan shift check
 with their self-tests; the tests of the hand-off scripts on small inputs
 (`ci-handoff-tools`); and the self-test of the router marker report's
 reader on good and bad reports (`ci-drc-markers`). A fresh clone with an
-empty HOME passed it at commit 2562ee9 in 16 minutes beside a `make
-signoff` (14.5 minutes at 7190019 beside a full run, 8.5 minutes at
-c9f13fd alone on the machine).
+empty HOME passed it at commit 0bf7d57 in 12 minutes alone on the
+machine (16 minutes at 2562ee9 beside a `make signoff`, 14.5 minutes at
+7190019 beside a full run).
 
 The full run, from a clean checkout:
 
