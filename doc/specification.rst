@@ -39,8 +39,7 @@ G = ``TILES`` x ``LANES``      8           queries of one group
 =============================  ==========  =================================
 
 ``LANES`` is a constant of the package ``match_pkg``, and the tile is
-instantiated without a parameter override. Section 13 records how its value
-was chosen.
+instantiated without a parameter override. Section 13 derives its value.
 
 2. Processing order
 ===================
@@ -621,10 +620,7 @@ The top routes on M1 to M7. M8 and M9 carry power only. Vertical M7 straps
 over each tile join the tile's M6 supply pins to the M8 and M9 straps. Each
 SRAM gets M5 straps over its M4 supply pins. The core's M5 straps stop
 0.3 um from an SRAM's edge, less than the 0.54 um between two rails of one
-supply, so that the rail next to the macro keeps its via stacks. With the
-earlier 1 um, the last VSS rail below key macros 1 and 3 (y = 52.92 um)
-kept 2 of its 14 M5 via stacks between x = 187 and 266 um, and on run R05
-it was the top's worst VSS node (2.40%, trial T13).
+supply, so that the rail next to the macro keeps its via stacks.
 
 10. Clock structure
 ===================
@@ -634,30 +630,11 @@ it was the top's worst VSS node (2.40%, trial T13).
 
 The compute clock enters on the south edge and drives one root buffer beside
 the port, which feeds two trees. The register tree is built by the tree
-builder over the top's registers and its four clock gates. Each SRAM clock
-pin has a buffer of its own, fed from a net of the free-running part of the
-register tree, so that no SRAM is clocked through a gate. After the tree is
-built and its repeater chains are moved (below), each SRAM buffer is moved
-to the net, among those with a pin within 120 um of the SRAM's clock pin,
-whose estimate brings the SRAM's clock pin nearest to 10 ps before the
-mean of the top's registers; the buffer stands beside that net's nearest
-pin and drives the wire to the SRAM. That wire runs up to 120 um, so the
-SRAM nets then get repeaters every 60 um, and a feed left with no load is
-removed with its repeaters. The SRAM pins are aimed a little
-early because the SRAM inputs carry the top's tightest hold margin
-(+1.1 ps at FF on run R04) and their read paths have over 300 ps to
-spare. The nets are ranked by a one-net estimate, and the best three and
-the first feed are judged again with the whole estimate, since the one-net
-estimate read up to 50 ps off the whole one (trial T09). Before this
-choice the buffer was fed two nets above its nearest leaf, which on R04
-put key macros 0 and 2 behind a repeater chain at 789.5 ps, 82 ps after
-the register mean, and the state macros 40 ps before it; on R04's placed
-top the choice brings the six SRAM clock pins from 437.8 to 566.8 ps to
-450.8 to 478.7 ps at the tree stage, with the register mean at 466.6 ps
-(trial T09, before the tiles' trunk is matched). The tile trunk is one buffer at the port,
-repeaters, and a buffer at each group mouth that drives the four ``clk`` pins
-of its group. Each tile has its own tree inside. The APB clock has a tree of
-its own.
+builder over the top's registers and its four clock gates. The tile trunk is
+one buffer at the port, repeaters, and a buffer at each group mouth that
+drives the four ``clk`` pins of its group. Each tile has its own tree inside.
+Each SRAM clock pin has a buffer of its own on the free-running part of the
+register tree (section 10.5). The APB clock has a tree of its own.
 
 Long clock wires get repeaters every 60 um. A leaf whose registers lie far
 from its branch, such as the feeders and strobes in a mouth channel beside
@@ -667,7 +644,7 @@ R02). After the repeaters go in, each such chain is moved one or two levels
 up the tree to the net that brings the latest of its leaves nearest to the
 mean of the top's registers, so the leaf stays in the channel and the long
 wire replaces levels of the tree instead of adding to them. The chain's
-earlier leaves can then come before the bulk; the balance on the routed
+earlier leaves can then come before the bulk, and the balance on the routed
 top delays them (section 10.3).
 
 10.2 Matching the tiles
@@ -697,13 +674,10 @@ Buffers are added ahead of whichever tree is earlier, each of the size that
 brings the means of the top's registers and the tiles' flops closest, until
 they are within 5 ps or no size brings them closer.
 
-The tree builder can also balance the tiles itself, from the insertion delay
-that their views carry, which it uses by default. That was tried once on
-the placed top of run P14 with the tiles' pins left on the tree (trial T04):
-at the placement estimate the top's registers spread from 651 to 739 ps and
-the tiles' flops from 659 to 715 ps, with 210 and 226 ps of slew at two
-tiles' pins, against 100 ps allowed for the whole spread. The own trunk is
-kept.
+The tree builder can also balance the tiles itself from the insertion delay
+that their views carry. That is not used, because with the tiles' pins on
+the tree it left two tile pins above 200 ps of slew and the registers spread
+wider than the whole skew target (trial T04, runs/p14_closure.rst).
 
 10.3 Balance on the routed top
 ------------------------------
@@ -716,9 +690,7 @@ wires as routed on M5:
 #. a leaf group whose mean late arrival lies more than 15 ps ahead of the
    top's register mean gets delay buffers ahead of its leaf buffer, so that
    the gate above it stays where it is;
-#. an SRAM clock pin more than 15 ps ahead of its aim (10 ps before the
-   top's register mean, as at the tree stage) gets delay buffers ahead of
-   its own buffer;
+#. the SRAM clock pins get the step of section 10.5;
 #. the west mouth gets delay at its input until the west tiles' flops are
    within 4 ps of the east tiles' or no buffer size brings them closer;
 #. the register tree's root gets delay behind the trunk's last delay buffer
@@ -738,118 +710,10 @@ so that the repair passes after the balance, which move clock wires beside
 the nets they reroute, keep 15 ps of margin. The own check counts the SRAM
 clock pins with the registers.
 
-The following table gives the late insertion delay of each part, flat, on
-the top of run E05 (own check ``check-clock-skew``). The tile clock inputs
-are the loads of each tile's ``clk`` net.
-
-====================  ==================  ==================
-Part                  SS, ps              FF, ps
-====================  ==================  ==================
-top registers         655.9 to 719.8      345.6 to 378.2
-SRAM clock pins       646.9 to 736.6      344.9 to 394.4
-tile clock inputs     382.6 to 401.7      218.1 to 228.7
-tile flops            671.4 to 734.7      372.7 to 412.9
-====================  ==================  ==================
-
-The skew over registers and SRAM pins is then 79.2 ps early and 89.7 ps late
-at SS (57.4 and 68.0 ps at FF), and over the registers alone 70.3 and
-78.8 ps. The margin at SS is 10.3 ps, less than the 15 ps aimed at, because
-the balance estimated the top's registers 25 ps later than flat timing
-found them (704.4 against 679.4 ps mean) and the west tiles 17 ps after the
-east tiles, where it estimated 8 ps.
-
-On run R03, the top built again with the tiles' input transition limit,
-the late insertion delay at SS is 675.3 to 777.0 ps on the top's
-registers, 696.3 to 744.8 ps on the SRAM clock pins, 407.7 to 420.1 ps on
-the tile clock inputs and 696.8 to 752.8 ps on the tile flops (at FF 361.7
-to 424.0, 373.6 to 403.6, 233.1 to 241.3 and 387.9 to 425.4 ps, with a late
-skew of 63.7 ps). The late skew over the registers at SS is 101.7 ps (early
-95.2 ps), a miss of 1.7 ps. The
-four latest registers sit on the west channel's leaf behind the repeater
-``wire10285``, and the balance had put a delay ahead of that repeater for
-the one register that it drives itself, which delayed the leaf behind it
-too. The balance now puts such a delay behind the repeater, for that
-repeater's own registers only (commit 7e484ab); on R03's routed top it
-then estimates the top's registers at 692.8 to 752.6 ps, against 692.8 to
-790.5 ps before (runs/r03_clean_signoff.rst, section 6).
-
-The following table gives the same figures on run R04 (commit 0014235),
-the last full run.
-
-====================  ==================  ==================
-Part                  SS, ps              FF, ps
-====================  ==================  ==================
-top registers         684.6 to 790.4      363.5 to 424.1
-SRAM clock pins       666.7 to 789.5      357.6 to 427.4
-tile clock inputs     408.0 to 423.4      233.3 to 243.1
-tile flops            697.3 to 756.6      388.4 to 427.4
-====================  ==================  ==================
-
-The skew over registers and SRAM pins at SS is 109.3 ps early and 123.7 ps
-late (61.7 and 69.9 ps at FF), and over the registers alone 95.3 and
-105.8 ps, so the target is missed. Two causes are read on R04's
-databases. The two latest registers (``query_valid[1]_reg`` and
-``state_in_valid[1]_reg``, 790.4 ps) sit at the west group's inner edge
-(x = 130 um) on a leaf that the tree drives from ``clkbuf_4_12_0_clk_regs``
-in the center column (x = 277 um), over 146 um of wire with three
-repeaters. The balance estimated them 78 ps after the top's mean and has no
-means to make a leaf earlier, since it only adds delay. The SRAM clock pins
-spread over 123 ps: the state buffer's two macros at 666.7 ps and key
-macros 0 and 2 at 789.5 ps (696.3 to 744.8 ps on R03). Why the state
-buffer's branch came out earlier than on R03 was not analysed. Neither is
-fixed by a routed run yet. The tree's retap now judges each repeater chain
-by the latest of its leaves, not by the mean of all its sinks, and on R04's
-placed top brings the two registers from 770.4 to 734.5 ps at the tree
-stage, under the latest of the other registers (741.0 ps, trial T08). The registers of the mouth channels need a leaf of their own
-near the mouth, driven from a point of the tree that arrives in time, and
-the SRAM branches a place in the balance.
-
-The following table gives the same figures on run R05 (commit 40b3122),
-the last full run, whose tree chose the SRAM feeds by arrival and retapped
-the repeater chains by their latest leaf. The SRAM pins are counted in the
-top's registers there.
-
-====================  ==================  ==================
-Part                  SS, ps              FF, ps
-====================  ==================  ==================
-top registers         656.5 to 727.3      349.5 to 395.8
-SRAM clock pins       658.4 to 671.1      369.8 to 395.8
-tile clock inputs     397.3 to 402.5      226.7 to 233.2
-tile flops            685.8 to 735.5      381.3 to 417.4
-====================  ==================  ==================
-
-The skew over registers and SRAM pins at SS is 65.6 ps early and 79.0 ps
-late (57.1 and 67.9 ps at FF), which meets the target with 21.0 ps of
-margin. The top's register mean is 679.0 ps and the tiles' flops' means
-703.2 to 709.7 ps, so the balance's estimate of the top's registers was
-again later than flat timing (697.4 ps after the balance).
-
-Run R06 (commit 78ec7e1) added repeaters on the SRAM
-clock nets and built the top on tile views written at the trunk's clock
-edge. The following table gives its figures.
-
-====================  ==================  ==================
-Part                  SS, ps              FF, ps
-====================  ==================  ==================
-top registers         684.8 to 765.0      358.2 to 424.4
-SRAM clock pins       682.7 to 775.7      365.5 to 424.7
-tile clock inputs     409.2 to 424.0      233.5 to 244.3
-tile flops            700.2 to 757.4      389.5 to 428.8
-====================  ==================  ==================
-
-The skew over registers and SRAM pins at SS is 86.0 ps early and 93.0 ps
-late (61.2 and 70.6 ps at FF), a margin of 7.0 ps. Key macro 0's clock
-pin is the latest sink, after the balance's SRAM step put three buffers
-ahead of its clock buffer on an estimate that placed the pin 7.0 ps after
-its aim; without the SRAM pins the late skew is 80.2 ps. The SRAM step's
-estimate of the SRAM pins is therefore the weak part of the balance.
-
-Run R07 (commit 7190019), the run of release 1.0, repeats R06's databases
-byte for byte up to the second ECO pass, and its last routing step
-(``5_5_clear``) changes the wire of one signal net, so its clock tree is
-R06's. The following table gives its figures (R07's own check
-``check-clock-skew``, flat with each tile read as its netlist and SPEF).
-The top's row counts the SRAM clock pins.
+The following table gives the late insertion delay of each part on run
+R07, the run of release 1.0, flat with each tile read as its netlist and
+SPEF (own check ``check-clock-skew``). The top's row counts the SRAM clock
+pins, and the tile clock inputs are the loads of each tile's ``clk`` net.
 
 ====================  ==================  ==================
 Part                  SS, ps              FF, ps
@@ -861,9 +725,34 @@ tile flops            700.2 to 757.4      389.5 to 428.8
 ====================  ==================  ==================
 
 The skew over registers and SRAM pins at SS is 85.9 ps early and 93.0 ps
-late (61.1 and 70.4 ps at FF), a margin of 7.0 ps to the 100 ps target,
-with key macro 0's clock pin the latest sink as on R06. Without the SRAM
-pins the skew at SS is 77.8 ps early and 80.1 ps late.
+late (61.1 and 70.4 ps at FF), a margin of 7.0 ps to the 100 ps target.
+Key macro 0's clock pin is the latest sink. Without the SRAM pins the skew
+at SS is 77.8 ps early and 80.1 ps late.
+
+10.5 SRAM clock feeds
+---------------------
+
+Each SRAM clock pin has a buffer of its own, fed from a net of the
+free-running part of the register tree, so that no SRAM is clocked through
+a gate. After the tree is built and its repeater chains are moved, each
+SRAM buffer is moved to the net, among those with a pin within 120 um of
+the SRAM's clock pin, whose estimate brings the SRAM's clock pin nearest to
+10 ps before the mean of the top's registers. The buffer stands beside that
+net's nearest pin and drives the wire to the SRAM. That wire runs up to
+120 um, so the SRAM nets then get repeaters every 60 um, and a feed left
+with no load is removed with its repeaters. The SRAM pins are aimed a
+little early because the SRAM inputs carried the top's tightest hold margin
+when the aim was set (+1.1 ps at FF on run R04), and their read paths have
+over 300 ps to spare. The nets are ranked by a one-net estimate, and the
+best three and the first feed are judged again with the whole estimate,
+since the one-net estimate read up to 50 ps off the whole one (trial T09).
+
+In the balance on the routed top (section 10.3, step 2), an SRAM clock pin
+more than 15 ps ahead of its aim gets delay buffers ahead of its own
+buffer, and one behind it is reported. On run R07 that step put three
+buffers ahead of ``clkbuf_sram_0`` on an estimate that placed key macro 0's
+clock pin 7.0 ps after its aim, and flat that pin is the latest sink of
+section 10.4.
 
 11. Budgets
 ===========
@@ -939,12 +828,7 @@ The SRAM libraries give a default_max_transition of 227 ps, the end of
 their tables, which the timer holds on the SRAMs' outputs only. No repair
 step therefore judges the slew at an SRAM clock or data pin (design review
 K13). The own check ``check-flat-slew`` judges every SRAM input pin, flat
-at SS, against the default_max_transition read from its library. On run
-R05's databases it read 1,346 SRAM input pins, none over, the worst being
-state macro 0's clock pin at 216.8 ps (10.2 ps of margin). The SRAM clock
-nets now get repeaters every 60 um at the tree stage, and on run R06's
-databases the SRAM clock pins read at most 88.6 ps; the worst SRAM input
-there is a key macro's ``wd_in[24]`` at 170.0 ps (57.0 ps of margin).
+at SS, against the default_max_transition read from its library.
 
 The ECO's slew rounds, after its own repair_design, take every pin within
 10 ps of its own limit (320 ps on the cells, 227 ps on the SRAMs' outputs,
@@ -954,30 +838,22 @@ alike (``place5564/Y``, 319.37 and 319.4 ps), so the 10 ps are not for the
 flow's own error but for what follows it: a metal ECO, or another
 extraction at chip integration.
 
-Until commit f95cd88 the tile's timing views carried no transition limit on
-their inputs, so neither the top's repair nor its sign-off judged the slew
-at a tile pin, which the end of a long broadcast net sets. Flat at SS on
-R02, 1,051 pins inside the tiles read over 320 ps, up to 677 ps behind
-``key_data[2]``; on E05, 863, up to 605.2 ps (design review K1). Each input
-of the views now carries a limit of 290 ps. On the routed tile, an edge of
-one transition at every input reaches the first loads at most 14.3 ps
-slower at SS and 14.5 ps at FF (the pin's wire inside the tile), so 290 ps
-at a pin leaves those loads at 304.5 ps at most, 15.5 ps inside the cells'
-320 ps. The view's writer (flow/views.tcl) shows this in each corner's
-session before it writes the limit, and refuses a limit that fails it: at
-310 ps two loads read 324.3 ps (``make check-view-limit-selftest``).
-Flat, ``check-flat-slew`` judges every pin of the top's and the tiles'
-cells against its own limit. On run R03 no pin is over it: the top's worst
-is 291.7 ps (28.3 ps of margin) and the tiles' 276.2 ps (43.8 ps).
+The tile's timing views carry a transition limit of 290 ps on every input,
+so that the top's repair and sign-off judge the slew at a tile pin, which
+the end of a long broadcast net sets (design review K1). On the routed
+tile, an edge of one transition at every input reaches the first loads at
+most 14.3 ps slower at SS and 14.5 ps at FF (the pin's wire inside the
+tile), so 290 ps at a pin leaves those loads at 304.5 ps at most, 15.5 ps
+inside the cells' 320 ps. The view's writer (flow/views.tcl) shows this in
+each corner's session before it writes the limit, and refuses a limit that
+fails it: at 310 ps two loads read 324.3 ps (``make
+check-view-limit-selftest``). Flat, ``check-flat-slew`` judges every pin of
+the top's and the tiles' cells against its own limit.
 
 The views' setup and hold arcs are scalars, which cannot follow the edge at
-the pin. From commit 0014235 on, the setup and recovery arcs are written
-with every data input at the 290 ps limit, the slowest edge that the top
-may deliver, and the hold and removal arcs with ideal edges, the earliest
-data. On R03's tile the 290 ps edge moves the setup arcs by 29.5 to 61.5 ps.
-Before, with ideal edges throughout, the top's repair passed two scan inputs
-into ``g_tile[7]`` and ``g_tile[4]`` that flat timing found 18.9 and 38.3 ps
-slower inside the tile, behind edges of 58 and 66 ps (run R03). The timing
+the pin. The setup and recovery arcs are therefore written with every data
+input at the 290 ps limit, the slowest edge that the top may deliver, and
+the hold and removal arcs with ideal edges, the earliest data. The timing
 model carries no derate (its hold arcs are the same with and without the
 SDC's 5%), so the tile's own derates on these paths are seen only in flat
 timing.
@@ -987,8 +863,9 @@ at ``g_tile[0].u_tile/scan_in[2]``, 256.0 ps against the tiles' input
 limit of 290 ps (34.0 ps of margin), and the tile's at ``clone3112/A``,
 276.2 ps at SS and 298.2 ps at FF against 320 ps (21.8 ps of margin at
 FF). Flat at SS, ``check-flat-slew`` reads no pin over its limit on R07:
-the top's worst is 292.9 ps, the tiles' 276.2 ps and the SRAM inputs'
-170.0 ps.
+the top's worst is 292.9 ps and the tiles' 276.2 ps. The worst SRAM input
+is a key macro's ``wd_in[24]`` at 170.0 ps against 227 ps, and the SRAM
+clock pins read at most 88.6 ps.
 
 The tile's placement margin already left its worst pin at 276 ps (S09, 44
 ps of margin), so the tile keeps 15%. The capacitance limits hold by a wide
@@ -1058,14 +935,19 @@ flops more than before (run P14).
 15. Releases
 ============
 
-The following table lists the releases of the block. A release names the
-commit whose design and flow it holds and the run that signed it off.
+A release is named by the commit on main that records it. The following
+table gives, for each release, that commit, the commits whose design and
+flow it holds, the run that built it and the sign-off runs that judged it.
 
-=======  =======  ===========================================================
-Release  Tag      Design, flow and sign-off
-=======  =======  ===========================================================
-1.0      v1.0     RTL, constraints and flow of commit 7190019 (the order of
-                  the sign-off runs in ``make signoff`` from 131abaf); run R07
-                  (runs/r07_clean_signoff.rst), SIGNOFF PASS at both levels
-                  with every own check passing and the release bars met
-=======  =======  ===========================================================
+=======  ========  ============================  =====  ==========================
+Release  Commit    Design and flow               Run    Sign-off
+=======  ========  ============================  =====  ==========================
+1.0      160ca4d   RTL, constraints and flow of  R07    S28 and S29 (``make
+                   7190019, with the order of           signoff`` at 131abaf),
+                   the sign-off runs in ``make          release bars S26 and S27
+                   signoff`` from 131abaf               (``signoff run
+                                                        --release``)
+=======  ========  ============================  =====  ==========================
+
+Run R07 gave SIGNOFF PASS at both levels with every own check passing and
+the release bars met (runs/r07_clean_signoff.rst).

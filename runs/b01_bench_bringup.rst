@@ -98,3 +98,14 @@ lane.sv:53, stall term of the sums-out  during a stall the working sums are
 gate stuck at 1                         frozen, so the shadow reloads the
                                         same value
 ======================================  =====================================
+
+5. Stall phases (design review E4)
+==================================
+
+The plan asked for stalls in every cycle phase of the broadcast. In this
+design the stall rises only at a group boundary, after the last key of the
+group has been issued, so its phase against the key read is always the
+same. What varies is the distance to the previous marker and the length of
+the stall. The short tiles (1, 8, 13 and 64 keys), the long input gaps and
+the output back-pressure of the benches ``stress``, ``gaps`` and ``last``
+vary both.

@@ -207,3 +207,25 @@ at the top too. No fix has been made yet.
   tree path groups are written as the timing model writer gives them
   (89baae7). Both come after the run.
 - No release was made.
+
+8. Clock figures and the clock review
+=====================================
+
+The flat late insertion delay at SS on R03 is 675.3 to 777.0 ps on the
+top's registers, 696.3 to 744.8 ps on the SRAM clock pins, 407.7 to
+420.1 ps on the tile clock inputs and 696.8 to 752.8 ps on the tile flops
+(at FF 361.7 to 424.0, 373.6 to 403.6, 233.1 to 241.3 and 387.9 to
+425.4 ps, with a late skew of 63.7 ps). The late skew over the registers at
+SS is 101.7 ps (early 95.2 ps), a miss of 1.7 ps, for the cause of
+section 6.
+
+Flat at SS no pin of the top or the tiles is over its limit: the top's
+worst is 291.7 ps (28.3 ps of margin) and the tiles' 276.2 ps (43.8 ps).
+
+For the design review (doc/design_review.rst, section 6.3), R03 is the top
+built again from placement with the tile views' 290 ps input limit
+(f95cd88), which closes K1. R03's tree was built by the retap that judges
+each chain once (T05's script, runs/p14_closure.rst, section 8). It moved
+three chains and removed one emptied branch buffer. The flat skew of R03
+misses for a cause in the ECO's balance, not in the retap (section 6), so
+K2 and K3 are not yet shown closed by a passing run.

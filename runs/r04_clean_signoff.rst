@@ -258,3 +258,28 @@ has the change yet.
   notes name R04, E07, S16 and S17); the SRAM budgets of section 11 were
   run by hand with the commands of ``make handoff-sram-budgets``, since
   that target writes into the build folder.
+
+10. Clock figures
+=================
+
+The following table gives the flat late insertion delay of each part on
+R04 (own check ``check-clock-skew``).
+
+====================  ==================  ==================
+Part                  SS, ps              FF, ps
+====================  ==================  ==================
+top registers         684.6 to 790.4      363.5 to 424.1
+SRAM clock pins       666.7 to 789.5      357.6 to 427.4
+tile clock inputs     408.0 to 423.4      233.3 to 243.1
+tile flops            697.3 to 756.6      388.4 to 427.4
+====================  ==================  ==================
+
+The skew over registers and SRAM pins at SS is 109.3 ps early and 123.7 ps
+late (61.7 and 69.9 ps at FF), and over the registers alone 95.3 and
+105.8 ps, so the target is missed for the two causes of section 7.
+
+R04's views were the first of a full run whose abstract opens the monitor
+keep-out (flow/lef_keep_out.py, commit cfb9495) and whose Liberty clock
+tree path groups include the tiles' internal latency (commit 89baae7).
+Abstracts of earlier builds (E05 and R03) obstruct every layer over the
+square.

@@ -317,3 +317,239 @@ overflow; three endpoints missed by up to 0.5 ps (TNS -1.1 ps), which the
 ECO passes repair. The lower setup slack at the tree stage follows from
 the tile views' later clock-to-output arcs. Detailed routing, the ECO
 passes, sign-off, drop analysis and the own checks were not run on P18.
+
+12. Design review of the SRAM feeds and the retap by latest leaf
+================================================================
+
+The design review (doc/design_review.rst, section 6.4) read the retap that
+judges each repeater chain by its latest leaf (commit 634369b) and the SRAM
+clock feeds chosen by arrival, with the SRAM step of the routed balance
+(commit 40b3122). ``make check-review-sram REVIEW_SRAM=FOLDER`` reads the
+top's tree database of a build folder (``match_engine/4_cts.odb``, or the
+one that ``REVIEW_SRAM_DB`` names) with that folder's tile views, in two
+sessions: SS and FF for the late arrivals, slews, loads and hold, and SS
+alone for the early arrivals (tests/review/sram_feeds.tcl). The verdicts
+come from tests/review/sram_feed_cases.py. Every figure is a placement
+estimate at the tree stage, as the tree step itself takes them. Last, the
+session runs ``repair_clock_nets -max_wire_length 60`` in memory and
+reports the SRAM clock pins after it, a figure that is not judged (K12).
+The target was run on the tree database of trial T09 (commit 40b3122 on
+R04's placed top) with R04's tile views, and on R04's own tree database.
+The retap cases compare T09's tree with chain ``max_length10271`` moved
+back, in memory, to the net that R04's retap chose
+(``REVIEW_CHAIN_FEEDS``). On R04's tree that net is the chain's own, so the
+three retap cases pass there and show nothing. The cases in full:
+
+- K10 (high). An SRAM buffer is fed from behind a clock gate, from the pclk
+  tree or from the tile trunk. free_register_net accepts a net only if every
+  driver up to the clk port is a buffer and none is a tile trunk or SRAM
+  buffer. On T09's tree all six feeds pass through buffers only to clk. The
+  state macros' feed is the net of the east broadcast gate's clock input,
+  ahead of the gate (see K14). Fix: none needed. Covered by
+  sram.free_running, selftest with a buffer fed from a gate's output.
+- K11 (medium). Moving a buffer leaves a tree buffer driving nothing. On T09
+  key macros 0 and 2 leave net10282, so the repeater wire10288 drives
+  nothing and wire10289 drives only wire10288. choose_sram_feeds removes no
+  emptied branch, and remove_unloaded_branch would not take them, since it
+  removes clkbuf_* cells only. Both stay through routing as loads on the
+  chain below wire10294, until the ECO's remove_unloaded takes them out and
+  the net above them falls back to an estimate (as for the E05 case of 6.3).
+  Fix: remove emptied drivers of any name after the SRAM moves, before
+  repair_clock_nets. Covered by sram.unloaded_buffers, selftest with a spare
+  buffer on a tree net.
+- K12 (high). The SRAM buffer now drives the whole wire to its SRAM. On
+  T09's tree the six buffers stand 90.9 to 117.9 um from their SRAM clock
+  pins with no repeater, against the 60 um spacing of section 10.1, and no
+  repair_clock_nets runs after the move. The placement estimate at SS gives
+  183.3 to 246.6 ps at the pins, three of them over the SRAM libraries' 227
+  ps (state macro 1 246.6, state macro 0 240.9, key macro 0 229.7 ps), the
+  end of the range that the SRAM's tables cover. On R04's tree the buffers
+  stood 1.5 to 1.9 um from the pins (32.6 ps). Fix: leave the buffer beside
+  the SRAM and let the tree net carry the wire, or run repair_clock_nets
+  -max_wire_length 60 after choose_sram_feeds and judge the feeds with the
+  repeaters in. In memory on T09's tree that repair puts 9 repeaters on the
+  six SRAM nets only, the slews fall to 55.1 to 134.7 ps and the pins move
+  by -13.0 to +0.7 ps. Covered by sram.wire_length and sram.slew, selftest
+  with a buffer moved 100 um.
+- K13 (medium). No check sees K12. In a session set up as the tree stage the
+  timer holds a slew limit on the SRAMs' outputs only (1,280 pins at 227
+  ps), none on their clock or data inputs. repair_design, the ECO's slew
+  rounds (section 11.4 names 227 ps on the SRAMs' pins) and check-flat-slew
+  all take their limits from the timer, so none of them judges an SRAM clock
+  pin. The flat skew report shows the SRAM pins' slew and does not judge it.
+  Fix: a clock-path limit (set_max_transition -clock_path) of at most 227 ps
+  in the top's constraints, or the SRAM pins in the flat slew check with the
+  libraries' 227 ps. Covered by sram.slew_limit_held.
+- K14 (medium). The added load shifts the registers of the feed net. The
+  choice judges the SRAM pin only. On T09 both state macros' buffers
+  (BUFx12) sit on net10273, which the BUFx4f repeater wire10279 drives and
+  which clocks the east broadcast gate, so the gated registers behind it
+  come up to 5.4 ps later (east_data[23]_reg) and the register mean 1.1 ps
+  later. On R04's tree the old feeds moved buffer_write_data[0]_reg by 12.0
+  ps. Fix: judge each candidate also by the earliest and latest register
+  below the net, or leave out nets that a repeater drives. Covered by
+  sram.load_shift (10 ps bound), selftest with a 0.1 ps bound.
+- K15 (low). The moved buffer is placed at the centre of another cell's pin
+  and overlaps it until detailed_placement. On T09 every SRAM buffer stands
+  on a site inside the core and overlaps no cell once legalised. Fix: none
+  needed. Covered by sram.placement, selftest with a buffer on a register.
+- K16 (medium). The SRAM clocks move after the tree and before the tree's
+  hold repair, and again in the balance's step 1b, which runs after it. On
+  T09 the state macros come 15 to 25 ps later than on R04 (655.5 and 664.7
+  against 640.0 ps at SS), and the worst hold at their inputs at FF falls
+  from 17.5 to 3.7 ps (wd_in[124] of state macro 1), the worst hold of T09's
+  tree stage and under the tree's 6 ps repair margin. Fix: none at the tree.
+  The ECO repairs hold after its balance (flow/eco.tcl), so sign-off shows
+  the result. Covered by sram.hold (at least 0 ps at the tree stage),
+  sign-off hold of R05.
+- K17 (low). The aim is missed late, which the balance cannot correct. On
+  T09 key macro 0 ends 22.1 ps after its aim (681.2 against 659.1 ps), the
+  best of four finalists among 30 nets within reach. Step 1b delays only
+  pins ahead of the aim and leaves pins up to 50 ps after the register mean,
+  so the pin keeps that offset. It lies inside the registers' spread (607.7
+  to 712.4 ps late, early alike at SS), so it sets no skew on T09. Fix:
+  state the late window of step 1b in section 10.3, or widen the reach for a
+  pin that no net brings within 15 ps. Covered by sram.aim,
+  sram.within_registers and sram.within_early, selftest with a leaf net as
+  feed.
+- K18 (low). The 10 ps lead of the tree stage and the aim of step 1b differ.
+  The balance takes the register mean before step 1 delays the early leaves.
+  On R04 step 1 delayed 398 registers, which raised the mean by 2.4 ps
+  (5_3_eco.log), so step 1b aims 12.4 ps ahead of the mean that follows. The
+  tree stage averages the 4,370 SDFH registers on clk, the balance also the
+  six DFF synchronizer stages on clk. Fix: take the mean again after step 1,
+  and use one register list in both steps. Covered by reading of
+  flow/top_clock.tcl, flow/eco_clock.tcl and R04's 5_3_eco.log.
+- K19 (low). The result depends on the order of the SRAM buffers in the
+  database (on T09 clkbuf_sram_0, 5, 4, 3, 2, 1), since each is judged with
+  the ones before it already moved. State macro 1 was chosen at 458.6 ps and
+  read 462.2 ps once state macro 0's buffer joined the same net and both
+  were legalised. The order is the same on every run of one database. Fix:
+  take the buffers by name and judge every pin again once all have moved.
+  Covered by reading of T09's 4_cts.log.
+- K20 (medium). The retap by latest leaf makes the chain's other leaves the
+  earliest registers. On T09's tree, chain max_length10271 on
+  clknet_3_6_0_clk_regs brings its far leaf (query_valid[1]_reg) from 740.7
+  to 704.2 ps but its leaves clkbuf_leaf_80 and clkbuf_leaf_81 (14
+  registers) to 607.7 to 609.0 ps, 61 ps before the register mean and 13.5
+  ps before the earliest register with the chain on clknet_4_12_0_clk_regs
+  (621.2 ps). The late spread still narrows from 119.5 to 104.7 ps. Step 1
+  must add at least 51 ps ahead of each of the two leaves with at most four
+  buffers, where R04 needed one BUFx6f of about 22 ps. Fix: none if R05's
+  balance closes the gap within its four buffers. Otherwise judge candidates
+  also by the chain's earliest leaf against the delay that the balance can
+  add. Covered by retap.latest_register, retap.earliest_register and
+  retap.late_spread (the other feed tried in memory), R05's 5_3_eco.log.
+- K21 (low). The specification's text lags the code. Section 10.1 still says
+  that a chain is moved when that brings its leaf's sinks nearer the
+  register mean, while the retap judges the latest leaf. It says that long
+  clock wires get repeaters every 60 um, which the SRAM wires do not (K12),
+  and section 11.4 that the ECO takes the SRAMs' pins at 227 ps, which holds
+  for their outputs only (K13). The run record gives the aim of T09 as 456.6
+  ps, where the code aimed at 456.1 ps (mean 466.1 ps before the moves).
+  Fix: rephrase sections 10.1 and 11.4 and the run record. Covered by
+  reading.
+- K22 (low). The skew report's header disagrees with the check. The check's
+  register list holds the SRAM clock pins (on R04 the top's row counts 4,382
+  sinks and starts at the state macro's 666.7 ps), and the header now says
+  so. The line without the SRAM pins drops them from that list and is not
+  judged. Fix: none needed. Covered by reading of flow/flat_report.py and
+  R04's clock_skew.txt.
+
+``make check-review-sram-selftest`` made six faults in memory on T09's
+tree: a feed from a clock gate's output, two SRAMs on one buffer, a spare
+buffer with no load, a buffer on top of a register, a buffer 100 um from
+its SRAM and a feed from the latest register's leaf. Each was caught by its
+case. The verdicts were also run with a load bound of 0.1 ps, a hold bound
+of 100 ps and the retap's two feeds swapped, and each of those cases
+failed. The cases that fail on T09 are seen failing there, and
+sram.within_registers, sram.within_early and sram.load_shift fail on R04's
+tree (key macros 0 and 2 after the latest register, 12.0 ps of load
+shift).
+
+R05 was in progress during the review. Its tree-stage log (``4_cts.log``)
+is the same as T09's, line for line, so the tree-stage cases are expected
+to hold on R05's tree. R05's databases were not read. No routed or
+extracted database of either change existed during the review, so the
+slews of K12 and the hold of K16 are estimates, and flat timing was not
+run. The balance's step 1b was read and not run (trial T10 is its only
+run). K18, K19, K21 and K22 rest on reading.
+
+K11, K12, K18, K19 and K21 were answered after the review, in the commit
+that follows it. The SRAM feeds are taken in name order, a feed left with
+no load is removed with its repeaters, and the moved SRAM nets get
+repeaters every 60 um. The balance takes the register mean again after its
+step 1, and sections 10.1 and 11.4 of the specification and this record
+were corrected. Trial T11 of that code on R04's placed top removed
+``wire10288`` and ``wire10289`` and gave 55.1 to 134.7 ps of slew at the
+SRAM clock pins, with the pins at 440.6 to 469.9 ps against a register
+mean of 466.6 ps (section 4). The cases of ``check-review-sram`` were run
+again on T11's tree. sram.slew passes (55.1 to 134.7 ps, none over
+227 ps), sram.unloaded_buffers, sram.placement and sram.within_registers
+pass, and sram.aim fails by 1 ps (key macro 3 16.0 ps ahead of its aim,
+which the balance's step 1b delays).
+
+The target now traces each SRAM clock pin back through its repeaters
+(``wire*`` and ``max_length*`` cells) to ``clkbuf_sram_N``, and
+sram.wire_length judges the longest unrepeated segment of that path
+against the 60 um spacing, with the length of the whole path reported
+beside it. On T11's tree every SRAM has a buffer of its own, behind 9
+repeaters in all, and every buffer is fed through buffers from clk, so
+sram.count and sram.free_running pass. sram.wire_length fails, because
+three segments are longer than 60 um between pin centres although
+``repair_clock_nets -max_wire_length 60`` ran: 73.4 um from ``wire10302``
+to key macro 2, 66.9 um between the two repeaters of key macro 0 and
+61.2 um from ``clkbuf_sram_3`` to ``wire10301``. The paths are 94.4 to
+122.7 um long. sram.slew_limit_held, sram.aim and retap.earliest_register
+(607.7 against 621.2 ps) also fail, and the other 11 cases pass. On R04's
+tree, with no repeaters on the SRAM nets, the verdicts are unchanged (1.5
+to 1.9 um from buffer to pin), and sram.slew_limit_held,
+sram.within_registers, sram.aim, sram.load_shift and sram.within_early
+fail. The self-test catches its six faults on both trees and every bound
+on T11's tree. On R04's tree the retap's chosen and alternative feeds give
+the same register figures (621.2 to 740.7 ps), so retap.latest_register
+does not fail with the two swapped and the self-test fails there.
+
+K13 is answered by the check half of its fix. ``check-flat-slew``
+(flow/flat_slew.tcl) now judges every SRAM input pin, the clock pins
+included, flat at SS against the default_max_transition of the SRAM's own
+library (227 ps). On R05's databases it read 1,346 SRAM input pins, none
+over, the worst being state macro 0's clock pin at 216.8 ps (10.2 ps of
+margin). Its self-test lowers that limit to 150 ps and sees the check fail
+on 55 pins. No limit was added to the constraints, so the flow's repair
+steps still do not see the SRAM inputs' limit, and sram.slew_limit_held,
+which asks for a limit held by the timer at the tree stage, still fails.
+K14, K16, K17 and K20 wait for a routed top of this code. R05 was built
+before these answers, so its tree has K11 and K12 as the review found them.
+
+13. Clock figures of R04, T09 and R05
+=====================================
+
+Before the feeds were chosen by arrival, each SRAM buffer was fed two nets
+above its nearest leaf, which on R04 put key macros 0 and 2 behind a
+repeater chain at 789.5 ps, 82 ps after the register mean, and the state
+macros 40 ps before it (section 1). On R04's placed top the choice brings
+the six SRAM clock pins from 437.8 to 566.8 ps to 450.8 to 478.7 ps at the
+tree stage, with the register mean at 466.6 ps (trial T09, before the
+tiles' trunk is matched). The one-net estimate read up to 50 ps off the
+whole one on T09, so the best three nets and the first feed are judged
+again with the whole estimate.
+
+The following table gives the flat late insertion delay of each part on
+R05 (own check ``check-clock-skew``). The SRAM pins are counted in the
+top's registers there.
+
+====================  ==================  ==================
+Part                  SS, ps              FF, ps
+====================  ==================  ==================
+top registers         656.5 to 727.3      349.5 to 395.8
+SRAM clock pins       658.4 to 671.1      369.8 to 395.8
+tile clock inputs     397.3 to 402.5      226.7 to 233.2
+tile flops            685.8 to 735.5      381.3 to 417.4
+====================  ==================  ==================
+
+The skew over registers and SRAM pins at SS is 65.6 ps early and 79.0 ps
+late (57.1 and 67.9 ps at FF), which meets the target with 21.0 ps of
+margin. The top's register mean is 679.0 ps and the tiles' flops' means
+703.2 to 709.7 ps, so the balance's estimate of the top's registers was
+again later than flat timing (697.4 ps after the balance).

@@ -234,3 +234,20 @@ threads, and the trial was stopped 20 minutes into the second, so it
 shows nothing about the marker. A fix in the flow would move a repeater that the ECO places
 beside a tile's abstract, or route a net that keeps a marker once more;
 neither is in the flow yet.
+
+9. Design review cases on R06
+=============================
+
+R06 is the first routed top of the SRAM feed code that the design review
+read (doc/design_review.rst, sections 6.4 and 6.5, code of 56a599f). On it
+K16 holds (sign-off hold +5.4 ps at FF, S21), the flat skew passes at
+93.0 ps late with key macro 0's clock pin the latest sink (775.7 ps), so
+the balance's SRAM step overshoots on that pin (K17), and the retap's
+earliest registers (K20) are inside the early skew of 86.0 ps at SS
+(sections 5 and 6). K14 was not measured on the routed top. The SRAM
+step's estimate of the SRAM pins is therefore the weak part of the
+balance.
+
+The worst SRAM input that ``check-flat-slew`` of commit 222a5ec read on
+R06's databases, ``wd_in[24]`` of key macro 3 at 170.0 ps, keeps 57.0 ps of
+margin to the library's 227 ps (section 5).
