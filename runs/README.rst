@@ -139,7 +139,7 @@ S24 had emptied its folder (runs/r07_clean_signoff.rst, section 5).
 2. Current state
 ================
 
-Release 1.0 (tag ``v1.0``) is signed off on run R07
+Release 1.0, recorded at commit 160ca4d, is signed off on run R07
 (runs/r07_clean_signoff.rst). Its RTL, constraints and flow are those of
 commit 7190019, with the order of the sign-off runs in ``make signoff``
 from commit 131abaf. signoff/pending is empty.

@@ -19,19 +19,28 @@ floorplan, with the SRAMs and the keep-out in front of the west mouth, is
 in doc/images/match_engine_placed.png, and the routed tile in
 doc/images/match_tile_routed.png, both from R07 too.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tag `v1.0`. Its RTL, constraints, flow and sign-off
-configurations are those of commit 7190019, except that commit 131abaf
+A release is named by the commit on main that records it. The following
+table gives each release with the commits whose design and flow it holds,
+the run that built it and the sign-off runs that judged it (specification
+section 15).
+
+| Release | Commit | Design and flow | Run | Sign-off |
+|---|---|---|---|---|
+| 1.0 | 160ca4d | RTL, constraints, flow and sign-off configurations of 7190019, with the order of the sign-off runs in `make signoff` from 131abaf | R07 | S28, S29 (`make signoff` at 131abaf); release bars S26, S27 (`signoff run --release`) |
+
+Between 7190019 and 160ca4d only commit 131abaf changes a build file: it
 starts the top's sign-off run in `make signoff` only after the tile's has
-ended; the other commits after 7190019 change only documents, pictures,
-run records and the sign-off figures in runs/signoff.csv. The RTL was frozen at
+ended. The other commits change documents, pictures, run records and the
+sign-off figures in runs/signoff.csv, and the commits after 160ca4d
+documents, run records and the probe script of H02. The RTL was frozen at
 commit bd4a0af and changed once since, at commit ef213d4 (a register
 slice at the stream input, from the flat timing of run R02;
 specification section 14).
 
-Both levels are signed off on run R07 (runs/r07_clean_signoff.rst), and
-signoff/pending is empty:
+Both levels of release 1.0 are signed off on run R07
+(runs/r07_clean_signoff.rst), and signoff/pending is empty:
 
 - `make signoff SIGNOFF_RUN_ARGS=--record` from a clean clone of 7190019,
   with `build/` linked to an empty cache folder and no step by hand, built
@@ -50,6 +59,8 @@ signoff/pending is empty:
   R07's build, rebuilt no stage, gave SIGNOFF PASS at both levels (S28,
   S29), passed every own check and ended with "signoff: every level
   passed and every own check passed".
+
+## Results of release 1.0
 
 R07 repeats run R06 byte for byte up to the top's second ECO pass; the
 step `5_5_clear` then routes again the one net that the pass left with a
