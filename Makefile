@@ -50,6 +50,10 @@ SRAM_MACROS := fakeram7_256x256 fakeram_256x128
 SRAM_LIBS   := $(foreach macro,$(SRAM_MACROS),$(LIB_DIR)/$(macro).lib)
 SRAM_LEFS   := $(foreach macro,$(SRAM_MACROS),$(LEF_DIR)/$(macro).lef)
 
+# The SRAM views as the flow's stages read them, with the inputs' 227 ps
+# limit (specification, section 11.4) held at every input pin
+SRAM_FLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(BUILD)/sram/$(macro).lib)
+
 # Abstract and timing views of the hardened tile, as read by the top
 TILE_LEF    ?= $(BUILD)/match_tile/match_tile.lef
 TILE_LIB_SS ?= $(BUILD)/match_tile/match_tile.ss.lib
@@ -84,11 +88,11 @@ match_engine_BLACKBOXES    := match_tile $(SRAM_MACROS)
 match_tile_MACRO_LEFS      :=
 match_engine_MACRO_LEFS    := $(SRAM_LEFS) $(TILE_LEF)
 match_tile_MACRO_LIBS_SS   :=
-match_engine_MACRO_LIBS_SS := $(SRAM_LIBS) $(TILE_LIB_SS)
+match_engine_MACRO_LIBS_SS := $(SRAM_FLOW_LIBS) $(TILE_LIB_SS)
 match_tile_MACRO_LIBS_FF   :=
-match_engine_MACRO_LIBS_FF := $(SRAM_LIBS) $(TILE_LIB_FF)
+match_engine_MACRO_LIBS_FF := $(SRAM_FLOW_LIBS) $(TILE_LIB_FF)
 match_tile_MACRO_LIBS_TT   :=
-match_engine_MACRO_LIBS_TT := $(SRAM_LIBS) $(TILE_LIB_TT)
+match_engine_MACRO_LIBS_TT := $(SRAM_FLOW_LIBS) $(TILE_LIB_TT)
 match_tile_SYNTH_MACROS    :=
 match_engine_SYNTH_MACROS  := $(SRAM_LIBS)
 match_tile_FLOORPLAN       := flow/tile_floorplan.py
@@ -182,6 +186,13 @@ $(STAMPS)/%.md5: FORCE
 
 .PHONY: FORCE
 FORCE:
+
+# ----------------------------------------------------------------------------
+# SRAM views for the flow
+# ----------------------------------------------------------------------------
+
+$(BUILD)/sram/%.lib: $(LIB_DIR)/%.lib $(call src,flow/sram_limits.py)
+	$(PYTHON) flow/sram_limits.py $< $@
 
 # ----------------------------------------------------------------------------
 # 1 Synthesis and scan replacement

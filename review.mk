@@ -261,11 +261,12 @@ check-review-clock-selftest: tests/review/clock_cases.py tests/review/clock_tabl
 # REVIEW_CHAIN_FEEDS the chain head and net that the retap did not choose.
 REVIEW_SRAM        ?= $(BUILD)
 REVIEW_SRAM_DB     ?= $(REVIEW_SRAM)/match_engine/4_cts.odb
-REVIEW_CHAIN_FEEDS ?= max_length10271 clknet_4_12_0_clk_regs
+REVIEW_CHAIN_FEEDS ?= $(shell sed -n 's/^repeated leaves: chain \([^ ]*\) alternative \([^,]*\),.*/\1 \2/p' \
+  $(REVIEW_SRAM)/match_engine/4_cts.log 2>/dev/null)
 REVIEW_SRAM_OUT    := $(REVIEW_DIR)/sram
 REVIEW_SRAM_FAULTS := gated:sram.free_running shared:sram.count unloaded:sram.unloaded_buffers \
   overlap:sram.placement far:sram.wire_length late:sram.within_registers
-review_sram_macros = $(SRAM_LIBS) $(REVIEW_SRAM)/match_tile/match_tile.$(1).lib
+review_sram_macros = $(SRAM_MACROS:%=$(REVIEW_SRAM)/sram/%.lib) $(REVIEW_SRAM)/match_tile/match_tile.$(1).lib
 
 # Figures of corners $(1) into folder $(2), with fault $(3)
 review_sram_session = mkdir -p $(2) && IN_DB=$(REVIEW_SRAM_DB) REVIEW_CORNERS="$(1)" REVIEW_OUT=$(2) \

@@ -732,27 +732,43 @@ at SS is 77.8 ps early and 80.1 ps late.
 10.5 SRAM clock feeds
 ---------------------
 
-Each SRAM clock pin has a buffer of its own, fed from a net of the
-free-running part of the register tree, so that no SRAM is clocked through
-a gate. After the tree is built and its repeater chains are moved, each
-SRAM buffer is moved to the net, among those with a pin within 120 um of
-the SRAM's clock pin, whose estimate brings the SRAM's clock pin nearest to
-10 ps before the mean of the top's registers. The buffer stands beside that
-net's nearest pin and drives the wire to the SRAM. That wire runs up to
-120 um, so the SRAM nets then get repeaters every 60 um, and a feed left
-with no load is removed with its repeaters. The SRAM pins are aimed a
-little early because the SRAM inputs carried the top's tightest hold margin
-when the aim was set (+1.1 ps at FF on run R04), and their read paths have
-over 300 ps to spare. The nets are ranked by a one-net estimate, and the
-best three and the first feed are judged again with the whole estimate,
-since the one-net estimate read up to 50 ps off the whole one (trial T09).
+Each SRAM clock pin has a buffer of its own (``clkbuf_sram_0`` to
+``clkbuf_sram_5``), fed from a net of the free-running part of the register
+tree, so that no SRAM is clocked through a gate. The tree builder never
+sees the SRAM pins: they are taken off before the tree is built and hung on
+it afterwards, because the builder would put them on a macro tree balanced
+only by the SRAMs' insertion delay.
+
+After the tree is built and its repeater chains are moved (section 10.1),
+each SRAM buffer is moved to the net, among those with a pin within 120 um
+of the SRAM's clock pin, that brings the SRAM's clock pin nearest to its
+aim, 10 ps before the mean late arrival of the top's registers at SS. The
+buffer stands beside that net's nearest pin and drives the wire to the
+SRAM. The SRAM inputs carry the top's tightest hold margins, and their
+read paths have over 300 ps to spare, so the aim lies a little early.
+The nets are ranked by an estimate of the three nets that a move changes,
+and the best five and the first feed are judged again with the whole
+estimate, with the wire repeated as below.
+
+Each SRAM clock wire is repeated by the flow itself, not by the tree's
+repair. Its repeaters are taken out and placed again, evenly along an L
+route from the buffer to the pin, so that no segment is longer than 45 um.
+The key macros' clock pins sit at their far corners, up to 113 um from the
+nearest tree net, which takes two or three stages more than a register's
+leaf. The SRAM buffers are therefore ``BUFx12_ASAP7_75t_L`` and the
+repeaters ``BUFx16f_ASAP7_75t_L``, so that even the farthest key macro
+comes within its aim. The 45 um leave 15 um of the trees' 60 um spacing for
+legalisation, which moves repeaters that land on a macro's edge.
+
+The tree stage is judged by ``make check-review-sram`` (section 12), which
+requires every SRAM clock pin to arrive within 15 ps of its aim and inside
+the registers' spread, early and late, and every unrepeated segment to be
+within the 60 um spacing.
 
 In the balance on the routed top (section 10.3, step 2), an SRAM clock pin
 more than 15 ps ahead of its aim gets delay buffers ahead of its own
-buffer, and one behind it is reported. On run R07 that step put three
-buffers ahead of ``clkbuf_sram_0`` on an estimate that placed key macro 0's
-clock pin 7.0 ps after its aim, and flat that pin is the latest sink of
-section 10.4.
+buffer, and one more than 50 ps after the register mean is reported. The
+pin is found through the repeaters of its wire.
 
 11. Budgets
 ===========
@@ -825,10 +841,14 @@ K7), but none of them extracted above 293 ps on R02, so the worst pin at
 sign-off is reported on each run to show the margin.
 
 The SRAM libraries give a default_max_transition of 227 ps, the end of
-their tables, which the timer holds on the SRAMs' outputs only. No repair
-step therefore judges the slew at an SRAM clock or data pin (design review
-K13). The own check ``check-flat-slew`` judges every SRAM input pin, flat
-at SS, against the default_max_transition read from its library.
+their input-transition tables, which the timer holds on the SRAMs' outputs
+only. The flow's stages therefore read a copy of each SRAM view made under
+``build/sram`` by ``flow/sram_limits.py``, which adds a max_transition of
+227 ps to every input pin, so that the repair steps and the ECO hold it at
+the SRAM clock and data pins (design review K13). Sign-off and the flat
+checks read the views as the kit gives them, and the own check
+``check-flat-slew`` judges every SRAM input pin, flat at SS, against the
+default_max_transition read from its library.
 
 The ECO's slew rounds, after its own repair_design, take every pin within
 10 ps of its own limit (320 ps on the cells, 227 ps on the SRAMs' outputs,

@@ -355,10 +355,7 @@ proc eco_clock::balance {} {
   set sram_target [expr {$top_mean - $::eco_clock::sram_lead}]
   foreach inst [$block getInsts] {
     if {![string match clkbuf_sram_* [$inst getName]]} { continue }
-    set pins {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} { lappend pins $iterm }
-    }
+    set pins [sram_pins $inst]
     lassign [stats $pins] count mean low high
     if {$count == 0} { error "no clock arrival behind [$inst getName]" }
     puts [format "eco_clock: %s, SRAM clock pin %.1f ps (target %.1f)" \
@@ -396,6 +393,23 @@ proc eco_clock::balance {} {
     [list eco_clock::tile_gap $registers $tiles] 4.0 10
 
   report "balanced"
+}
+
+# The clock pins below an SRAM buffer, through the repeaters on its wire.
+# The buffer's own loads are its first repeater on most SRAMs, and on run
+# R07 step 1b took that repeater's input for the SRAM pin, 50 to 100 ps too
+# early, and delayed four SRAMs to the latest sinks of the engine.
+proc eco_clock::sram_pins {inst} {
+  set pins {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    if {[regexp {^(wire|max_length)} [[$iterm getInst] getName]]} {
+      lappend pins {*}[sram_pins [$iterm getInst]]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
 }
 
 proc eco_clock::histogram {iterms {offset 0.0}} {

@@ -60,7 +60,7 @@ proc place_clock_pins {} {
       lappend leaves $inst
     }
   }
-  set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  set sram_buffer [[ord::get_db] findMaster $::sram_buffer_master]
   set index 0
   foreach clock_pin $srams {
     set sram [$clock_pin getInst]
@@ -410,12 +410,14 @@ proc retap_repeated_leaves {} {
     }
 
     set best ""
+    set tried {}
     foreach candidate $candidates {
       $input disconnect
       $input connect $candidate
       estimate_parasitics -placement
       set latest [latest_leaf $pairs]
       if {$latest eq ""} { continue }
+      lappend tried $candidate $latest
       if {$best eq "" || abs($latest - $target) < abs($best_latest - $target)} {
         set best $candidate
         set best_latest $latest
@@ -430,6 +432,14 @@ proc retap_repeated_leaves {} {
     $input connect $best
     puts [format "repeated leaves: chain %s (%d sinks) from %s, latest leaf %.1f ps, mean %.1f ps, was %.1f and %.1f ps" \
       $name [llength $sinks] [$best getName] $best_latest $best_mean $before $before_mean]
+
+    # The feeds not taken, which the design review measures again
+    foreach {candidate latest} $tried {
+      if {$candidate ne $best} {
+        puts [format "repeated leaves: chain %s alternative %s, latest leaf %.1f ps" \
+          $name [$candidate getName] $latest]
+      }
+    }
     if {$best ne $original} {
       remove_unloaded_branch $original
     }
@@ -463,7 +473,7 @@ set sram_lead 10.0
 set sram_reach 120.0
 # A one-net estimate read up to 50 ps off the whole estimate in trial T09,
 # so the best few by the one-net estimate are tried again with the whole
-set sram_finalists 3
+set sram_finalists 5
 
 # True if the net is driven by a buffer of the register tree with no clock
 # gate, tile trunk or SRAM buffer between it and the clk port
@@ -488,13 +498,142 @@ proc free_register_net {net} {
   return $seen
 }
 
+# The SRAM clock pin below a buffer, through its repeaters
 proc sram_pin_of {driver} {
-  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  lassign [sram_chain $driver] repeaters clock_pin
+  return [get_pins "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"]
+}
+
+# Repeaters from an SRAM buffer down to its SRAM, and the SRAM clock pin
+proc sram_chain {driver} {
+  set repeaters {}
+  set net [[$driver findITerm Y] getNet]
+  while {[llength $repeaters] < 20} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} {
+      error "[$driver getName]: [llength $loads] loads on [$net getName], one expected"
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [list $repeaters $load]
+    }
+    if {![regexp {^(wire|max_length)} [$inst getName]]} {
+      error "[$driver getName] drives [$inst getName], neither a repeater nor an SRAM"
+    }
+    lappend repeaters $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  error "[$driver getName]: no SRAM within 20 repeaters"
+}
+
+# Repeaters on an SRAM clock wire are taken out, and new ones placed evenly
+# along it, so that no unrepeated segment exceeds sram_spacing. The spacing
+# stays 15 um under the trees' 60 um, since legalisation moves repeaters
+# that land on a macro's edge (from 50 to 59.9 um in trial T17). Of the two
+# L routes, the one whose repeaters all lie outside the macros is taken.
+#
+# The key macros' clock pins sit at their far corners, up to 113 um from
+# the nearest tree net, two stages more than a register's leaf. With RVT
+# BUFx12 the best feed left key macro 0 38 ps after its aim in T17, so the
+# SRAM buffers and repeaters are LVT.
+set sram_spacing 45.0
+set sram_buffer_master BUFx12_ASAP7_75t_L
+set sram_repeater BUFx16f_ASAP7_75t_L
+
+proc strip_sram_wire {driver} {
+  lassign [sram_chain $driver] repeaters clock_pin
+  if {[llength $repeaters] == 0} { return }
+  $clock_pin disconnect
+  foreach inst $repeaters {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  $clock_pin connect [[$driver findITerm Y] getNet]
+}
+
+proc inside_macro {x y} {
+  global block
+  set margin [expr {[$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin
+        && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      return 1
     }
   }
-  error "[$driver getName] drives no SRAM clock pin"
+  return 0
+}
+
+proc repeat_sram_wire {driver} {
+  global block sram_spacing sram_repeater
+  strip_sram_wire $driver
+  lassign [sram_chain $driver] repeaters clock_pin
+  lassign [lrange [$driver getLocation] 0 1] x0 y0
+  set master [[ord::get_db] findMaster $sram_repeater]
+  set x0 [expr {$x0 + [[$driver getMaster] getWidth] / 2}]
+  set y0 [expr {$y0 + [[$driver getMaster] getHeight] / 2}]
+  lassign [lrange [$clock_pin getAvgXY] 1 2] x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set segments [expr {int(ceil($length / ($sram_spacing * [$block getDbUnitsPerMicron])))}]
+  if {$segments <= 1} { return 0 }
+
+  # Points along the L route, x first or y first
+  set routes {}
+  foreach order {x y} {
+    set points {}
+    set clear 1
+    for {set index 1} {$index < $segments} {incr index} {
+      set run [expr {$length * $index / double($segments)}]
+      if {$order eq "x"} {
+        set along [expr {min($run, abs($dx))}]
+        set x [expr {$x0 + ($dx < 0 ? -$along : $along)}]
+        set rest [expr {$run - $along}]
+        set y [expr {$y0 + ($dy < 0 ? -$rest : $rest)}]
+      } else {
+        set along [expr {min($run, abs($dy))}]
+        set y [expr {$y0 + ($dy < 0 ? -$along : $along)}]
+        set rest [expr {$run - $along}]
+        set x [expr {$x0 + ($dx < 0 ? -$rest : $rest)}]
+      }
+      set x [expr {int($x)}]
+      set y [expr {int($y)}]
+      if {[inside_macro $x $y]} { set clear 0 }
+      lappend points [list $x $y]
+    }
+    lappend routes [list $clear $order $points]
+  }
+  set route [lindex $routes 0]
+  if {![lindex $route 0] && [lindex $routes 1 0]} { set route [lindex $routes 1] }
+  if {![lindex $route 0]} {
+    puts "SRAM feeds: [$driver getName], a repeater of either route lies over a macro"
+  }
+
+  # Repeaters from the buffer down to the SRAM
+  $clock_pin disconnect
+  set net [[$driver findITerm Y] getNet]
+  regexp {([0-9]+)$} [$driver getName] -> number
+  set index 0
+  foreach point [lindex $route 2] {
+    incr index
+    set repeater [odb::dbInst_create $block $master wire_sram_${number}_$index]
+    $repeater setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] \
+      [expr {[lindex $point 1] - [$master getHeight] / 2}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block clknet_sram_${number}_$index]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+  }
+  $clock_pin connect $net
+  return $index
 }
 
 # Feed an SRAM buffer from a net, placed beside the pin of it nearest to
@@ -553,11 +692,10 @@ proc choose_sram_feeds {} {
   set sram_pins {}
   foreach name [lsort -dictionary $drivers] {
     set driver [$block findInst $name]
+    strip_sram_wire $driver
     set sram_pin [sram_pin_of $driver]
     lappend sram_pins $sram_pin
-    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} { set sram_location [lrange [$iterm getAvgXY] 1 2] }
-    }
+    set sram_location [lrange [[lindex [sram_chain $driver] 1] getAvgXY] 1 2]
     set original [[$driver findITerm A] getNet]
     set original_place [$driver getLocation]
     set before [get_property $sram_pin arrival_max_rise]
@@ -582,7 +720,8 @@ proc choose_sram_feeds {} {
     }
     if {[llength $trials] == 0} { error "no net of the register tree within reach of [get_full_name $sram_pin]" }
 
-    # The best few again with the whole estimate, the first feed among them
+    # The best few again with the whole estimate and the wire repeated, the
+    # first feed among them
     set finalists [lrange [lsort -real -index 0 $trials] 0 [expr {$sram_finalists - 1}]]
     set names {}
     foreach trial $finalists { lappend names [[lindex $trial 1] getName] }
@@ -595,17 +734,20 @@ proc choose_sram_feeds {} {
         [$driver findITerm A] connect $original
         $driver setLocation {*}$original_place
       } else {
+        strip_sram_wire $driver
         feed_sram $driver $net $sram_location
       }
+      set count [repeat_sram_wire $driver]
       estimate_parasitics -placement
       set late [get_property $sram_pin arrival_max_rise]
-      puts [format "SRAM feeds: %s from %s, %.1f ps (one-net estimate %s)" \
-        [get_full_name $sram_pin] [$net getName] $late [lindex $trial 2]]
+      puts [format "SRAM feeds: %s from %s, %.1f ps with %d repeaters (one-net estimate %s)" \
+        [get_full_name $sram_pin] [$net getName] $late $count [lindex $trial 2]]
       if {$best eq "" || abs($late - $target) < abs($best_late - $target)} {
         set best $net
         set best_late $late
       }
     }
+    strip_sram_wire $driver
     if {$best eq $original} {
       [$driver findITerm A] disconnect
       [$driver findITerm A] connect $original
@@ -613,6 +755,7 @@ proc choose_sram_feeds {} {
     } else {
       feed_sram $driver $best $sram_location
     }
+    repeat_sram_wire $driver
     estimate_parasitics -placement
     puts [format "SRAM feeds: %s from %s of %d nets tried, %.1f ps, was %.1f ps from %s" \
       [get_full_name $sram_pin] [$best getName] [llength $trials] $best_late \
@@ -627,9 +770,7 @@ proc choose_sram_feeds {} {
     if {$net ne "NULL"} { remove_unloaded_branch $net }
   }
 
-  # The buffer drives up to 120 um to its SRAM, which gave 183 to 247 ps
-  # of slew at the SRAM clock pins on T09, past the 227 ps that the SRAM
-  # tables cover, so the SRAM nets get repeaters like every clock wire
+  # The feeds' stubs can leave a tree wire over the spacing
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length 60
   detailed_placement

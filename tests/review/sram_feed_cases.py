@@ -15,7 +15,7 @@ REPEATER_SPACING = 60.0
 SRAM_SLEW = 227.0
 
 # Aim of an SRAM clock pin before the top's register mean, and the
-# balance's early tolerance (specification, sections 10.1 and 10.3), ps
+# balance's early tolerance (specification, section 10.5), ps
 SRAM_LEAD = 10.0
 TOLERANCE = 15.0
 
