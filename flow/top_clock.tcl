@@ -530,11 +530,10 @@ proc sram_chain {driver} {
   error "[$driver getName]: no SRAM within 20 repeaters"
 }
 
-# Repeaters on an SRAM clock wire are taken out, and new ones placed evenly
-# along it, so that no unrepeated segment exceeds sram_spacing. The spacing
-# stays 15 um under the trees' 60 um, since legalisation moves repeaters
-# that land on a macro's edge (from 50 to 59.9 um in trial T17). Of the two
-# L routes, the one whose repeaters all lie outside the macros is taken.
+# Repeaters on an SRAM clock wire are taken out and placed again along it,
+# so that no unrepeated segment exceeds sram_spacing. The spacing stays
+# 15 um under the trees' 60 um for legalisation, which moved repeaters
+# placed evenly from 50 to 59.9 um apart in trial T17.
 #
 # The key macros' clock pins sit at their far corners, up to 113 um from
 # the nearest tree net, two stages more than a register's leaf. With RVT
@@ -556,18 +555,48 @@ proc strip_sram_wire {driver} {
   $clock_pin connect [[$driver findITerm Y] getNet]
 }
 
-proc inside_macro {x y} {
-  global block
-  set margin [expr {[$block getDbUnitsPerMicron]}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} { continue }
-    set box [$inst getBBox]
-    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin
-        && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
-      return 1
+# True if a repeater centred at a point lies clear of every macro and
+# inside the core
+proc free_point {x y} {
+  global block sram_macro_boxes sram_repeater
+  if {![info exists sram_macro_boxes]} {
+    set sram_macro_boxes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend sram_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
-  return 0
+  set master [[ord::get_db] findMaster $sram_repeater]
+  set half_width [expr {[$master getWidth] / 2 + [$block getDbUnitsPerMicron] / 4}]
+  set half_height [expr {[$master getHeight] / 2}]
+  set core [$block getCoreArea]
+  if {$x - $half_width < [$core xMin] || $x + $half_width > [$core xMax]
+      || $y - $half_height < [$core yMin] || $y + $half_height > [$core yMax]} {
+    return 0
+  }
+  foreach box $sram_macro_boxes {
+    lassign $box xmin ymin xmax ymax
+    if {$x + $half_width > $xmin && $x - $half_width < $xmax
+        && $y + $half_height > $ymin && $y - $half_height < $ymax} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The point a run along an L route from a start point
+proc route_point {order x0 y0 dx dy run} {
+  if {$order eq "x"} {
+    set along [expr {min($run, abs($dx))}]
+    set rest [expr {$run - $along}]
+    list [expr {int($x0 + ($dx < 0 ? -$along : $along))}] [expr {int($y0 + ($dy < 0 ? -$rest : $rest))}]
+  } else {
+    set along [expr {min($run, abs($dy))}]
+    set rest [expr {$run - $along}]
+    list [expr {int($x0 + ($dx < 0 ? -$rest : $rest))}] [expr {int($y0 + ($dy < 0 ? -$along : $along))}]
+  }
 }
 
 proc repeat_sram_wire {driver} {
@@ -582,38 +611,46 @@ proc repeat_sram_wire {driver} {
   set dx [expr {$x1 - $x0}]
   set dy [expr {$y1 - $y0}]
   set length [expr {abs($dx) + abs($dy)}]
-  set segments [expr {int(ceil($length / ($sram_spacing * [$block getDbUnitsPerMicron])))}]
-  if {$segments <= 1} { return 0 }
+  if {$length <= $sram_spacing * [$block getDbUnitsPerMicron]} { return 0 }
 
-  # Points along the L route, x first or y first
-  set routes {}
+  # Along each L route, every repeater goes to the farthest free point
+  # within the spacing of the one before, so that repeaters stand in the
+  # gaps between macros rather than over them, where legalisation would
+  # move them anywhere (60 um segments on key macros 0 and 2 in trial T18).
+  # The route needing fewer repeaters, then fewer of them over a macro, is
+  # taken.
+  set step [expr {[$block getDbUnitsPerMicron] / 2}]
+  set reach [expr {$sram_spacing * [$block getDbUnitsPerMicron]}]
+  set best ""
   foreach order {x y} {
     set points {}
-    set clear 1
-    for {set index 1} {$index < $segments} {incr index} {
-      set run [expr {$length * $index / double($segments)}]
-      if {$order eq "x"} {
-        set along [expr {min($run, abs($dx))}]
-        set x [expr {$x0 + ($dx < 0 ? -$along : $along)}]
-        set rest [expr {$run - $along}]
-        set y [expr {$y0 + ($dy < 0 ? -$rest : $rest)}]
-      } else {
-        set along [expr {min($run, abs($dy))}]
-        set y [expr {$y0 + ($dy < 0 ? -$along : $along)}]
-        set rest [expr {$run - $along}]
-        set x [expr {$x0 + ($dx < 0 ? -$rest : $rest)}]
+    set blocked 0
+    set run 0
+    while {$length - $run > $reach} {
+      set next ""
+      for {set trial [expr {$run + $reach}]} {$trial > $run + 10 * $step} {set trial [expr {$trial - $step}]} {
+        if {[free_point {*}[route_point $order $x0 $y0 $dx $dy $trial]]} {
+          set next $trial
+          break
+        }
       }
-      set x [expr {int($x)}]
-      set y [expr {int($y)}]
-      if {[inside_macro $x $y]} { set clear 0 }
-      lappend points [list $x $y]
+      if {$next eq ""} {
+        set next [expr {$run + $reach}]
+        incr blocked
+      }
+      lappend points [route_point $order $x0 $y0 $dx $dy $next]
+      set run $next
     }
-    lappend routes [list $clear $order $points]
+    set score [list [llength $points] $blocked]
+    if {$best eq "" || [lindex $score 0] < [lindex $best 0]
+        || ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+      set best $score
+      set chosen $points
+    }
   }
-  set route [lindex $routes 0]
-  if {![lindex $route 0] && [lindex $routes 1 0]} { set route [lindex $routes 1] }
-  if {![lindex $route 0]} {
-    puts "SRAM feeds: [$driver getName], a repeater of either route lies over a macro"
+  set points $chosen
+  if {[lindex $best 1] > 0} {
+    puts "SRAM feeds: [$driver getName], [lindex $best 1] repeaters with no free site within the spacing"
   }
 
   # Repeaters from the buffer down to the SRAM
@@ -621,7 +658,7 @@ proc repeat_sram_wire {driver} {
   set net [[$driver findITerm Y] getNet]
   regexp {([0-9]+)$} [$driver getName] -> number
   set index 0
-  foreach point [lindex $route 2] {
+  foreach point $points {
     incr index
     set repeater [odb::dbInst_create $block $master wire_sram_${number}_$index]
     $repeater setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] \
@@ -700,8 +737,8 @@ proc choose_sram_feeds {} {
     set original_place [$driver getLocation]
     set before [get_property $sram_pin arrival_max_rise]
 
-    # Nets within reach, by the one-net estimate
-    set trials {}
+    # Nets within reach
+    set reachable {}
     foreach net $nets {
       set nearest ""
       foreach iterm [$net getITerms] {
@@ -711,7 +748,12 @@ proc choose_sram_feeds {} {
           + abs([lindex $location 1] - [lindex $sram_location 1])) / double($dbu)}]
         if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
       }
-      if {$nearest eq "" || $nearest > $sram_reach} { continue }
+      if {$nearest ne "" && $nearest <= $sram_reach} { lappend reachable $net }
+    }
+
+    # The one-net estimate of each
+    set trials {}
+    foreach net $reachable {
       feed_sram $driver $net $sram_location 1
       set late [get_property $sram_pin arrival_max_rise]
       if {[string is double -strict $late] && abs($late) < 1e6} {
@@ -770,9 +812,9 @@ proc choose_sram_feeds {} {
     if {$net ne "NULL"} { remove_unloaded_branch $net }
   }
 
-  # The feeds' stubs can leave a tree wire over the spacing
-  estimate_parasitics -placement
-  repair_clock_nets -max_wire_length 60
+  # The tree's own repair is not run again here: in trial T19 it repeated
+  # a feed net after the choice and moved key macro 2 24 ps later. The
+  # buffers stand beside their feeds' pins, so the feeds grow by stubs only.
   detailed_placement
   estimate_parasitics -placement
   foreach pin $sram_pins {
