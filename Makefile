@@ -359,11 +359,22 @@ $(TILE_LEF): $(BUILD)/match_tile/2_floorplan.odb $(call src,flow/tile_abstract.t
 	TILE_ABSTRACT_SOURCE=$< TILE_LEF=$@ $(OPENROAD) -exit -threads $(THREADS) \
 	  -log $(@D)/2_abstract.log flow/tile_abstract.tcl
 
-$(BUILD)/match_tile/match_tile.%.lib: $(TILE_DB) $(TILE_SPEF) $(call src,flow/views.tcl) \
+# Each view then gets its tables over the port edges and its supply pins,
+# at the corner's nominal voltage from the cell libraries.
+VIEW_STEPS := flow/views.tcl flow/view_tables.py flow/liberty_supplies.py flow/liberty_text.py
+
+# Arguments: corner, cell libraries
+define view_finish
+	$(PYTHON) flow/view_tables.py $@ --grid $(basename $@).grid
+	$(PYTHON) flow/liberty_supplies.py $@ --cell-libs $(2)
+endef
+
+$(BUILD)/match_tile/match_tile.%.lib: $(TILE_DB) $(TILE_SPEF) $(call src,$(VIEW_STEPS)) \
     $(call src,constraints/match_tile.func.sdc)
 	$(call level_env,match_tile) IN_DB=$< IN_SPEF=$(TILE_SPEF) OUT_LIB=$@ \
 	  VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$(call upper,$*))" VIEW_MACRO_LIBS= \
 	  $(OPENROAD) -exit -threads $(THREADS) -log $(@D)/6_view_$*.log flow/views.tcl
+	$(call view_finish,$*,$(LIBS_$(call upper,$*)))
 
 # The view's writer must refuse an input limit of 310 ps on the routed tile:
 # an edge of 310 ps at the inputs leaves first loads over the cells' 320 ps.

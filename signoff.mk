@@ -82,13 +82,14 @@ $(HANDOFF)/match_engine/match_engine.lef: $(call handoff_built,$(BUILD)/match_en
 # One corner a session, like the tile's views
 $(HANDOFF)/match_engine/match_engine.%.lib: \
     $(call handoff_built,$(BUILD)/match_engine/6_final.odb $(call routed_spef,match_engine) $(TILE_LIB_SS) $(TILE_LIB_FF) $(TILE_LIB_TT)) \
-    $(call src,flow/views.tcl constraints/match_engine.func.sdc)
+    $(call src,$(VIEW_STEPS) constraints/match_engine.func.sdc)
 	mkdir -p $(@D)
 	$(call level_env,match_engine) IN_DB=$(BUILD)/match_engine/6_final.odb \
 	  IN_SPEF=$(call routed_spef,match_engine) \
 	  OUT_LIB=$@ VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$(call upper,$*))" \
 	  VIEW_MACRO_LIBS="$(match_engine_MACRO_LIBS_$(call upper,$*))" \
 	  $(OPENROAD) -exit -threads $(THREADS) -log $(@D)/view_$*.log flow/views.tcl
+	$(call view_finish,$*,$(LIBS_$(call upper,$*)))
 
 # One mode a session, resolved on the routed layout at the slow corner.
 # Arguments: mode.
@@ -249,40 +250,57 @@ READBACK_BUILD := $(BUILD)/checks/handoff_readback
 
 # The views are read as they stand and are no prerequisites, so that the
 # check never starts a flow stage; a missing view fails it. Arguments: the
-# hand-off folder, the arcs' list, the work folder.
-handoff_readback = $(PYTHON) flow/check_handoff_readback.py --handoff $(1) --arcs $(2) \
-  --work $(3) --libs-ss "$(LIBS_SS)" --libs-ff "$(LIBS_FF)" --sram-libs "$(SRAM_LIBS)" \
+# hand-off folder, the work folder, further options.
+handoff_readback = $(PYTHON) flow/check_handoff_readback.py --handoff $(1) --work $(2) \
+  --libs-ss "$(LIBS_SS)" --libs-ff "$(LIBS_FF)" --libs-tt "$(LIBS_TT)" --sram-libs "$(SRAM_LIBS)" \
   --lefs "$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" --openroad $(OPENROAD) --sta $(STA) \
-  --klayout-python $(KLAYOUT_PYTHON) --jobs 4
+  --klayout-python $(KLAYOUT_PYTHON) --jobs 4 $(3)
 
 .PHONY: check-handoff-readback check-handoff-readback-selftest
 
 check-handoff-readback:
-	$(call handoff_readback,$(HANDOFF),flow/handoff_arcs.txt,$(READBACK_BUILD))
+	$(call handoff_readback,$(HANDOFF),$(READBACK_BUILD))
 
-# It must fail on a hand-off without the top's FF Liberty, and on an arc whose
-# port is misspelled (s_axis_tvalld), which no session finds.
+# It must fail on a hand-off without the top's FF Liberty, on a view with a
+# misspelled pin (s_axis_tvalld), on an earliest output 5 ps later than the
+# view's (m_axis_tdata[0] at SS), on a hold 5 ps short (the tile's
+# state_out_ready at FF), and on a view without supply pins (the tile at TT).
+# Each faulty copy links to the hand-off and has a view and a manifest of its
+# own; the arcs are compared only where the fault lies.
 READBACK_SELFTEST := $(READBACK_BUILD)/selftest
+
+# Arguments: case, mutant, view, port, options of the check, expected FAIL line
+define readback_case
+	rm -rf $(READBACK_SELFTEST)/$(1) && cp -rs $(abspath $(HANDOFF)) $(READBACK_SELFTEST)/$(1)
+	$(PYTHON) flow/handoff_mutants.py $(2) --handoff $(READBACK_SELFTEST)/$(1) --view $(3) $(if $(4),--port '$(4)')
+	@if $(call handoff_readback,$(READBACK_SELFTEST)/$(1),$(READBACK_SELFTEST)/$(1).work,$(5)) \
+	    > $(READBACK_SELFTEST)/$(1).log 2>&1; then \
+	  echo "selftest: $(1) was not caught"; exit 1; fi
+	@grep '^FAIL' $(READBACK_SELFTEST)/$(1).log | head -5
+	@grep -q -- '$(6)' $(READBACK_SELFTEST)/$(1).log || \
+	  { echo "selftest: $(1) failed for another reason"; exit 1; }
+	@echo "selftest: $(1) was caught"
+endef
 
 check-handoff-readback-selftest:
 	rm -rf $(READBACK_SELFTEST) && mkdir -p $(READBACK_SELFTEST)
 	cp -rs $(abspath $(HANDOFF)) $(READBACK_SELFTEST)/missing_view
 	rm $(READBACK_SELFTEST)/missing_view/match_engine/match_engine.ff.lib
-	@if $(call handoff_readback,$(READBACK_SELFTEST)/missing_view,flow/handoff_arcs.txt,$(READBACK_SELFTEST)/missing_view.work) \
+	@if $(call handoff_readback,$(READBACK_SELFTEST)/missing_view,$(READBACK_SELFTEST)/missing_view.work) \
 	    > $(READBACK_SELFTEST)/missing_view.log 2>&1; then \
 	  echo "selftest: the missing FF Liberty was not caught"; exit 1; fi
 	@grep '^FAIL' $(READBACK_SELFTEST)/missing_view.log
 	@grep -q '^FAIL  views         missing view match_engine/match_engine.ff.lib' $(READBACK_SELFTEST)/missing_view.log || \
 	  { echo "selftest: the hand-off without its FF Liberty failed for another reason"; exit 1; }
 	@echo "selftest: the missing FF Liberty was caught"
-	sed 's/^s_axis_tvalid /s_axis_tvalld /' flow/handoff_arcs.txt > $(READBACK_SELFTEST)/misspelled_arc.txt
-	@if $(call handoff_readback,$(HANDOFF),$(READBACK_SELFTEST)/misspelled_arc.txt,$(READBACK_SELFTEST)/misspelled_arc.work) \
-	    > $(READBACK_SELFTEST)/misspelled_arc.log 2>&1; then \
-	  echo "selftest: the misspelled arc was not caught"; exit 1; fi
-	@grep '^FAIL' $(READBACK_SELFTEST)/misspelled_arc.log
-	@grep -q '^FAIL  arc .*s_axis_tvalld setup at SS not found' $(READBACK_SELFTEST)/misspelled_arc.log || \
-	  { echo "selftest: the misspelled arc failed for another reason"; exit 1; }
-	@echo "selftest: the misspelled arc was caught"
+	$(call readback_case,misspelled_pin,rename-pin,match_engine/match_engine.ss.lib,s_axis_tvalid,\
+	  --levels match_engine --corners ss,^FAIL  read-back .*ports of LEF and match_engine.ss.lib)
+	$(call readback_case,early_later,early-later,match_engine/match_engine.ss.lib,m_axis_tdata[0],\
+	  --levels match_engine --corners ss,^FAIL  optimistic    match_engine m_axis_tdata\[0\] earliest output at SS)
+	$(call readback_case,hold_lower,hold-lower,match_tile/match_tile.ff.lib,state_out_ready,\
+	  --levels match_tile --corners ff,^FAIL  optimistic    match_tile state_out_ready hold at FF)
+	$(call readback_case,no_supplies,no-supplies,match_tile/match_tile.tt.lib,,\
+	  --levels match_tile --corners tt,^FAIL  supplies      match_tile/match_tile.tt.lib: voltage_map VDD)
 
 # ----------------------------------------------------------------------------
 # Slack around the SRAMs, from the hand-off views

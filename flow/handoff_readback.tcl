@@ -8,12 +8,13 @@
 #               every corner and its netlist, linked on the LEFs and
 #               Liberty views an integrator has; the port lists compared,
 #               and the SDC of each mode read on the netlist
-#   liberty     (OpenSTA) the top's Liberty at one corner behind a wrapper
-#               with the same ports: the arcs' figures
-#   database    (OpenSTA) the top's netlist, SPEF and func SDC at one corner,
-#               the tile read as its Liberty: the same figures
+#   arcs        (OpenSTA) a level at one corner, READBACK_SOURCE liberty
+#               (its Liberty behind a wrapper with the same ports) or
+#               database (netlist, SPEF and func SDC, the top's tiles read as
+#               their Liberty): setup and hold slack through every port
 #
-# Results go to READBACK_OUT as tab-separated lines: "arc PORT CHECK PS",
+# Results go to READBACK_OUT as tab-separated lines:
+# "slack PORT KIND CLOCK MAX MIN",
 # "missing WHAT WHY", "ports SOURCE COUNT", "info KEY VALUE...".
 
 set step $::env(READBACK_STEP)
@@ -132,6 +133,13 @@ if {$step eq "integrator"} {
     set listed [lmap name $supply_names {
       if {![llength [get_lib_pins -quiet $library/$design/$name]]} continue; set name }]
     result info liberty [file tail $lib] $library supplies_as_pins [join $listed ,]
+    # Supply pins as the reader sees them
+    set report $::env(READBACK_OUT).[file tail $lib].cell
+    report_lib_cell $library/$design > $report
+    set handle [open $report r]
+    set supplies [regexp -all -inline -line {^\s*(\S+) (power|ground)$} [read $handle]]
+    close $handle
+    result info pg_pins [file tail $lib] [join [lmap {whole name type} $supplies { set type "$name:$type" }] ,]
     compare_ports "LEF and [file tail $lib]" $lef [liberty_ports $cell $supply_names]
   }
 
@@ -162,104 +170,53 @@ if {$step eq "integrator"} {
 }
 
 # ----------------------------------------------------------------------------
-# Arc sessions: the top as its Liberty, or as its netlist, SPEF and SDC
+# Arc sessions: a level as its Liberty, or as its netlist, SPEF and SDC
 # ----------------------------------------------------------------------------
 
-# {port clock kind}, kind input or output
-set arcs {}
-set handle [open $::env(READBACK_ARCS) r]
-while {[gets $handle line] >= 0} {
-  if {[regexp {^\s*(#|$)} $line]} continue
-  lappend arcs [lrange $line 0 2]
-}
-close $handle
-set arc_ports [lmap arc $arcs { lindex $arc 0 }]
-
-# The hand-off SDC without the port delays of the arcs' ports, which the
-# figures replace (OpenSTA can't replace an input delay that has a reference
-# pin), and the lines of the ports and clocks alone that the Liberty session
-# takes: clocks, modes, and the arcs' drivers and loads.
+# The hand-off SDC without its port delays and derates. Every port that it
+# gives a delay is timed at delay 0 against that delay's clock instead, in
+# both sessions. The Liberty session keeps only the lines that name ports
+# and clocks alone, since the cell has no pins inside.
+set design $::env(READBACK_DESIGN)
+set source $::env(READBACK_SOURCE)
+set ideal [expr {[info exists ::env(READBACK_IDEAL)] && $::env(READBACK_IDEAL)}]
 set handle [open $::env(READBACK_SDC) r]
-set text [read $handle]
+set joined [string map [list "\\\n" " "] [read $handle]]
 close $handle
 set kept {}
-set port_lines {}
-set joined [string map [list "\\\n" " "] $text]
-set clock_ports {}
+set port_clocks [dict create]
 foreach line [split $joined \n] {
-  if {[regexp {^create_clock .*\[get_ports \{([^\}]+)\}\]} $line -> port]} { lappend clock_ports $port }
-}
-# READBACK_IDEAL leaves every input undriven, at the ideal edge at which the
-# Liberty views were characterized (views.tcl), as a diagnosis of the
-# differences under the SDC's drivers.
-set ideal [expr {[info exists ::env(READBACK_IDEAL)] && $::env(READBACK_IDEAL)}]
-foreach line [split $joined \n] {
-  set port ""
-  regexp {\[get_ports \{([^\}]+)\}\]\s*$} $line -> port
-  if {[regexp {^set_(input|output)_delay } $line] && $port in $arc_ports} continue
+  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*\[get_ports \{([^\}]+)\}\]\s*$} $line -> kind clock port]} {
+    dict set port_clocks $port [list $kind $clock]
+    continue
+  }
+  if {[regexp {^set_(input|output)_delay } $line]} {
+    result missing "SDC line" "port delay not read: $line"
+    continue
+  }
+  if {[regexp {^(set_timing_derate|current_design) } $line]} continue
   if {$ideal && [regexp {^set_driving_cell } $line]} continue
+  if {$source eq "liberty" && [regexp {get_pins|get_cells|get_nets|get_lib_cells|reference_pin} $line]} continue
   lappend kept $line
-  # The clock ports keep their drivers too: the Liberty's arcs count from
-  # the clock pin and leave its driver to the integrator (views.tcl)
-  if {[regexp {^(create_clock|set_propagated_clock|set_case_analysis) } $line] ||
-      ([regexp {^(set_driving_cell|set_load) } $line] && $port in [concat $arc_ports $clock_ports])} {
-    lappend port_lines $line
-  }
 }
+set filtered $::env(READBACK_OUT).sdc
+set handle [open $filtered w]
+puts $handle [join $kept \n]
+close $handle
 
-# Early and late arrival of the rising clock edge at each reference pin of
-# the SDC's port budgets (the register nearest the mean arrival at the slow
-# corner, where the SDC was resolved), under the SDC's derates
-proc reference_latencies {lines} {
-  sta::worst_slack_cmd max
-  set seen {}
-  foreach line $lines {
-    if {![regexp -- {-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock name]} continue
-    if {"$clock $name" in $seen} continue
-    lappend seen "$clock $name"
-    set vertex [lindex [[get_pins $name] vertices] 0]
-    set times {}
-    foreach side {min max} {
-      set best ""
-      set paths [$vertex path_iterator rise $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> edge_clock]} continue
-        if {$edge_clock ne $clock} continue
-        set time [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
-        if {$best eq "" || ($side eq "max" ? $time > $best : $time < $best)} { set best $time }
-      }
-      $paths finish
-      lappend times $best
-    }
-    lassign $times early late
-    result info reference $clock $name [ps $early] [ps $late] [ps [expr {($early + $late) / 2}]]
-  }
-}
-
-set source $::env(READBACK_SOURCE)
 if {$source eq "database"} {
   read_verilog $::env(READBACK_NETLIST)
-  link_design match_engine
+  link_design $design
   read_spef $::env(READBACK_SPEF)
   report_parasitic_annotation > $::env(READBACK_OUT).annotation
   annotation $::env(READBACK_OUT).annotation
-  set filtered $::env(READBACK_OUT).sdc
-  set handle [open $filtered w]
-  puts $handle [join $kept \n]
-  close $handle
-  set ::clock_tree_built 1
-  read_sdc $filtered
-  reference_latencies $kept
-  # Clock insertion delay at the registers under the SDC's derates, the
-  # macros' internal latency included, as the integrator's timer sees it
-  report_clock_latency -include_internal_latency -digits 1 > $::env(READBACK_OUT).latency
 } else {
   read_verilog $::env(READBACK_WRAPPER)
   link_design readback_top
-  foreach line $port_lines {
-    if {[catch {eval $line} message]} { result missing "SDC line" "$line: $message" }
-  }
+}
+set ::clock_tree_built 1
+if {[catch {read_sdc $filtered} message]} {
+  result missing "SDC" $message
 }
 
 # The Liberty views are written without derates and uncertainty, so the
@@ -267,17 +224,11 @@ if {$source eq "database"} {
 unset_timing_derate
 set_clock_uncertainty 0 [all_clocks]
 
-proc period {clock} { expr {[get_property [get_clocks $clock] period] * 1e-12} }
-
 set found_ports [lmap port [get_ports *] { get_full_name $port }]
-foreach arc $arcs {
-  lassign $arc port clock kind
+dict for {port pair} $port_clocks {
+  lassign $pair kind clock
   if {$port ni $found_ports} {
-    result missing "arc $port" "no port $port in the $source session"
-    continue
-  }
-  if {[llength [get_clocks -quiet $clock]] == 0} {
-    result missing "arc $port" "no clock $clock in the $source session"
+    result missing "port $port" "not in the $source session"
     continue
   }
   if {$kind eq "input"} {
@@ -287,34 +238,18 @@ foreach arc $arcs {
   }
 }
 
-foreach arc $arcs {
-  lassign $arc port clock kind
-  if {$port ni $found_ports || [llength [get_clocks -quiet $clock]] == 0} continue
-  foreach side {max min} {
-    if {$kind eq "input"} {
-      set ends [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] \
-        -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    } else {
-      set ends [find_timing_paths -from [get_clocks $clock] -to [get_ports $port] \
-        -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    }
-    set end [lindex $ends 0]
-    if {$end eq "" || [$end is_unconstrained]} {
-      result missing "arc $port $side" "no path between $port and $clock in the $source session"
-      continue
-    }
-    set arrival  [$end data_arrival_time]
-    set required [$end data_required_time]
-    if {$kind eq "input" && $side eq "max"} {
-      # Data at the port no later than the setup figure before the next edge
-      result arc $port setup [ps [expr {$arrival - $required + [period $clock]}]]
-    } elseif {$kind eq "input"} {
-      result arc $port hold [ps [expr {$required - $arrival}]]
-    } else {
-      result arc $port $side [ps $arrival]
-    }
-    result info endpoint $port $side [get_full_name [[$end path] pin]]
-  }
+# Worst setup and hold slack through every port, in ps; "none" where no path
+# is constrained
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+proc slack {port side} {
+  set value [get_property [get_ports $port] slack_$side]
+  if {![string is double -strict $value] || abs($value) > 1e20} { return none }
+  return [format %.2f $value]
 }
-
+dict for {port pair} $port_clocks {
+  if {$port ni $found_ports} continue
+  lassign $pair kind clock
+  result slack $port $kind $clock [slack $port max] [slack $port min]
+}
 result info done $source

@@ -15,6 +15,10 @@ sys.path.insert(0, HERE)
 
 import check_handoff_readback  # noqa: E402
 import handoff_manifest  # noqa: E402
+import handoff_mutants  # noqa: E402
+import liberty_supplies  # noqa: E402
+import liberty_text  # noqa: E402
+import view_tables  # noqa: E402
 import lef_keep_out  # noqa: E402
 import lef_pin_table  # noqa: E402
 import lib_port_table  # noqa: E402
@@ -189,21 +193,226 @@ def test_liberty_arcs_take_the_worse_edge_and_interpolate(tmp_path):
     assert arcs["s_axis_tready"][("min", "clk")] == pytest.approx(796.0)
 
 
-def test_readback_wrapper_and_arcs(tmp_path):
+def test_readback_wrapper(tmp_path):
     netlist = tmp_path / "top.v"
-    netlist.write_text("module match_engine (clk,\n    a,\n    y);\n input clk;\n input [3:0] a;\n"
+    netlist.write_text("module match_tile (clk,\n    a,\n    y);\n input clk;\n input [3:0] a;\n"
                        " output y;\n\n wire n1;\nendmodule\n")
     wrapper = tmp_path / "wrap.v"
-    assert check_handoff_readback.wrapper(str(netlist), str(wrapper)) == 3
+    assert check_handoff_readback.wrapper(str(netlist), str(wrapper), "match_tile") == 3
     text = wrapper.read_text()
     assert "module readback_top (clk, a, y);" in text
-    assert "input [3:0] a;" in text and ".a(a)" in text
-    arcs = tmp_path / "arcs.txt"
-    arcs.write_text("# comment\nclk_port clk input\n")
-    assert check_handoff_readback.read_arcs(str(arcs)) == [("clk_port", "clk", "input")]
-    arcs.write_text("p clk sideways\n")
+    assert "input [3:0] a;" in text and ".a(a)" in text and "match_tile u_model" in text
     with pytest.raises(SystemExit):
-        check_handoff_readback.read_arcs(str(arcs))
+        check_handoff_readback.wrapper(str(netlist), str(wrapper), "match_engine")
+
+
+# A view as the model writer leaves it, and its grid at two clock edges and
+# two data edges: the setup moves with both edges, the output with the clock
+VIEW = """library (blk_ss) {
+  delay_model                    : table_lookup;
+  time_unit                      : "1ps";
+  nom_voltage                    : 0.63;
+  lu_table_template(template_1) {
+    variable_1 : total_output_net_capacitance;
+    index_1("1.00000,  10.00000");
+  }
+  cell ("blk") {
+    area : 10.000 
+    is_macro_cell : true;
+    pin("clk") {
+      direction : input;
+      clock : true;
+      capacitance : 1.0000;
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : min_clock_tree_path;
+        cell_rise(scalar) {
+          values("50.00000");
+        }
+        cell_fall(scalar) {
+          values("55.00000");
+        }
+      }
+    }
+    pin("d") {
+      direction : input;
+      capacitance : 0.5000;
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("HOLD");
+        }
+        fall_constraint(scalar) {
+          values("HOLD");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("SETUP");
+        }
+        fall_constraint(scalar) {
+          values("SETUP");
+        }
+      }
+    }
+    pin("VDD") {
+      direction : input;
+      capacitance : 0.0000;
+    }
+    pin("VSS") {
+      direction : input;
+      capacitance : 0.0000;
+    }
+    pin("q") {
+      direction : output;
+      capacitance : 0.2000;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("1.00000,  10.00000");
+          values("DELAY");
+        }
+        rise_transition(template_1) {
+          index_1("1.00000,  10.00000");
+          values("10.00000,30.00000");
+        }
+        cell_fall(template_1) {
+          index_1("1.00000,  10.00000");
+          values("DELAY");
+        }
+        fall_transition(template_1) {
+          index_1("1.00000,  10.00000");
+          values("10.00000,30.00000");
+        }
+      }
+    }
+  }
+}
+"""
+
+
+def write_grid(tmp_path, view=VIEW):
+    grid = tmp_path / "blk.ss.grid"
+    grid.mkdir()
+    (grid / "axes.tsv").write_text("clock\t0\t100\ndata\t0\t200\nsource\tclk\tclk\n")
+    for clock in (0, 100):
+        for data in (0, 200):
+            delay = 400 + clock / 10
+            text = (view.replace("HOLD", f"{20 + clock / 5 - data / 20:.5f}")
+                    .replace("SETUP", f"{100 - clock / 5 + data / 10:.5f}")
+                    .replace('values("DELAY")', f'values("{delay:.5f},{delay + 20:.5f}")'))
+            (grid / f"model_{clock}_{data}.lib").write_text(text)
+    # The timer at 5 fF and the pin's 0.2 fF: latest 2 ps over the model,
+    # earliest 30 ps under
+    rows = []
+    for clock in (0, 100):
+        at_load = 400 + clock / 10 + 20 * 4.2 / 9
+        for rf in ("rise", "fall"):
+            rows.append(f"{clock}\t5.00000\tq\tclk\t{rf}\t{at_load - 30:.5f}\t{at_load + 2:.5f}\t8.00000\t21.00000")
+    (grid / "outputs.tsv").write_text("\n".join(rows) + "\n")
+    base = tmp_path / "blk.ss.lib"
+    base.write_text((grid / "model_100_0.lib").read_text())
+    return base, grid
+
+
+def test_view_tables_over_edges_with_an_early_arc(tmp_path):
+    base, grid = write_grid(tmp_path)
+    counts, widest = view_tables.assemble(str(base), str(grid), str(base))
+    assert counts["setup_rising"] == counts["hold_rising"] == counts["rising_edge"] == 1
+    cell = liberty_text.only_cell(liberty_text.read(str(base)))
+    pins = {pin.label(): pin for pin in liberty_text.signal_pins(cell)}
+    setup = [t for t in pins["d"].groups("timing") if t.attribute("timing_type") == "setup_rising"][0]
+    table = setup.groups("rise_constraint")[0]
+    assert table.args == "view_check"
+    assert liberty_text.table_values(table) == [[100, 120], [80, 100]]
+    late, early = pins["q"].groups("timing")
+    assert early.attribute("sdf_cond") == '"early"'
+    assert liberty_text.table_axis(late.groups("cell_rise")[0], 1) == [0, 100]
+    late_rows = liberty_text.table_values(late.groups("cell_rise")[0])
+    early_rows = liberty_text.table_values(early.groups("cell_rise")[0])
+    assert late_rows[0] == pytest.approx([402, 422], abs=1e-4)
+    assert early_rows[1] == pytest.approx([380, 400], abs=1e-4)
+    assert liberty_text.table_values(early.groups("rise_transition")[0])[0][0] < 10
+    # Clock tree paths stay, and a second pass is refused
+    assert [t.attribute("timing_type") for t in pins["clk"].groups("timing")] == ["min_clock_tree_path"]
+    with pytest.raises(liberty_text.Refused, match="already"):
+        view_tables.assemble(str(base), str(grid), str(base))
+
+
+def test_view_tables_refuse_a_grid_without_an_output(tmp_path):
+    base, grid = write_grid(tmp_path)
+    text = (grid / "outputs.tsv").read_text().splitlines()
+    (grid / "outputs.tsv").write_text("\n".join(line for line in text if not line.startswith("100")) + "\n")
+    with pytest.raises(liberty_text.Refused, match="not in"):
+        view_tables.assemble(str(base), str(grid), str(base))
+
+
+def test_supplies_declared_and_checked(tmp_path):
+    base, grid = write_grid(tmp_path)
+    view_tables.assemble(str(base), str(grid), str(base))
+    assert check_handoff_readback.supply_faults(str(base), 0.63)
+    library = liberty_text.read(str(base))
+    pins, removed = liberty_supplies.add_supplies(library, 0.63)
+    assert (pins, removed) == (3, 2)
+    liberty_text.write(library, str(base))
+    assert check_handoff_readback.supply_faults(str(base), 0.63) == []
+    assert check_handoff_readback.supply_faults(str(base), 0.77)
+    text = base.read_text()
+    assert "voltage_map(VDD, 0.63);" in text and "pg_type : primary_ground;" in text
+    assert text.count("related_power_pin : VDD;") == 3
+    with pytest.raises(liberty_text.Refused, match="already"):
+        liberty_supplies.add_supplies(liberty_text.read(str(base)), 0.63)
+    with pytest.raises(liberty_text.Refused, match="nom_voltage"):
+        liberty_supplies.add_supplies(liberty_text.parse(VIEW), 0.7)
+
+
+def test_cell_library_voltage(tmp_path):
+    first = tmp_path / "a.lib"
+    first.write_text("library (a) {\n  voltage_map (VDD, 0.63);\n}\n")
+    second = tmp_path / "b.lib"
+    second.write_text("library (b) {\n  voltage_map (VDD, 0.70);\n}\n")
+    assert liberty_supplies.cell_library_voltage([str(first)]) == pytest.approx(0.63)
+    with pytest.raises(liberty_text.Refused, match="disagree"):
+        liberty_supplies.cell_library_voltage([str(first), str(second)])
+
+
+@pytest.mark.parametrize("mutant, port", [("early-later", "q"), ("hold-lower", "d"),
+                                          ("no-supplies", None), ("rename-pin", "di")])
+def test_mutants_change_the_view_and_its_manifest(tmp_path, mutant, port):
+    base, grid = write_grid(tmp_path, VIEW.replace('pin("d")', 'pin("di")') if port == "di" else VIEW)
+    view_tables.assemble(str(base), str(grid), str(base))
+    library = liberty_text.read(str(base))
+    liberty_supplies.add_supplies(library, 0.63)
+    handoff = tmp_path / "handoff"
+    (handoff / "blk").mkdir(parents=True)
+    view = handoff / "blk" / "blk.ss.lib"
+    liberty_text.write(library, str(view))
+    before = view.read_text()
+    manifest = handoff / "MANIFEST"
+    assert handoff_manifest.write(argparse.Namespace(manifest=str(manifest), source="test",
+                                                     views=[str(view)], model=[])) == 0
+    handoff_mutants.mutate(str(handoff), "blk/blk.ss.lib", mutant, port, 5.0)
+    after = view.read_text()
+    assert after != before
+    assert handoff_manifest.check(argparse.Namespace(manifest=str(manifest), expect=["blk/blk.ss.lib"])) == 0
+    cell = liberty_text.only_cell(liberty_text.read(str(view)))
+    pins = {pin.label(): pin for pin in liberty_text.signal_pins(cell)}
+    if mutant == "early-later":
+        early = pins["q"].groups("timing")[1]
+        assert liberty_text.table_values(early.groups("cell_rise")[0])[1][0] == pytest.approx(385, abs=1e-4)
+    elif mutant == "hold-lower":
+        hold = pins["d"].groups("timing")[0]
+        assert liberty_text.table_values(hold.groups("rise_constraint")[0])[0][0] == pytest.approx(15)
+    elif mutant == "no-supplies":
+        assert check_handoff_readback.supply_faults(str(view), 0.63)
+    else:
+        assert "di" not in pins and "dl" in pins
+        with pytest.raises(liberty_text.Refused, match="no i"):
+            handoff_mutants.rename_pin(liberty_text.read(str(view)), "q", 5.0)
 
 
 def keep_out_run(lef, def_file, output):

@@ -55,38 +55,135 @@ if {[info exists ::env(VIEW_INPUT_MAX_TRANSITION)]} {
   set limit $::env(VIEW_INPUT_MAX_TRANSITION)
 }
 
-# Clock edge at the pin
-# Every arc that starts or ends at clk takes the edge at the pin, since the
-# view's tables follow only the load. The tile's tree turns a slower edge
-# into a later flop clock (29 ps more at SS from 0 to 80 ps), and on run R05
-# the ideal-edge clock-to-output arcs left the top 3.5 ps short at
-# scan_out[30] in flat timing, behind 95.8 ps at the pin. The views are
-# written at the edge that the top's trunk must deliver at each corner.
-set clock_transitions [dict create match_tile {ss 100 tt 85 ff 75}]
-if {[dict exists $clock_transitions $design]} {
-  set_input_transition [dict get $clock_transitions $design $::env(VIEW_CORNER)] \
-    [get_ports clk]
+# Characterization grid
+# write_timing_model gives scalar checks and clock-to-output tables over the
+# load alone, each from one analysis: the latest output, and the hold that
+# the earliest data needs. Models are written over a grid of clock and data
+# edges at the ports, and the outputs are timed early and late at every
+# clock edge, so that flow/view_tables.py can give every check a table over
+# both edges and every output an early arc beside the late one.
+# write_timing_model applies no timing derate (the hold arcs came out
+# identical with the SDC's 5% and without), so the level's derates on the
+# checks are met only in flat timing. The next level derates the delay arcs
+# by its own 5%.
+unset_timing_derate
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_full_name $source] ni $clock_ports} { lappend clock_ports [get_full_name $source] }
+  }
 }
 
-# The checks are scalars that cannot follow the edge at the pin, so setup
-# and recovery are taken from a model written with every data input at its
-# transition limit, the latest data that the next level may deliver. The
-# rest, hold and removal included, comes from a model with ideal edges, the
-# earliest data. On run R03, behind edges of 58 and 66 ps at two tiles' scan
-# inputs, flat timing found 19 and 38 ps less setup slack inside the tile
-# than the ideal-edge arcs had given the top. write_timing_model
-# applies no timing derate (the hold arcs came out identical with the SDC's
-# 5% and without), so the level's derates on the checks are met only in flat
-# timing. The next level derates the delay arcs by its own 5%. A level
-# without an input limit keeps its ideal-edge setup arcs.
-unset_timing_derate
-set late_lib [file rootname $::env(OUT_LIB)].late.lib
-if {$limit ne ""} {
-  set_input_transition $limit [all_inputs -no_clocks]
-  write_timing_model -library_name ${design}_$::env(VIEW_CORNER) \
-    -cell_name $design $late_lib
-  set_input_transition 0 [all_inputs -no_clocks]
+# Data edges reach the level's input limit, or the cells' 320 ps at a level
+# without one, and clock edges twice the trunk's edge at the tile. The
+# points lie close at fast edges, where the checks bend most: on R07's tile
+# at SS, tables over 0, 145 and 290 ps left setup 5.5 ps optimistic behind
+# the SDC's 19 ps data edge.
+set clock_axis {0 15 30 50 80 120 200}
+set data_axis [list 0 15 30 60 120 200 [expr {$limit ne "" ? $limit : 320}]]
+set grid [file rootname $::env(OUT_LIB)].grid
+file delete -force $grid
+file mkdir $grid
+set outputs [get_ports -filter "direction == output"]
+set handle [open $grid/axes.tsv w]
+puts $handle "clock\t[join $clock_axis \t]"
+puts $handle "data\t[join $data_axis \t]"
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    puts $handle "source\t[get_name $clock]\t[get_full_name $source]"
+  }
 }
+close $handle
+
+# Early and late arrival and edge at every output, at the SDC's loads
+# Outputs are timed before any model is written and at the loads as read:
+# on R07's tile, a set_load after read_spef left the port nets without their
+# wire capacitance, and so may the writer's own exchange of the port loads.
+# flow/view_tables.py moves the writer's tables onto these figures.
+set arrivals [open $grid/outputs.tsv w]
+foreach clock_edge $clock_axis {
+  set_input_transition $clock_edge [get_ports $clock_ports]
+  sta::worst_slack_cmd min
+  sta::worst_slack_cmd max
+  foreach port $outputs {
+    set name [get_full_name $port]
+    set load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach rf {rise fall} {
+      set edge_times [dict create]
+      foreach side {min max} {
+        set paths [$vertex path_iterator $rf $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {\s(\S+) \^ clk_src } [$path tag] -> clock]} continue
+          set time [expr {[$path arrival] * 1e12}]
+          set key [list $clock $side]
+          if {![dict exists $edge_times $key]} {
+            dict set edge_times $key $time
+          } elseif {$side eq "min"} {
+            dict set edge_times $key [expr {min([dict get $edge_times $key], $time)}]
+          } else {
+            dict set edge_times $key [expr {max([dict get $edge_times $key], $time)}]
+          }
+        }
+        $paths finish
+      }
+      set slews [list [get_property $port slew_min_$rf] [get_property $port slew_max_$rf]]
+      foreach clock [lsort -unique [lmap key [dict keys $edge_times] { lindex $key 0 }]] {
+        if {![dict exists $edge_times [list $clock min]] || ![dict exists $edge_times [list $clock max]]} {
+          error "$name $rf from $clock has no early or no late arrival"
+        }
+        puts $arrivals [join [list $clock_edge [format %.5f $load] $name $clock $rf \
+          [format %.5f [dict get $edge_times [list $clock min]]] \
+          [format %.5f [dict get $edge_times [list $clock max]]] \
+          [format %.5f [lindex $slews 0]] [format %.5f [lindex $slews 1]]] \t]
+      }
+    }
+  }
+}
+close $arrivals
+
+# Models over the grid
+foreach clock_edge $clock_axis {
+  set_input_transition $clock_edge [get_ports $clock_ports]
+  foreach data_edge $data_axis {
+    set_input_transition $data_edge [all_inputs -no_clocks]
+    set model $grid/model_[format %g $clock_edge]_[format %g $data_edge].lib
+    write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $design $model
+  }
+}
+
+# The first model once more, which must come out the same, so that no model
+# of the grid depends on those written before it
+set first $grid/model_[format %g [lindex $clock_axis 0]]_[format %g [lindex $data_axis 0]].lib
+set_input_transition [lindex $clock_axis 0] [get_ports $clock_ports]
+set_input_transition [lindex $data_axis 0] [all_inputs -no_clocks]
+write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $design $grid/again.lib
+foreach path [list $first $grid/again.lib] {
+  set handle [open $path r]
+  lappend texts [read $handle]
+  close $handle
+}
+if {[lindex $texts 0] ne [lindex $texts 1]} {
+  error "$grid/again.lib differs from $first: the grid's models depend on their order"
+}
+file delete $grid/again.lib
+puts [format "%s view: %d models over clock edges {%s} and data edges {%s} ps" \
+  $design [expr {[llength $clock_axis] * [llength $data_axis]}] $clock_axis $data_axis]
+
+# Clock edge at the pin
+# The clock tree path groups and the input limit below take the edge that
+# the top's trunk must deliver at each corner. The tile's tree turns a slower
+# edge into a later flop clock (29 ps more at SS from 0 to 80 ps), and on run
+# R05 the ideal-edge clock-to-output arcs left the top 3.5 ps short at
+# scan_out[30] in flat timing, behind 95.8 ps at the pin, which the tables
+# over the clock edge now follow.
+set clock_transitions [dict create match_tile {ss 100 tt 85 ff 75}]
+set clock_edge 0
+if {[dict exists $clock_transitions $design]} {
+  set clock_edge [dict get $clock_transitions $design $::env(VIEW_CORNER)]
+}
+set_input_transition $clock_edge [get_ports $clock_ports]
 
 # The model keeps the clock tree as min and max clock tree path groups on
 # each clock pin. The next level's timer adds them as latency at the pin, and
@@ -97,80 +194,6 @@ write_timing_model -library_name ${design}_$::env(VIEW_CORNER) \
 set handle [open $::env(OUT_LIB) r]
 set view [read $handle]
 close $handle
-# ----------------------------------------------------------------------------
-# Setup checks at the input limit
-# ----------------------------------------------------------------------------
-
-# Every timing group of a view with its range, related pin and type
-proc timing_groups {text file} {
-  set groups {}
-  foreach match [regexp -all -inline -indices {timing\(\) \{} $text] {
-    set depth 0
-    set end -1
-    set length [string length $text]
-    for {set index [lindex $match 1]} {$index < $length} {incr index} {
-      switch -- [string index $text $index] {
-        "\{" { incr depth }
-        "\}" { if {[incr depth -1] == 0} { set end $index; break } }
-      }
-    }
-    if {$end < 0} {
-      error "unclosed timing group at character [lindex $match 0] of $file"
-    }
-    set body [string range $text [lindex $match 0] $end]
-    set related ""
-    regexp {related_pin : "([^"]+)";} $body -> related
-    if {![regexp {timing_type : (\w+);} $body -> type]} {
-      error "timing group without a type at character [lindex $match 0] of $file"
-    }
-    lappend groups [list [lindex $match 0] $end $related $type]
-  }
-  return $groups
-}
-
-if {$limit ne ""} {
-  set handle [open $late_lib r]
-  set late_view [read $handle]
-  close $handle
-
-  set plain_groups [timing_groups $view $::env(OUT_LIB)]
-  set late_groups [timing_groups $late_view $late_lib]
-  if {[llength $plain_groups] != [llength $late_groups]} {
-    error "[llength $plain_groups] timing groups in $::env(OUT_LIB), [llength $late_groups] in $late_lib"
-  }
-  set number {-?[0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?}
-  set checks 0
-  set widest 0.0
-  foreach plain [lreverse $plain_groups] late [lreverse $late_groups] {
-    lassign $plain start end related type
-    lassign $late late_start late_end late_related late_type
-    if {$late_related ne $related || $late_type ne $type} {
-      error "timing group at character $start of $::env(OUT_LIB) is $related $type, $late_related $late_type in $late_lib"
-    }
-    if {![regexp {^(setup|recovery)_(rising|falling)$} $type]} {
-      continue
-    }
-    set body [string range $late_view $late_start $late_end]
-    set old_body [string range $view $start $end]
-    if {[regsub -all -- $number $old_body # ] ne [regsub -all -- $number $body # ]} {
-      error "$related $type group at character $start differs in shape between the models"
-    }
-    foreach a [regexp -all -inline -- $number $old_body] b [regexp -all -inline -- $number $body] {
-      set widest [expr {max($widest, $b - $a)}]
-    }
-    set view [string replace $view $start $end $body]
-    incr checks
-  }
-  if {$checks == 0} {
-    error "no setup group found in $::env(OUT_LIB)"
-  }
-  set handle [open $::env(OUT_LIB) w]
-  puts -nonewline $handle $view
-  close $handle
-  file delete $late_lib
-  puts [format "%s view: %d setup groups at input edges of %s ps, up to %.1f ps later than at ideal edges" \
-    $design $checks $limit $widest]
-}
 
 # ----------------------------------------------------------------------------
 # Clock tree path groups
@@ -309,8 +332,8 @@ dict for {key pair} $bounds {
 # this session has shown that an edge of that transition at every input
 # leaves every pin inside the level within its own limit.
 # VIEW_INPUT_MAX_TRANSITION overrides the table (the self-test gives one that
-# must fail). The delay arcs above come from ideal input edges and the setup
-# checks from edges at this limit, so this section changes no arc.
+# must fail). The check tables above end at this limit, and this section
+# changes no arc.
 if {$limit ne ""} {
   set_input_transition $limit [all_inputs]
   set worst 0.0
