@@ -133,13 +133,16 @@ if {$step eq "integrator"} {
     set listed [lmap name $supply_names {
       if {![llength [get_lib_pins -quiet $library/$design/$name]]} continue; set name }]
     result info liberty [file tail $lib] $library supplies_as_pins [join $listed ,]
-    # Supply pins as the reader sees them
-    set report $::env(READBACK_OUT).[file tail $lib].cell
-    report_lib_cell $library/$design > $report
-    set handle [open $report r]
-    set supplies [regexp -all -inline -line {^\s*(\S+) (power|ground)$} [read $handle]]
-    close $handle
-    result info pg_pins [file tail $lib] [join [lmap {whole name type} $supplies { set type "$name:$type" }] ,]
+    # Supply pins as the reader sees them (report_lib_cell stops OpenROAD
+    # 26Q2 on a cell read without a design)
+    set pg_pins {}
+    set iterator [$cell liberty_port_iterator]
+    while {[$iterator has_next]} {
+      set port [$iterator next]
+      if {[$port is_pwr_gnd]} { lappend pg_pins "[get_name $port]:[get_property $port direction]" }
+    }
+    $iterator finish
+    result info pg_pins [file tail $lib] [join [lsort $pg_pins] ,]
     compare_ports "LEF and [file tail $lib]" $lef [liberty_ports $cell $supply_names]
   }
 
@@ -243,6 +246,9 @@ dict for {port pair} $port_clocks {
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 proc slack {port side} {
+  # A port that drives or loads no pin (unused bits of a bus) reads 0 here
+  set net [get_nets -quiet [get_full_name [get_ports $port]]]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} { return none }
   set value [get_property [get_ports $port] slack_$side]
   if {![string is double -strict $value] || abs($value) > 1e20} { return none }
   return [format %.2f $value]

@@ -233,6 +233,16 @@ VIEW = """library (blk_ss) {
           values("55.00000");
         }
       }
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : max_clock_tree_path;
+        cell_rise(scalar) {
+          values("50.00000");
+        }
+        cell_fall(scalar) {
+          values("55.00000");
+        }
+      }
     }
     pin("d") {
       direction : input;
@@ -314,6 +324,8 @@ def write_grid(tmp_path, view=VIEW):
         for rf in ("rise", "fall"):
             rows.append(f"{clock}\t5.00000\tq\tclk\t{rf}\t{at_load - 30:.5f}\t{at_load + 2:.5f}\t8.00000\t21.00000")
     (grid / "outputs.tsv").write_text("\n".join(rows) + "\n")
+    (grid / "pins.tsv").write_text("clk\t0.40000\nd\t0.50000\nq\t0.20000\nVDD\t0.00000\nVSS\t0.00000\n")
+    (grid / "constraints.sdc").write_text("set_max_delay -ignore_clock_latency\\\n    -from [get_ports {d}] 900.000\n")
     base = tmp_path / "blk.ss.lib"
     base.write_text((grid / "model_100_0.lib").read_text())
     return base, grid
@@ -328,7 +340,14 @@ def test_view_tables_over_edges_with_an_early_arc(tmp_path):
     setup = [t for t in pins["d"].groups("timing") if t.attribute("timing_type") == "setup_rising"][0]
     table = setup.groups("rise_constraint")[0]
     assert table.args == "view_check"
-    assert liberty_text.table_values(table) == [[100, 120], [80, 100]]
+    # d starts a max delay that ignores the clock latency, so the latest
+    # tree path (55 ps) is put back on its setup
+    assert liberty_text.table_values(table) == [[155, 175], [135, 155]]
+    assert counts["latency put back"] == 1
+    hold = [t for t in pins["d"].groups("timing") if t.attribute("timing_type") == "hold_rising"][0]
+    assert liberty_text.table_values(hold.groups("rise_constraint")[0]) == [[20, 10], [40, 30]]
+    ranges = [item.value for item in pins["clk"].items if getattr(item, "complex", False)]
+    assert ranges == ["0.40000, 1.00000", "0.40000, 1.00000"]
     late, early = pins["q"].groups("timing")
     assert early.attribute("sdf_cond") == '"early"'
     assert liberty_text.table_axis(late.groups("cell_rise")[0], 1) == [0, 100]
@@ -338,7 +357,8 @@ def test_view_tables_over_edges_with_an_early_arc(tmp_path):
     assert early_rows[1] == pytest.approx([380, 400], abs=1e-4)
     assert liberty_text.table_values(early.groups("rise_transition")[0])[0][0] < 10
     # Clock tree paths stay, and a second pass is refused
-    assert [t.attribute("timing_type") for t in pins["clk"].groups("timing")] == ["min_clock_tree_path"]
+    assert [t.attribute("timing_type") for t in pins["clk"].groups("timing")] == [
+        "min_clock_tree_path", "max_clock_tree_path"]
     with pytest.raises(liberty_text.Refused, match="already"):
         view_tables.assemble(str(base), str(grid), str(base))
 

@@ -17,6 +17,7 @@ fastest edge.
 import argparse
 import collections
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -69,6 +70,42 @@ def read_arrivals(grid):
             arrivals[(float(edge), port, clock, rf)] = dict(
                 load=float(load), arrival=(early, late), slew=(early_slew, late_slew))
     return arrivals
+
+
+def read_pin_loads(grid):
+    """Port to the capacitance of the pins on its net, the wire left out."""
+    loads = {}
+    with open(os.path.join(grid, "pins.tsv")) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                raise Refused(f"unread line in {grid}/pins.tsv: {line.strip()}")
+            loads[fields[0]] = float(fields[1])
+    return loads
+
+
+def latency_ignored(grid):
+    """Ports that start a max delay which ignores the clock latency."""
+    with open(os.path.join(grid, "constraints.sdc")) as handle:
+        text = handle.read().replace("\\\n", " ")
+    ports = set()
+    for line in text.splitlines():
+        if re.match(r"\s*set_max_delay\b.*-ignore_clock_latency", line):
+            start = re.search(r"-from\s+(\[list .*?\]\]|\[get_ports [^\]]*\])", line)
+            if start:
+                ports.update(re.findall(r"get_ports \{?([^\}\]]+?)\}?\]", start.group(1)))
+    return ports
+
+
+def tree_latency(cell):
+    """Clock pin to its latest clock tree path."""
+    latest = {}
+    for pin in signal_pins(cell):
+        for timing in pin.groups("timing"):
+            if timing.attribute("timing_type") == "max_clock_tree_path":
+                values = [value for group in timing.groups() for row in table_values(group) for value in row]
+                latest[pin.label()] = max(values + [latest.get(pin.label(), 0.0)])
+    return latest
 
 
 def interpolate(axis, row, point):
@@ -129,11 +166,24 @@ def assemble(view_path, grid, out_path):
             path = os.path.join(grid, f"model_{model_name(clock_edge)}_{model_name(data_edge)}.lib")
             models[(clock_edge, data_edge)] = model_groups(read(path), path)
     arrivals = read_arrivals(grid)
+    pin_loads = read_pin_loads(grid)
+    ignored = latency_ignored(grid)
+    latest = tree_latency(cell)
     load_axes = {}
     counts = collections.Counter()
     widest = collections.defaultdict(float)
 
     for pin in signal_pins(cell):
+        # The driver at the port sees the wire behind its resistance, so an
+        # early analysis takes the pins alone
+        total = pin.attribute("capacitance")
+        if total is not None and pin.label() in pin_loads and pin_loads[pin.label()] < float(total):
+            for name in ("fall_capacitance_range", "rise_capacitance_range"):
+                position = next(index for index, item in enumerate(pin.items)
+                                if isinstance(item, Attribute) and item.name == "capacitance")
+                pin.items.insert(position + 1, Attribute(
+                    name, f"{pin_loads[pin.label()]:.5f}, {float(total):.5f}", complex=True))
+            counts["capacitance range"] += 1
         items = []
         for item in pin.items:
             if not (isinstance(item, Group) and item.name == "timing"):
@@ -153,6 +203,13 @@ def assemble(view_path, grid, out_path):
                                               f"{clock_edge:g} and {data_edge:g} ps")
                             row.append(table_values(group)[0][0])
                         rows.append(row)
+                    # The writer takes the clock latency off, which such a
+                    # max delay does not, so the latest tree path goes back on
+                    if key[0] in ignored and kind.startswith(("setup", "recovery")):
+                        if key[1] not in latest:
+                            raise Refused(f"{key}: no clock tree path on {key[1]}")
+                        rows = [[value + latest[key[1]] for value in row] for row in rows]
+                        counts["latency put back"] += name == CHECK_TABLES[0]
                     spread = max(max(row) for row in rows) - min(min(row) for row in rows)
                     widest[kind] = max(widest[kind], spread)
                     replace_table(item, name, table(name, CHECK_TEMPLATE, [axes["clock"], axes["data"]], rows))
@@ -179,11 +236,13 @@ def assemble(view_path, grid, out_path):
                         if found is None:
                             raise Refused(f"{key[0]} {rf} from {clock} at {clock_edge:g} ps "
                                           f"not in {grid}/outputs.tsv")
-                        # A timer counts the view's pin capacitance into the load
+                        # A timer counts the view's pin capacitance into the
+                        # load, the low end of its range in the early analysis
                         at_load = interpolate(loads, written, found["load"] + capacitance)
+                        at_early_load = interpolate(loads, written, found["load"] + pin_loads[key[0]])
                         low, high = found[figure]
                         late_row = [value + max(0.0, high - at_load) for value in written]
-                        early_row = [max(0.0, min(value, value + low - at_load)) for value in written]
+                        early_row = [max(0.0, min(value, value + low - at_early_load)) for value in written]
                         if figure == "arrival":
                             widest["early below late"] = max(widest["early below late"],
                                                              max(a - b for a, b in zip(late_row, early_row)))
@@ -227,8 +286,9 @@ def main():
         print(f"view_tables: {error}", file=sys.stderr)
         return 1
     print(f"view_tables: {args.output or args.view}: "
-          + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()))
-          + f" groups tabled; checks move by up to "
+          + ", ".join(f"{counts[kind]} {kind}" for kind in CHECKS + ("rising_edge",) if counts[kind])
+          + f" groups tabled, capacitance ranges on {counts['capacitance range']} pins, clock latency"
+          + f" put back on {counts['latency put back']} setup groups; checks move by up to "
           + ", ".join(f"{widest[kind]:.1f} ps ({kind})" for kind in CHECKS if kind in widest)
           + f" over the edges; early arcs up to {widest['early below late']:.1f} ps under the late, "
           + f"late arcs raised by up to {widest['late above the writer']:.1f} ps to the timer")

@@ -95,6 +95,25 @@ foreach clock [all_clocks] {
 }
 close $handle
 
+# Pins on every port's net, the wire left out, for the capacitance ranges,
+# and the constraints as resolved, for the exceptions at the ports
+set handle [open $grid/pins.tsv w]
+foreach port [get_ports *] {
+  set net [get_nets -quiet [get_full_name $port]]
+  set capacitance 0.0
+  if {$net ne ""} {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set lib_port [$pin liberty_port]
+      if {$lib_port ne "NULL"} {
+        set capacitance [expr {$capacitance + [$lib_port capacitance NULL min] * 1e15}]
+      }
+    }
+  }
+  puts $handle "[get_full_name $port]\t[format %.5f $capacitance]"
+}
+close $handle
+write_sdc -digits 3 $grid/constraints.sdc
+
 # Early and late arrival and edge at every output, at the SDC's loads
 # Outputs are timed before any model is written and at the loads as read:
 # on R07's tile, a set_load after read_spef left the port nets without their
