@@ -263,8 +263,9 @@ check-handoff-readback:
 
 # It must fail on a hand-off without the top's FF Liberty, on a view with a
 # misspelled pin (s_axis_tvalld), on an earliest output 5 ps later than the
-# view's (m_axis_tdata[0] at SS), on a hold 5 ps short (the tile's
-# state_out_ready at FF), and on a view without supply pins (the tile at TT).
+# view's (m_axis_tdata[0] at SS), on a hold 5 ps short (m_axis_tready at SS),
+# and on a view without supply pins (the tile at TT). Both ports lie within
+# 1.2 ps of the database on R07's views, so 5 ps takes them past the 2 ps.
 # Each faulty copy links to the hand-off and has a view and a manifest of its
 # own; the arcs are compared only where the fault lies.
 READBACK_SELFTEST := $(READBACK_BUILD)/selftest
@@ -297,8 +298,8 @@ check-handoff-readback-selftest:
 	  --levels match_engine --corners ss,^FAIL  read-back .*ports of LEF and match_engine.ss.lib)
 	$(call readback_case,early_later,early-later,match_engine/match_engine.ss.lib,m_axis_tdata[0],\
 	  --levels match_engine --corners ss,^FAIL  optimistic    match_engine m_axis_tdata\[0\] earliest output at SS)
-	$(call readback_case,hold_lower,hold-lower,match_tile/match_tile.ff.lib,state_out_ready,\
-	  --levels match_tile --corners ff,^FAIL  optimistic    match_tile state_out_ready hold at FF)
+	$(call readback_case,hold_lower,hold-lower,match_engine/match_engine.ss.lib,m_axis_tready,\
+	  --levels match_engine --corners ss,^FAIL  optimistic    match_engine m_axis_tready hold at SS)
 	$(call readback_case,no_supplies,no-supplies,match_tile/match_tile.tt.lib,,\
 	  --levels match_tile --corners tt,^FAIL  supplies      match_tile/match_tile.tt.lib: voltage_map VDD)
 
