@@ -13,14 +13,12 @@
 #               database (netlist, SPEF and func SDC, the top's tiles read as
 #               their Liberty): setup and hold slack through every port
 #
-# Results go to READBACK_OUT as tab-separated lines:
-# "slack PORT KIND CLOCK MAX MIN",
-# "missing WHAT WHY", "ports SOURCE COUNT", "info KEY VALUE...".
+# Results go to READBACK_OUT as tab-separated lines: "slack PORT KIND CLOCK
+# MAX MIN", "missing WHAT WHY", "ports SOURCE COUNT", "info KEY VALUE...".
 
 set step $::env(READBACK_STEP)
 set out  [open $::env(READBACK_OUT) w]
 proc result {args} { puts $::out [join $args "\t"]; flush $::out }
-proc ps {seconds} { format %.2f [expr {$seconds * 1e12}] }
 
 foreach lib $::env(READBACK_LIBS) { read_liberty $lib }
 
