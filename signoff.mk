@@ -82,7 +82,7 @@ $(HANDOFF)/match_engine/match_engine.lef: $(call handoff_built,$(BUILD)/match_en
 # One corner a session, like the tile's views
 $(HANDOFF)/match_engine/match_engine.%.lib: \
     $(call handoff_built,$(BUILD)/match_engine/6_final.odb $(call routed_spef,match_engine) $(TILE_LIB_SS) $(TILE_LIB_FF) $(TILE_LIB_TT)) \
-    $(call src,$(VIEW_STEPS) constraints/match_engine.func.sdc)
+    $(SRAM_FLOW_LIBS) $(call src,$(VIEW_STEPS) constraints/match_engine.func.sdc)
 	mkdir -p $(@D)
 	$(call level_env,match_engine) IN_DB=$(BUILD)/match_engine/6_final.odb \
 	  IN_SPEF=$(call routed_spef,match_engine) \
@@ -101,7 +101,7 @@ define handoff_sdc
 endef
 
 handoff_sdc_inputs = $(call handoff_built,$(BUILD)/$(*D)/6_final.odb $(call routed_spef,$(*D)) \
-  $(if $(filter match_engine,$(*D)),$(TILE_LIB_SS))) \
+  $(if $(filter match_engine,$(*D)),$(TILE_LIB_SS))) $(if $(filter match_engine,$(*D)),$(SRAM_FLOW_LIBS)) \
   $(call src,flow/handoff_sdc.tcl constraints/$(*D).$(1).sdc)
 
 $(HANDOFF)/%.func.sdc: $$(call handoff_sdc_inputs,func)
