@@ -4,6 +4,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 
@@ -71,6 +72,10 @@ END LIBRARY
 """
 
 LIB = """library (match_engine_ss) {
+  lu_table_template (template_1) {
+    variable_1 : total_output_net_capacitance;
+    index_1("2.0, 8.0");
+  }
   cell (match_engine) {
     pin("s_axis_tvalid") {
       direction : input;
@@ -191,6 +196,93 @@ def test_liberty_arcs_take_the_worse_edge_and_interpolate(tmp_path):
     assert arcs["s_axis_tvalid"][("hold", "clk")] == pytest.approx(465.5)
     assert arcs["s_axis_tready"][("max", "clk")] == pytest.approx(815.0)
     assert arcs["s_axis_tready"][("min", "clk")] == pytest.approx(796.0)
+
+
+def test_port_table_reads_edge_tables_and_early_arcs(tmp_path):
+    view = os.path.join(CASES, "port_table_view.lib")
+    arcs = lib_port_table.arcs(view, 5.0)
+    # s_axis_tvalid stops at its 100 ps limit, between data edges of 50 and 200 ps
+    assert arcs["s_axis_tvalid"][("setup", "clk")] == pytest.approx(20 + 40 * 50 / 150)
+    assert arcs["s_axis_tvalid"][("hold", "clk")] == pytest.approx(41.0)
+    assert arcs["s_axis_tlast"][("setup", "clk")] == pytest.approx(57.0)
+    # m_axis_tready has the data edge on index_1 and a limit of 40 ps
+    assert arcs["m_axis_tready"][("setup", "clk")] == pytest.approx(2 + 88 * 40 / 50)
+    assert arcs["s_axis_tready"][("max", "clk")] == pytest.approx(125.0)
+    assert arcs["s_axis_tready"][("min", "clk")] == pytest.approx(76.0)
+    assert arcs["scan_out[36]"][("min", "pclk")] == pytest.approx(16.0)
+    assert "clk" not in arcs and "VDD" not in arcs
+
+    text = lib_port_table.generate(view, view, 5.0, "a test view")
+    lines = text.splitlines()
+    rules = [index for index, line in enumerate(lines) if line.startswith("=====")]
+    rows = {tuple(cells[:2]): cells for cells in
+            (re.split(r"\s{2,}", line) for line in lines[rules[1] + 1:rules[2]])}
+    assert len(rows) == 20
+    assert rows[("input stream", "setup")][-4:] == ["57.0", "s_axis_tlast", "57.0", "s_axis_tlast"]
+    assert rows[("output stream", "setup")][-2:] == ["72.4", "m_axis_tready"]
+    assert rows[("APB", "clock to output, earliest")][-4:-2] == ["26.0", "apb_pready"]
+    assert "clock edges of 0 to 100 ps and data edges of 0 to 200 ps" in " ".join(text.split())
+
+    doc = tmp_path / "doc.rst"
+    doc.write_text(f"Intro\n\n{lib_port_table.BEGIN}\n{lib_port_table.END}\n\nEnd\n")
+    script = os.path.join(HERE, "lib_port_table.py")
+    run = lambda *extra: subprocess.run([sys.executable, script, "--ss", view, "--ff", view,
+                                         "--doc", str(doc), *extra], capture_output=True, text=True)
+    assert run("--check").returncode == 1
+    assert run().returncode == 0
+    assert run("--check").returncode == 0
+    assert doc.read_text().endswith("\nEnd\n")
+
+
+def cut_timing(text, keep):
+    """The view with every timing group for which keep(group text) is false removed."""
+    out, position = [], 0
+    while True:
+        start = text.find("      timing () {", position)
+        if start < 0:
+            return "".join(out) + text[position:]
+        line_start = text.rfind("\n", 0, start) + 1
+        indent = text[line_start:start + 6]
+        stop = text.index("\n" + indent + "}\n", start) + len(indent) + 3
+        out.append(text[position:line_start])
+        if keep(text[line_start:stop]):
+            out.append(text[line_start:stop])
+        position = stop
+
+
+@pytest.mark.parametrize("keep, message", [
+    (lambda group: False, "no arc for setup of input stream"),
+    (lambda group: "setup_rising" not in group, "no arc for setup of input stream"),
+    (lambda group: not ('"pclk"' in group and "sdf_cond" in group), "no early arc beside the late one"),
+])
+def test_port_table_fails_on_a_view_without_arcs(tmp_path, keep, message):
+    view = open(os.path.join(CASES, "port_table_view.lib")).read()
+    bare = tmp_path / "bare.lib"
+    bare.write_text(cut_timing(view, keep))
+    assert bare.read_text().count("timing ()") < view.count("timing ()")
+    doc = tmp_path / "doc.rst"
+    before = f"Intro\n\n{lib_port_table.BEGIN}\n{lib_port_table.END}\n"
+    doc.write_text(before)
+    script = os.path.join(HERE, "lib_port_table.py")
+    run = subprocess.run([sys.executable, script, "--ss", str(bare), "--ff", str(bare), "--doc", str(doc)],
+                         capture_output=True, text=True)
+    assert run.returncode == 1
+    assert message in run.stderr
+    assert doc.read_text() == before
+
+
+def test_port_table_fails_on_a_table_it_cannot_read(tmp_path):
+    view = open(os.path.join(CASES, "port_table_view.lib")).read()
+    bad = tmp_path / "bad.lib"
+    bad.write_text(view.replace('values("10, 20, 60", "5, 15, 55");', 'values("10, 20", "5, 15");', 1))
+    with pytest.raises(liberty_text.Refused, match="not 2 by 3"):
+        lib_port_table.arcs(str(bad), 5.0)
+    bad.write_text(view.replace("variable_2 : total_output_net_capacitance;",
+                                "variable_2 : output_pin_transition;"))
+    with pytest.raises(liberty_text.Refused, match="not a load axis"):
+        lib_port_table.arcs(str(bad), 5.0)
+    with pytest.raises(liberty_text.Refused, match="does not hold 9 fF"):
+        lib_port_table.arcs(os.path.join(CASES, "port_table_view.lib"), 9.0)
 
 
 def test_readback_wrapper(tmp_path):
