@@ -12,7 +12,7 @@ the clock edge by data edge table up to the port's max_transition) and the
 latest and earliest clock-to-output delay of its outputs (rising_edge,
 cell_rise and cell_fall at --load, 5 fF unless given, over every clock edge;
 the latest from the late arcs, the earliest from the arcs marked
-min_delay_flag), at SS and FF. With --doc the table replaces the text between
+min_delay_flag or sdf_cond "early"), at SS and FF. With --doc the table replaces the text between
 '.. BEGIN GENERATED lib_port_table' and '.. END GENERATED lib_port_table' of
 FILE; --check only compares.
 """
@@ -268,22 +268,23 @@ def generate(ss, ff, load, source):
     corners = {corner: arcs(path, load, ranges) for corner, path in views.items()}
 
     rows = []
-    missing = []
+    missing = {corner: [] for corner in views}
     for interface, pattern in INTERFACES:
         for kind, label in ARCS:
-            row = None
-            for corner in ("SS", "FF"):
+            row = [interface, label]
+            for corner in views:
                 best = worst(corners[corner], pattern, kind)
                 if best is None:
-                    missing.append(f"{label} of {interface} in {views[corner]}")
+                    missing[corner].append(f"{label} of {interface}")
                     continue
-                if row is None:
-                    row = [interface, label, best[2]]
+                if len(row) == 2:
+                    row.append(best[2])
                 row += [f"{best[0]:.1f}", best[1]]
-            if row and len(row) == 7:
-                rows.append(row)
-    if missing:
-        raise Refused("no arc for " + "; ".join(missing))
+            rows.append(row)
+    faults = [f"{views[corner]} ({corner}) has no arc for {'; '.join(names)}"
+              for corner, names in missing.items() if names]
+    if faults:
+        raise Refused("\n".join(faults))
 
     clock_edges, data_edges = span(ranges["clock"]), span(ranges["data"])
     over = []

@@ -251,8 +251,8 @@ def cut_timing(text, keep):
 
 
 @pytest.mark.parametrize("keep, message", [
-    (lambda group: False, "no arc for setup of input stream"),
-    (lambda group: "setup_rising" not in group, "no arc for setup of input stream"),
+    (lambda group: False, "(SS) has no arc for setup of input stream"),
+    (lambda group: "setup_rising" not in group, "(SS) has no arc for setup of input stream"),
     (lambda group: not ('"pclk"' in group and "sdf_cond" in group), "no early arc beside the late one"),
 ])
 def test_port_table_fails_on_a_view_without_arcs(tmp_path, keep, message):
