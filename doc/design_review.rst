@@ -367,3 +367,70 @@ R06 (78ec7e1), which R07    sram.wire_length, sram.aim, sram.slew_limit_held,   
 repeats                     retap.latest_register, retap.earliest_register,     sections 7 and 9
                             retap.late_spread; nine pass
 ==========================  ==================================================  ==============================
+
+6.6 SRAM clock feeds closed at their cause
+------------------------------------------
+
+On R07 the balance's SRAM step took the first repeater of each key macro's
+wire for the SRAM clock pin and delayed four SRAMs to the latest sinks of
+the engine (runs/t17_sram_feed_trials.rst, section 1). The step now follows
+the wire to the pin, the flow repeats the SRAM wires itself, the feeds are
+judged with their wires repeated and by the registers they move, and the
+flow's SRAM views hold the 227 ps input limit (specification, sections
+10.5 and 11.4). The change was read against the requirements and the
+specification by a reviewer who had no part in it, working on the trees of
+trials T17 and T18 and on R07's databases, and the following table gives
+the faults that the reading found.
+
+====  ========  ===============================  ===========================  ========================  ================
+ID    Severity  Failing case                     Fix or reason for none       Test or run               Status
+====  ========  ===============================  ===========================  ========================  ================
+K23   medium    Repeaters placed evenly along    Each repeater goes to the    sram.wire_length on the   fails (T18,
+                the L route land over macros,    farthest row site within     trees of T22 and T24      60.5 um; T20,
+                and legalisation sets the        45 um, or to the first row                             65.2 um),
+                segment: 60.5 um on key macro    beyond a rowless span up to                            passes (T21,
+                2 in T18, where no row lies      58 um.                                                 T22: 56.8 um)
+                over the 54 um of key macro 2
+                and state macro 0.
+K24   medium    The aim holds at SS only. The    None in the flow: hold at    sram.hold at FF,          open (+6.0 ps
+                LVT SRAM stages track the RVT    the SRAM inputs is repaired  sign-off hold of the      at the tree of
+                register tree less well, so at   at FF after the tree and in  release run               T22)
+                FF five of six SRAM pins of      the ECO, and flat skew is
+                T18 lie 12 to 29 ps after        judged at SS.
+                their FF aim.
+K25   low       Finalists are judged before      The repeaters now stand on   sram.aim on the trees of  passes (T22,
+                legalisation, which moved one    row sites, so legalisation   T22 and T24               -8.4 to +3.6
+                of key macro 1's repeaters       moves them little, and the                             ps)
+                18.2 um and its pin 10.2 ps.     flow logs the legalised
+                                                 figure beside the judged
+                                                 one.
+K26   low       The retap cases measure only     Every logged alternative     retap cases on the trees  passes (T22,
+                the first logged alternative,    that the tree still holds    of T22 and T24; selftest  2 of 2
+                against which the earliest-      is measured, and each case   with the alternatives     alternatives)
+                register case cannot fail.       must hold against all.       swapped
+K27   low       Section 11.4 said that the       Section 11.4 now says that   reading; sram.slew and    passes
+                repair steps hold 227 ps at the  repair_design leaves clock   check-flat-slew
+                SRAM clock pins, but             nets alone and that the
+                repair_design skips clock        flow's repeaters hold the
+                nets.                            limit there.
+====  ========  ===============================  ===========================  ========================  ================
+
+The trials also showed K14 failing again. With the feeds judged by the SRAM
+pin alone, both state buffers took ``clknet_4_14_0_clk_regs`` in T20 and
+moved ``query_valid[4]_reg`` 20.9 ps later, and state macro 0's buffer on
+``clknet_4_13_0_clk_regs`` moved ``buffer_enable_reg`` 22.4 ps later in
+T22. Each finalist is now judged also by the largest move of any register
+against the arrivals without that buffer, and passed over beyond 8 ps.
+K13 is answered by the flow's SRAM views: sram.slew_limit_held passes on
+every tree from T17 on. The following table gives the cases of
+``check-review-sram`` that fail on these trees.
+
+==========================  ==================================================  ==============================
+Tree                        Cases that fail                                     Record
+==========================  ==================================================  ==============================
+T17 (RVT, even spacing)     sram.aim                                            runs/t17_sram_feed_trials.rst
+T18 (98c9bda)               sram.wire_length                                    runs/t17_sram_feed_trials.rst
+T20                         sram.wire_length, sram.load_shift                   runs/t17_sram_feed_trials.rst
+T21                         sram.aim, sram.load_shift                           runs/t17_sram_feed_trials.rst
+T22                         sram.load_shift                                     runs/t17_sram_feed_trials.rst
+==========================  ==================================================  ==============================

@@ -632,7 +632,7 @@ shows it failing on a missing view, a misspelled pin, an earliest output
 made 5 ps later, a hold made 5 ps shorter and a view without supply pins.
 
 The following table gives the read-back of the views that the current
-flow writes, run on R07's routed databases (trial T21), as view minus
+flow writes, run on R07's routed databases (trial T23), as view minus
 database in ps, where a negative figure is pessimistic. The worst figure of
 each column is shown as the least pessimistic and the most pessimistic
 port.

@@ -745,20 +745,28 @@ of the SRAM's clock pin, that brings the SRAM's clock pin nearest to its
 aim, 10 ps before the mean late arrival of the top's registers at SS. The
 buffer stands beside that net's nearest pin and drives the wire to the
 SRAM. The SRAM inputs carry the top's tightest hold margins, and their
-read paths have over 300 ps to spare, so the aim lies a little early.
-The nets are ranked by an estimate of the three nets that a move changes,
-and the best five and the first feed are judged again with the whole
-estimate, with the wire repeated as below.
+read paths have over 300 ps to spare, so the aim lies a little early. The
+nets are ranked by an estimate of the three nets that a move changes, and
+the best five and the first feed are judged again with the whole
+estimate, with the wire repeated as below. A feed whose new loads move any
+register's late arrival by more than 8 ps, against the arrivals with no
+SRAM buffer on the tree, is taken only if no finalist stays within that
+bound, because the design review bounds that move at 10 ps.
 
 Each SRAM clock wire is repeated by the flow itself, not by the tree's
-repair. Its repeaters are taken out and placed again, evenly along an L
-route from the buffer to the pin, so that no segment is longer than 45 um.
-The key macros' clock pins sit at their far corners, up to 113 um from the
-nearest tree net, which takes two or three stages more than a register's
-leaf. The SRAM buffers are therefore ``BUFx12_ASAP7_75t_L`` and the
-repeaters ``BUFx16f_ASAP7_75t_L``, so that even the farthest key macro
-comes within its aim. The 45 um leave 15 um of the trees' 60 um spacing for
-legalisation, which moves repeaters that land on a macro's edge.
+repair, which is not run again after the feeds are chosen. Along an L route
+from the buffer to the SRAM pin, each repeater goes to the farthest point
+within 45 um of the one before that lies on a placement row. Where no row
+lies within 45 um, as across key macro 2 and state macro 0 (54 um without
+a row at the height of the key macros), it goes to the first row beyond,
+up to 58 um. The 45 um leave 15 um of the trees' 60 um spacing for
+legalisation. The key macros' clock pins sit at their far corners, up to
+113 um from the nearest tree net that is early enough, which takes two or
+three stages more than a register's leaf. The SRAM buffers are therefore
+``BUFx12_ASAP7_75t_L`` and the repeaters ``BUFx16f_ASAP7_75t_L``, so that
+even the farthest key macro comes within its aim at SS. The LVT stages
+track the RVT register tree less well across corners, so at FF the SRAM
+clock pins come after the register mean (design review K24).
 
 The tree stage is judged by ``make check-review-sram`` (section 12), which
 requires every SRAM clock pin to arrive within 15 ps of its aim and inside
@@ -844,8 +852,11 @@ The SRAM libraries give a default_max_transition of 227 ps, the end of
 their input-transition tables, which the timer holds on the SRAMs' outputs
 only. The flow's stages therefore read a copy of each SRAM view made under
 ``build/sram`` by ``flow/sram_limits.py``, which adds a max_transition of
-227 ps to every input pin, so that the repair steps and the ECO hold it at
-the SRAM clock and data pins (design review K13). Sign-off and the flat
+227 ps to every input pin, so that the timer holds it at every SRAM input
+and the repair steps hold it at the SRAM data pins (design review K13).
+repair_design leaves clock nets alone, so at the SRAM clock pins the limit
+is held by the flow's own repeaters (section 10.5) and judged by
+``check-review-sram`` and ``check-flat-slew`` (design review K27). Sign-off and the flat
 checks read the views as the kit gives them, and the own check
 ``check-flat-slew`` judges every SRAM input pin, flat at SS, against the
 default_max_transition read from its library.

@@ -474,6 +474,8 @@ set sram_reach 120.0
 # A one-net estimate read up to 50 ps off the whole estimate in trial T09,
 # so the best few by the one-net estimate are tried again with the whole
 set sram_finalists 5
+# Largest move of a register by the SRAM buffers' loads (ps)
+set sram_shift 8.0
 
 # True if the net is driven by a buffer of the register tree with no clock
 # gate, tile trunk or SRAM buffer between it and the clk port
@@ -540,6 +542,7 @@ proc sram_chain {driver} {
 # BUFx12 the best feed left key macro 0 38 ps after its aim in T17, so the
 # SRAM buffers and repeaters are LVT.
 set sram_spacing 45.0
+set sram_jump 58.0
 set sram_buffer_master BUFx12_ASAP7_75t_L
 set sram_repeater BUFx16f_ASAP7_75t_L
 
@@ -555,35 +558,28 @@ proc strip_sram_wire {driver} {
   $clock_pin connect [[$driver findITerm Y] getNet]
 }
 
-# True if a repeater centred at a point lies clear of every macro and
-# inside the core
+# True if a repeater centred at a point lies on a placement row, clear of
+# the row's ends. Rows stop about 1 um short of each macro.
 proc free_point {x y} {
-  global block sram_macro_boxes sram_repeater
-  if {![info exists sram_macro_boxes]} {
-    set sram_macro_boxes {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend sram_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
+  global block sram_rows sram_repeater
+  if {![info exists sram_rows]} {
+    set sram_rows [dict create]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      dict lappend sram_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
     }
   }
   set master [[ord::get_db] findMaster $sram_repeater]
-  set half_width [expr {[$master getWidth] / 2 + [$block getDbUnitsPerMicron] / 4}]
-  set half_height [expr {[$master getHeight] / 2}]
-  set core [$block getCoreArea]
-  if {$x - $half_width < [$core xMin] || $x + $half_width > [$core xMax]
-      || $y - $half_height < [$core yMin] || $y + $half_height > [$core yMax]} {
-    return 0
-  }
-  foreach box $sram_macro_boxes {
-    lassign $box xmin ymin xmax ymax
-    if {$x + $half_width > $xmin && $x - $half_width < $xmax
-        && $y + $half_height > $ymin && $y - $half_height < $ymax} {
-      return 0
+  set half_width [expr {[$master getWidth] / 2}]
+  dict for {bottom spans} $sram_rows {
+    foreach span $spans {
+      lassign $span left right top
+      if {$y >= $bottom && $y < $top && $x - $half_width >= $left && $x + $half_width <= $right} {
+        return 1
+      }
     }
   }
-  return 1
+  return 0
 }
 
 # The point a run along an L route from a start point
@@ -614,27 +610,49 @@ proc repeat_sram_wire {driver} {
   if {$length <= $sram_spacing * [$block getDbUnitsPerMicron]} { return 0 }
 
   # Along each L route, every repeater goes to the farthest free point
-  # within the spacing of the one before, so that repeaters stand in the
-  # gaps between macros rather than over them, where legalisation would
-  # move them anywhere (60 um segments on key macros 0 and 2 in trial T18).
-  # The route needing fewer repeaters, then fewer of them over a macro, is
+  # within the spacing of the one before, so that repeaters stand on rows
+  # rather than over macros, where legalisation would move them anywhere
+  # (60 um segments on key macros 0 and 2 in trial T18). Where no row lies
+  # within the spacing, as across key macro 2 and state macro 0 (54 um
+  # without a row), the next repeater goes to the first row beyond, up to
+  # sram_jump. A last stretch of up to 8 um over the spacing, where the
+  # only row lies near the repeater before, is left unrepeated (in trial
+  # T21 such a repeater stood 9.9 um after the one before it on key macro
+  # 0). The route with fewer repeaters off a row, then fewer repeaters, is
   # taken.
-  set step [expr {[$block getDbUnitsPerMicron] / 2}]
-  set reach [expr {$sram_spacing * [$block getDbUnitsPerMicron]}]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {$dbu / 2}]
+  set reach [expr {$sram_spacing * $dbu}]
+  set jump [expr {$::sram_jump * $dbu}]
+  set tail [expr {8 * $dbu}]
   set best ""
   foreach order {x y} {
     set points {}
     set blocked 0
     set run 0
     while {$length - $run > $reach} {
-      set next ""
-      for {set trial [expr {$run + $reach}]} {$trial > $run + 10 * $step} {set trial [expr {$trial - $step}]} {
+      set far ""
+      for {set trial [expr {$run + $reach}]} {$trial > $run + 2 * $step} {set trial [expr {$trial - $step}]} {
         if {[free_point {*}[route_point $order $x0 $y0 $dx $dy $trial]]} {
-          set next $trial
+          set far $trial
           break
         }
       }
-      if {$next eq ""} {
+      if {$length - $run <= $reach + $tail && ($far eq "" || $far <= $run + $reach / 2)} {
+        break
+      }
+      set beyond ""
+      for {set trial [expr {$run + $reach + $step}]} {$trial <= $run + $jump && $trial < $length} {set trial [expr {$trial + $step}]} {
+        if {[free_point {*}[route_point $order $x0 $y0 $dx $dy $trial]]} {
+          set beyond $trial
+          break
+        }
+      }
+      if {$far ne "" && ($far > $run + $reach / 2 || $beyond eq "")} {
+        set next $far
+      } elseif {$beyond ne ""} {
+        set next $beyond
+      } else {
         set next [expr {$run + $reach}]
         incr blocked
       }
@@ -642,15 +660,15 @@ proc repeat_sram_wire {driver} {
       set run $next
     }
     set score [list [llength $points] $blocked]
-    if {$best eq "" || [lindex $score 0] < [lindex $best 0]
-        || ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+    if {$best eq "" || [lindex $score 1] < [lindex $best 1]
+        || ([lindex $score 1] == [lindex $best 1] && [lindex $score 0] < [lindex $best 0])} {
       set best $score
       set chosen $points
     }
   }
   set points $chosen
   if {[lindex $best 1] > 0} {
-    puts "SRAM feeds: [$driver getName], [lindex $best 1] repeaters with no free site within the spacing"
+    puts "SRAM feeds: [$driver getName], [lindex $best 1] repeaters with no row within [format %.0f $::sram_jump] um"
   }
 
   # Repeaters from the buffer down to the SRAM
@@ -699,8 +717,21 @@ proc feed_sram {driver net sram_location {one_net 0}} {
   }
 }
 
+# Largest move of a register's late arrival from its arrival without the
+# SRAM buffer being placed
+proc register_shift {registers unloaded} {
+  set shift 0.0
+  foreach pin $registers {
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $late] && abs($late) < 1e6} {
+      set shift [expr {max($shift, $late - [dict get $unloaded $pin])}]
+    }
+  }
+  return $shift
+}
+
 proc choose_sram_feeds {} {
-  global block sram_lead sram_reach sram_finalists
+  global block sram_lead sram_reach sram_finalists sram_shift
   set dbu [$block getDbUnitsPerMicron]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -736,6 +767,19 @@ proc choose_sram_feeds {} {
     set original [[$driver findITerm A] getNet]
     set original_place [$driver getLocation]
     set before [get_property $sram_pin arrival_max_rise]
+
+    # Register arrivals without this buffer on the tree. A feed whose new
+    # load moves a register by more than sram_shift from these is passed
+    # over: in trial T22 state macro 0's buffer, beside the far repeater of
+    # clknet_4_13_0_clk_regs, moved the registers behind that repeater
+    # 22.4 ps later (design review K14).
+    [$driver findITerm A] disconnect
+    estimate_parasitics -placement
+    set unloaded [dict create]
+    foreach pin $registers {
+      dict set unloaded $pin [get_property $pin arrival_max_rise]
+    }
+    [$driver findITerm A] connect $original
 
     # Nets within reach
     set reachable {}
@@ -782,11 +826,15 @@ proc choose_sram_feeds {} {
       set count [repeat_sram_wire $driver]
       estimate_parasitics -placement
       set late [get_property $sram_pin arrival_max_rise]
-      puts [format "SRAM feeds: %s from %s, %.1f ps with %d repeaters (one-net estimate %s)" \
-        [get_full_name $sram_pin] [$net getName] $late $count [lindex $trial 2]]
-      if {$best eq "" || abs($late - $target) < abs($best_late - $target)} {
+      set shift [register_shift $registers $unloaded]
+      puts [format "SRAM feeds: %s from %s, %.1f ps with %d repeaters, registers moved up to %.1f ps (one-net estimate %s)" \
+        [get_full_name $sram_pin] [$net getName] $late $count $shift [lindex $trial 2]]
+      set fits [expr {$shift <= $sram_shift}]
+      if {$best eq "" || ($fits && !$best_fits)
+          || ($fits == $best_fits && abs($late - $target) < abs($best_late - $target))} {
         set best $net
         set best_late $late
+        set best_fits $fits
       }
     }
     strip_sram_wire $driver

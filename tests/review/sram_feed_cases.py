@@ -103,15 +103,19 @@ def registers(found):
                 early_low=float(early["low"]), early_high=float(early["high"]))
 
 
-def alternative(found):
+def alternatives(found):
+    """Every measured alternative feed, or None if there is none or a line
+    lacks a field"""
     rows = [row for row in found if row[0] == "alternative"]
-    if len(rows) != 1 or "mean" not in rows[0]:
+    if not rows or any("mean" not in row for row in rows):
         return None
-    row = rows[0]
-    values = fields(row)
-    return dict(head=row[1], net=row[2], low=float(values["low"]), high=float(values["high"]),
-                low_pin=row[row.index("low") + 2], high_pin=row[row.index("high") + 2],
-                early_low=float(values["early_low"]), early_high=float(values["early_high"]))
+    result = []
+    for row in rows:
+        values = fields(row)
+        result.append(dict(head=row[1], net=row[2], low=float(values["low"]), high=float(values["high"]),
+                           low_pin=row[row.index("low") + 2], high_pin=row[row.index("high") + 2],
+                           early_low=float(values["early_low"]), early_high=float(values["early_high"])))
+    return result
 
 
 def spans(pins, key):
@@ -257,25 +261,35 @@ def main():
                 f"{slow_tops['early_low']:.1f} to {slow_tops['early_high']:.1f}; "
                 f"outside: {', '.join(outside) or 'none'}")
 
-    # Retap against the chain's alternative feed
-    other = parsed(alternative, found)
-    if other is None or tops is None:
+    # Retap against every alternative feed of a chain
+    others = parsed(alternatives, found)
+    if others is None or tops is None:
         for name in ("latest_register", "earliest_register", "late_spread"):
             verdict(f"retap.{name}", False, "no alternative feed of a chain was measured")
     else:
         chosen = dict(low=tops["low"], high=tops["high"], low_pin=tops["low_pin"], high_pin=tops["high_pin"])
-        if args.swap_alternative:
-            chosen, other = other, chosen
-        label = f"{other['head']} on {other['net']}" if "head" in other else "the retap's own choice"
-        verdict("retap.latest_register", chosen["high"] <= other["high"],
-                f"latest register {chosen['high']:.1f} ps ({chosen['high_pin']}), "
-                f"{other['high']:.1f} with {label}")
-        verdict("retap.earliest_register", chosen["low"] >= other["low"],
-                f"earliest register {chosen['low']:.1f} ps ({chosen['low_pin']}), "
-                f"{other['low']:.1f} with {label}")
-        verdict("retap.late_spread", chosen["high"] - chosen["low"] <= other["high"] - other["low"],
-                f"late spread {chosen['high'] - chosen['low']:.1f} ps, "
-                f"{other['high'] - other['low']:.1f} with {label}")
+        pairs = [(other, chosen) for other in others] if args.swap_alternative \
+            else [(chosen, other) for other in others]
+
+        def label(other):
+            return f"{other['head']} on {other['net']}" if "head" in other else "the retap's own choice"
+
+        def judge(name, holds, text):
+            failed = [(ours, other) for ours, other in pairs if not holds(ours, other)]
+            shown = failed[0] if failed else pairs[0]
+            verdict(name, not failed, f"{text(*shown)}; {len(pairs) - len(failed)} of {len(pairs)} "
+                    f"alternatives no better")
+
+        judge("retap.latest_register", lambda ours, other: ours["high"] <= other["high"],
+              lambda ours, other: f"latest register {ours['high']:.1f} ps ({ours['high_pin']}), "
+                                  f"{other['high']:.1f} with {label(other)}")
+        judge("retap.earliest_register", lambda ours, other: ours["low"] >= other["low"],
+              lambda ours, other: f"earliest register {ours['low']:.1f} ps ({ours['low_pin']}), "
+                                  f"{other['low']:.1f} with {label(other)}")
+        judge("retap.late_spread",
+              lambda ours, other: ours["high"] - ours["low"] <= other["high"] - other["low"],
+              lambda ours, other: f"late spread {ours['high'] - ours['low']:.1f} ps, "
+                                  f"{other['high'] - other['low']:.1f} with {label(other)}")
 
     repaired = [parsed(lambda row: (float(row[3]), float(row[5])), row) for row in found if row[0] == "repaired"]
     repaired = [row for row in repaired if row]

@@ -451,20 +451,18 @@ puts [format "FIGURE load_shift %.1f %s mean %.1f" $shift $shifted [expr {$mean 
 # Alternative chain feeds
 # ----------------------------------------------------------------------------
 
-# REVIEW_CHAIN_FEEDS holds chain head and net pairs to try in turn. The
-# first pair whose chain and net are both in the database is measured; one
-# that the tree's last repair took out after the retap is passed over.
+# REVIEW_CHAIN_FEEDS holds chain head and net pairs, the feeds that the
+# retap tried and did not take. Every pair whose chain and net are both in
+# the database is measured; one that the tree's last repair took out after
+# the retap is passed over.
 if {[info exists ::env(REVIEW_CHAIN_FEEDS)]} {
-  set measured 0
   foreach {name net_name} $::env(REVIEW_CHAIN_FEEDS) {
-    if {$measured} { break }
     set head [$block findInst $name]
     set net [$block findNet $net_name]
     if {$head eq "NULL" || $net eq "NULL" || ![dict exists $chains $name]} {
       puts "FIGURE alternative_missing $name $net_name"
       continue
     }
-    set measured 1
     set input [$head findITerm A]
     set original [$input getNet]
     $input disconnect
