@@ -748,10 +748,11 @@ SRAM. The SRAM inputs carry the top's tightest hold margins, and their
 read paths have over 300 ps to spare, so the aim lies a little early. The
 nets are ranked by an estimate of the three nets that a move changes, and
 the best five and the first feed are judged again with the whole
-estimate, with the wire repeated as below. A feed whose new loads move any
-register's late arrival by more than 8 ps, against the arrivals with no
-SRAM buffer on the tree, is taken only if no finalist stays within that
-bound, because the design review bounds that move at 10 ps.
+estimate, with the wire repeated as below. The buffers are first all taken
+off the tree and put back one at a time, and a feed whose buffer moves any
+register's late arrival by more than 8 ps, against the arrivals without it
+and the buffers still to come, is taken only if no finalist stays within
+that bound, because the design review bounds that move at 10 ps.
 
 Each SRAM clock wire is repeated by the flow itself, not by the tree's
 repair, which is not run again after the feeds are chosen. Along an L route

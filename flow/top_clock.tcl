@@ -756,6 +756,19 @@ proc choose_sram_feeds {} {
   foreach inst [$block getInsts] {
     if {[string match clkbuf_sram_* [$inst getName]]} { lappend drivers [$inst getName] }
   }
+  # Every SRAM buffer is taken off the tree first and put back on its
+  # chosen feed in turn, so that each feed is judged against the registers'
+  # arrivals without the buffers still to come. Judged one at a time with
+  # the other in place, the buffers of key macros 1 and 3 on net10411 moved
+  # registers by 4.5 and 1.8 ps in trial T24, and the two together by
+  # 20.9 ps.
+  set feeds [dict create]
+  foreach name $drivers {
+    set input [[$block findInst $name] findITerm A]
+    dict set feeds $name [$input getNet]
+    $input disconnect
+  }
+
   set left {}
   set sram_pins {}
   foreach name [lsort -dictionary $drivers] {
@@ -764,22 +777,20 @@ proc choose_sram_feeds {} {
     set sram_pin [sram_pin_of $driver]
     lappend sram_pins $sram_pin
     set sram_location [lrange [[lindex [sram_chain $driver] 1] getAvgXY] 1 2]
-    set original [[$driver findITerm A] getNet]
+    set original [dict get $feeds $name]
     set original_place [$driver getLocation]
-    set before [get_property $sram_pin arrival_max_rise]
 
-    # Register arrivals without this buffer on the tree. A feed whose new
-    # load moves a register by more than sram_shift from these is passed
-    # over: in trial T22 state macro 0's buffer, beside the far repeater of
-    # clknet_4_13_0_clk_regs, moved the registers behind that repeater
-    # 22.4 ps later (design review K14).
-    [$driver findITerm A] disconnect
+    # Register arrivals without this buffer and those still to come. A feed
+    # whose new load moves a register by more than sram_shift from these is
+    # passed over (design review K14).
     estimate_parasitics -placement
     set unloaded [dict create]
     foreach pin $registers {
       dict set unloaded $pin [get_property $pin arrival_max_rise]
     }
     [$driver findITerm A] connect $original
+    estimate_parasitics -placement
+    set before [get_property $sram_pin arrival_max_rise]
 
     # Nets within reach
     set reachable {}

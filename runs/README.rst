@@ -118,6 +118,16 @@ T15   match_engine  clear      \-        \-        \-        \-        2      n/
 T16   match_engine  clear      +12.0     0         +3.0      \-        0      n/a          7190019  t16_marker_clear
 T16   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        7190019  t16_marker_clear
 T16   match_engine  sign-off   +12.0     \-        +5.4      \-        pass   n/a          7190019  t16_marker_clear
+T17   match_engine  tree       +1.5      0         +6.0      \-        \-     62,829       scratch  t17_sram_feed_trials
+T18   match_engine  tree       +1.7      0         +6.0      \-        \-     62,836       98c9bda  t17_sram_feed_trials
+T18   match_engine  groute     -36.2     -36.2     +1.8      0         \-     n/a          98c9bda  t17_sram_feed_trials
+T19   match_engine  tree       +1.8      0         +6.1      \-        \-     62,829       scratch  t17_sram_feed_trials
+T20   match_engine  tree       +1.3      0         +6.0      \-        \-     62,828       scratch  t17_sram_feed_trials
+T21   match_engine  tree       +1.3      0         +6.0      \-        \-     62,828       scratch  t17_sram_feed_trials
+T22   match_engine  tree       +1.3      0         +5.3      \-        \-     62,827       scratch  t17_sram_feed_trials
+T22   match_engine  groute     -17.6     -24.2     +6.0      0         \-     n/a          scratch  t17_sram_feed_trials
+T23   both          views      \-        \-        \-        \-        \-     \-           b353489  t17_sram_feed_trials
+T24   match_engine  tree       +1.3      0         +5.3      \-        \-     62,827       2c16aa4  t17_sram_feed_trials
 R07   both          make       \-        \-        \-        \-        \-     \-           7190019  r07_clean_signoff
 S22   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        7190019  r07_clean_signoff
 E10   match_engine  clear      +12.0     0         +3.0      \-        0      n/a          7190019  r07_clean_signoff

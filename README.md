@@ -60,6 +60,36 @@ Both levels of release 1.0 are signed off on run R07
   S29), passed every own check and ended with "signoff: every level
   passed and every own check passed".
 
+## Main since release 1.0
+
+The commits after 160ca4d change the hand-off views, the SRAM clock feeds
+and the documents. No full run of them has been made, so release 1.0 on
+run R07 stays the signed-off state, and the table of results below is
+R07's. Release 1.1 is to be built by one clean `make signoff` of these
+commits.
+
+- Liberty views (doc/integration.rst sections 8.2 and 8.3): every check is
+  a table over the clock edge and the data edge, every clock-to-output arc
+  has an early arc beside it for hold, pin capacitances are ranges, and
+  VDD and VSS are supply pins (flow/view_tables.py,
+  flow/liberty_supplies.py). `make check-handoff-readback` now times every
+  constrained port of both levels at SS, FF and TT and fails on any figure
+  more than 2 ps optimistic. Written on R07's databases (trial T23), no
+  figure is optimistic, where R07's own views were up to 50.0 ps
+  optimistic at the earliest outputs.
+- SRAM clock feeds (specification section 10.5): R07's late skew of
+  93.0 ps came from the routed balance, which took the first repeater of
+  each key macro's wire for the SRAM clock pin and delayed four SRAMs by 36
+  to 87 ps against the register mean. The balance now follows the wire to
+  the pin, the flow repeats the SRAM wires on row sites, and each feed is
+  judged with its wire repeated and by how far it moves the registers. The
+  flow's stages read SRAM views that hold the 227 ps input limit
+  (flow/sram_limits.py). Trials T17 to T25 ran the tree stage on R07's
+  placed top (runs/t17_sram_feed_trials.rst). The design review of the
+  change is doc/design_review.rst section 6.6.
+- The specification, the design review and the integration notes give the
+  design as it stands, and the run history moved to the run records.
+
 ## Results of release 1.0
 
 R07 repeats run R06 byte for byte up to the top's second ECO pass; the
@@ -111,25 +141,30 @@ another run. S22 to S27 gave the same figures, apart from the power of S25 (sect
 
 ## What is open
 
-Nothing is open against a sign-off check or a target of the requirements.
-The following weaknesses stay listed:
+Release 1.0 meets every sign-off check and every target of the
+requirements. The following items are open:
 
-- Flat clock skew passes with 7.0 ps of margin at SS late: the latest
-  sink is key macro 0's clock pin at 775.9 ps, 72 ps after the top's mean
-  (703.7 ps). The ECO's SRAM step put three buffers ahead of
-  `clkbuf_sram_0`, on an estimate that placed the pin 7.0 ps after its
-  aim; flat, the six SRAM clock pins spread from 682.9 to 775.9 ps.
-  Without the SRAM pins the late skew is 80.1 ps.
-- SRAM input slew: `check-flat-slew` judges every SRAM input pin against
-  its library's 227 ps (review K13) and reads 0 of 1,346 pins over on
-  R07, the worst a data input at 170.0 ps and the SRAM clock pins at most
-  88.6 ps. No repair step of the flow sees that limit, since the timer
-  holds it on the SRAMs' outputs only.
-- `make check-review-sram` fails on the trees it was run on (R06's tree,
-  which R07 repeats: an SRAM wire segment of 73.7 um against the 60 um
-  spacing, the aim missed by 0.6 ps, no slew limit held by the timer at
-  the SRAM pins, and the retap cases, which had no alternative chain feed
-  named for that tree), as doc/design_review.rst section 6.5 lists.
+- Release 1.1 has not been built. The commits after 160ca4d have run
+  through the tree stage and global route on R07's placed top only
+  (runs/t17_sram_feed_trials.rst); no routed top, sign-off run or flat
+  check of them exists. On this machine R07's clean `make signoff` took
+  5 h 41 min to the hand-off views, and its sign-off runs and own checks
+  ran on for over 50 minutes more.
+- Flat clock skew of release 1.0 passes with 7.0 ps of margin at SS late,
+  where the specification aims at 85 ps (section 10.4): key macro 0's
+  clock pin is the latest sink at 775.9 ps. The cause is fixed on main and
+  not yet shown on a routed top.
+- `make check-review-sram` fails on R07's tree (sram.wire_length,
+  sram.aim, sram.slew_limit_held and the retap cases, as doc/design_review.rst
+  section 6.5 lists). On the trees of main's trials it fails as section
+  6.6 lists.
+- At FF the LVT SRAM clock stages come up to 29 ps after the aim, which is
+  set at SS (review K24). Hold at the SRAM inputs is repaired at FF, and
+  the tree stage of the trials keeps +6.0 ps there.
+- The tile's new views are up to 33 ps pessimistic at SS at their early
+  figures behind the SDC's driver (doc/integration.rst section 8.3). On
+  R07's routed top the top's own flow read +9.6 ps of setup with them,
+  against +12.0 ps with R07's views.
 - Mutant survivors (runs/m01_mutant_survivors.rst): of five at the top and
   three at the tile, three are proved equal at their module's outputs
   (`make check-mutant-proofs`: the lane's stage-7 command reset, drawn
@@ -143,14 +178,13 @@ The following weaknesses stay listed:
   full-frame run is part of CI (about 10 minutes for
   `make check-full-frame` with its bench build, about 4 minutes for
   `make check-full-frame-backpressure` on a built bench).
-- Hand-off (doc/integration.rst section 12): the top's Liberty views state
-  the earliest output change late (up to 50.0 ps at SS on R07's views),
-  state the latest about 18 ps (SS) and 8 ps (FF) late at an ideal edge,
-  an offset made inside the model writer (probe H02,
-  runs/h02_output_arc_probe.rst), and list VDD and VSS as plain inputs; the timing views carry no derate, so
-  the tile's own 5% on its paths is seen only in flat timing; the SRAMs'
-  timing views are typical only, so every figure that rests on them is an
-  estimate.
+- Hand-off (doc/integration.rst section 12): release 1.0's Liberty views
+  state the earliest output change up to 50.0 ps late at SS and list VDD
+  and VSS as plain inputs, both fixed on main; the latest outputs of the
+  views that main writes lie up to 20.4 ps late, an offset made inside the
+  model writer (probe H02); the views carry no derate, so the tile's own
+  5% on its paths is seen only in flat timing; the SRAMs' timing views are
+  typical only, so every figure that rests on them is an estimate.
 
 ## Repository
 
