@@ -386,26 +386,26 @@ the faults that the reading found.
 ID    Severity  Failing case                     Fix or reason for none       Test or run               Status
 ====  ========  ===============================  ===========================  ========================  ================
 K23   medium    Repeaters placed evenly along    Each repeater goes to the    sram.wire_length on the   fails (T18,
-                the L route land over macros,    farthest row site within     trees of T22 and T24      60.5 um; T20,
+                the L route land over macros,    farthest row site within     trees of T22 to T25       60.5 um; T20,
                 and legalisation sets the        45 um, or to the first row                             65.2 um),
                 segment: 60.5 um on key macro    beyond a rowless span up to                            passes (T21,
-                2 in T18, where no row lies      58 um.                                                 T22: 56.8 um)
+                2 in T18, where no row lies      58 um.                                                 T25: 56.8 um)
                 over the 54 um of key macro 2
                 and state macro 0.
 K24   medium    The aim holds at SS only. The    None in the flow: hold at    sram.hold at FF,          open (+6.0 ps
                 LVT SRAM stages track the RVT    the SRAM inputs is repaired  sign-off hold of the      at the tree of
-                register tree less well, so at   at FF after the tree and in  release run               T22)
+                register tree less well, so at   at FF after the tree and in  release run               T25)
                 FF five of six SRAM pins of      the ECO, and flat skew is
                 T18 lie 12 to 29 ps after        judged at SS.
                 their FF aim.
-K25   low       Finalists are judged before      The repeaters now stand on   sram.aim on the trees of  passes (T22,
-                legalisation, which moved one    row sites, so legalisation   T22 and T24               -8.4 to +3.6
+K25   low       Finalists are judged before      The repeaters now stand on   sram.aim on the trees of  passes (T25,
+                legalisation, which moved one    row sites, so legalisation   T22 to T25                -8.1 to +3.9
                 of key macro 1's repeaters       moves them little, and the                             ps)
                 18.2 um and its pin 10.2 ps.     flow logs the legalised
                                                  figure beside the judged
                                                  one.
-K26   low       The retap cases measure only     Every logged alternative     retap cases on the trees  passes (T22,
-                the first logged alternative,    that the tree still holds    of T22 and T24; selftest  2 of 2
+K26   low       The retap cases measure only     Every logged alternative     retap cases on the trees  passes (T25,
+                the first logged alternative,    that the tree still holds    of T22 to T25; selftest   2 of 2
                 against which the earliest-      is measured, and each case   with the alternatives     alternatives)
                 register case cannot fail.       must hold against all.       swapped
 K27   low       Section 11.4 said that the       Section 11.4 now says that   reading; sram.slew and    passes
@@ -419,8 +419,12 @@ The trials also showed K14 failing again. With the feeds judged by the SRAM
 pin alone, both state buffers took ``clknet_4_14_0_clk_regs`` in T20 and
 moved ``query_valid[4]_reg`` 20.9 ps later, and state macro 0's buffer on
 ``clknet_4_13_0_clk_regs`` moved ``buffer_enable_reg`` 22.4 ps later in
-T22. Each finalist is now judged also by the largest move of any register
-against the arrivals without that buffer, and passed over beyond 8 ps.
+T22, which in T24 proved to come from the two buffers of key macros 1 and
+3 on one net. The SRAM buffers are now all taken off the tree and put back
+one at a time, and each finalist is judged also by the largest move of any
+register against the arrivals without that buffer and those still to
+come, and passed over beyond 8 ps. On T25 sram.load_shift passes at
+5.9 ps.
 K13 is answered by the flow's SRAM views: sram.slew_limit_held passes on
 every tree from T17 on. The following table gives the cases of
 ``check-review-sram`` that fail on these trees.
@@ -432,5 +436,6 @@ T17 (RVT, even spacing)     sram.aim                                            
 T18 (98c9bda)               sram.wire_length                                    runs/t17_sram_feed_trials.rst
 T20                         sram.wire_length, sram.load_shift                   runs/t17_sram_feed_trials.rst
 T21                         sram.aim, sram.load_shift                           runs/t17_sram_feed_trials.rst
-T22                         sram.load_shift                                     runs/t17_sram_feed_trials.rst
+T22 and T24 (2c16aa4)       sram.load_shift                                     runs/t17_sram_feed_trials.rst
+T25 (681980b)               none; all 15 cases pass                             runs/t17_sram_feed_trials.rst
 ==========================  ==================================================  ==============================

@@ -80,7 +80,26 @@ T20    farthest site clear of the macros, tree     13 of 15 pass      sram.wire_
 T21    farthest site on a row, jumps up to 56 um   13 of 15 pass      sram.aim -17.2 to +17.7 ps (key macros 2
                                                                       and 0), sram.load_shift 20.9 ps; longest
                                                                       segment 56.8 um
+T22    jumps up to 58 um, last 8 um unrepeated,    14 of 15 pass      sram.load_shift 22.4 ps
+       feeds judged by the register move                              (``buffer_enable_reg``); aim -8.4 to
+       against no SRAM buffer on the tree                             +3.6 ps; latest register 736.6 ps
+T24    2c16aa4: register move judged against the   14 of 15 pass      as T22: the same feeds were chosen
+       arrivals without that one buffer
+T25    681980b: every buffer off the tree first,   15 of 15 pass      none: aim -8.1 to +3.9 ps, longest
+       put back one at a time                                         segment 56.8 um, register move 5.9 ps,
+                                                                      registers 653.7 to 719.3 ps
 =====  ==========================================  =================  =======================================
+
+In T22 and T24 the move that the review reads, 22.4 ps on the registers
+behind ``wire10393``, came from the buffers of key macros 1 and 3, both on
+``net10411``. Taken off one at a time with the other in place they moved
+those registers by 4.5 and 1.8 ps, and taken off together by 20.9 ps, so
+judging each buffer with the other present could not see it. T25 judges
+each buffer against the tree without it and without those still to come,
+and takes ``net10407`` and ``net10391`` for key macros 1 and 3. Its tree
+keeps +1.7 ps of setup and +6.0 ps of hold, and the self-test of the
+review cases passed on T22's tree with the retap cases judged against
+every alternative.
 
 In T18 at global route (``flow/route.tcl``, global step, 4 threads) the
 top's registers read 680.3 to 753.6 ps with a mean of 711.0 ps and the SRAM
