@@ -108,7 +108,32 @@ worst setup there was -36.2 ps at ``g_tile[3].u_tile/scan_in[2]``, behind
 the slew of a scan input net (R07's global route read -0.5 ps at another
 tile's scan input), and hold +1.8 ps.
 
-4. Hand-off views on R07's databases (T23)
+4. Routed trials
+================
+
+T22 and T25 were taken on from their trees through global route, detailed
+route and the first ECO pass (``flow/route.tcl`` and ``flow/eco.tcl`` as
+the Makefile runs them, at 8 and 7 threads). The following table gives
+the SRAM clock pins and the top's registers at SS, read with each stage's
+parasitics: the placement estimate at the tree, the global route's at
+global route, and the router's extraction after detailed routing.
+
+==========  ====================================  ===============================  ===================================
+Trial       Top registers, late (ps)              SRAM pins, late (ps)             Note
+==========  ====================================  ===============================  ===================================
+T22 route   641.8 to 732.8, mean 667.0            645.0 to 666.6                   early: registers 557.6 to 643.1,
+                                                                                   SRAMs 565.8 to 584.9
+T25 groute  685.8 to 771.8, mean 722.1            712.8 to 729.2                   no overflow; setup -24.4 ps at
+                                                                                   ``g_tile[2].u_tile/scan_in[3]``
+==========  ====================================  ===============================  ===================================
+
+On T22's routed top the balance's SRAM step read the SRAM clock pins
+themselves, 645.0 to 666.6 ps against a target of 659.5 ps, found none
+more than 15 ps early and added no buffer. On R07's routed top the same
+step had read the first repeaters, 570.0 to 623.8 ps, and delayed four
+SRAMs.
+
+5. Hand-off views on R07's databases (T23)
 ==========================================
 
 The views that the current flow writes were written on R07's routed
@@ -120,7 +145,7 @@ section 8.3. A tile view takes 197 to 218 s a corner to write and a top
 view 279 to 302 s; the read-back takes 71 to 75 s. The commit that
 brought these notes (4e0854a) names this trial T21 in its message.
 
-5. Not run
+6. Not run
 ==========
 
 No trial of this code was routed to the end, no sign-off run was made on
