@@ -294,7 +294,7 @@ $(BUILD)/%/5_3_eco.odb $(BUILD)/%/5_3_eco.spef $(BUILD)/%/5_3_eco.timing.txt: \
 	  TIMING_REPORT=$(@D)/5_3_eco.timing.txt \
 	  $(if $($*_GRT_ADJUSTMENTS),GRT_ADJUSTMENTS="$($*_GRT_ADJUSTMENTS)") \
 	  $(ECO_MARGINS) ECO_CLOCK_BALANCE=$(or $($*_ECO_CLOCK_BALANCE),0) \
-	  TILE_CLOCK_TABLE=$($*_CLOCK_TABLE) THREADS=$(ECO_THREADS) ECO_LOG=$(@D)/5_3_eco.log \
+	  TILE_CLOCK_TABLE=$($*_CLOCK_TABLE) THREADS=$(ECO_THREADS) \
 	  $(OPENROAD) -exit -threads $(ECO_THREADS) -log $(@D)/5_3_eco.log flow/eco.tcl
 
 # A repair pass mends what the pass before left after its rerouting: in run
@@ -311,7 +311,7 @@ define eco_repair_pass
 	  TIMING_REPORT=$(@D)/$(2).timing.txt \
 	  $(if $($*_GRT_ADJUSTMENTS),GRT_ADJUSTMENTS="$($*_GRT_ADJUSTMENTS)") \
 	  ECO_SLEW_MARGIN=10 ECO_SLEW_MARGIN_PS=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_CLOCK_BALANCE=0 \
-	  THREADS=$(ECO_THREADS) ECO_LOG=$(@D)/$(2).log \
+	  THREADS=$(ECO_THREADS) \
 	  $(OPENROAD) -exit -threads $(ECO_THREADS) -log $(@D)/$(2).log flow/eco.tcl
 endef
 

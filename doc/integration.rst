@@ -783,14 +783,19 @@ requirements. The following items stay open as weaknesses of R07:
   registers alone read 80.1 ps (section 7.2). The ECO's SRAM step put three
   buffers ahead of ``clkbuf_sram_0``, which by the step's own estimate left
   that pin 7.0 ps past its target of 659.1 ps (E10). ``check-clock-skew``
-  passes, but with the smallest margin of the flat clock figures.
+  passes, but with the smallest margin of the flat clock figures. The step
+  had taken the first repeater of each key macro's wire for the SRAM pin.
+  The flow on main finds the pin through the repeaters, and no routed top
+  of it has been signed off yet (runs/t17_sram_feed_trials.rst).
 - SRAM slew limit. R07's own check ``check-flat-slew`` judges every SRAM
   input pin against the 227 ps of its library and reads 0 of 1,346 over,
   the worst a key macro's ``wd_in[24]`` at 170.0 ps (57.0 ps of margin).
-  No repair step of the flow sees that limit, because the timer holds it
-  on the SRAMs' outputs only (doc/design_review.rst section 6.5, K13).
-- ``make check-review-sram`` fails on the trees on which it was run
-  (doc/design_review.rst section 6.5).
+  No repair step of R07's flow sees that limit, because the timer holds
+  it on the SRAMs' outputs only (doc/design_review.rst section 6.5, K13).
+  The flow on main reads SRAM views that hold it at every input.
+- ``make check-review-sram`` fails on R07's tree (doc/design_review.rst
+  section 6.5). On the tree of trial T25 of the flow on main all 15 cases
+  pass (section 6.6).
 - Mutant survivors (runs/m01_mutant_survivors.rst). Five stay weaknesses:
   the state buffer's macro-0 enable, three lost resets of lane valid bits,
   and the sums-out gate's stall term, which is proved equal only under the

@@ -292,48 +292,7 @@ global_route -end_incremental -congestion_report_file $::env(OUT)/5_3_eco.conges
 # ----------------------------------------------------------------------------
 
 set drc_report $::env(OUT)/5_3_eco.drc.rpt
-
-# Pins at which the router stopped on DRT-1231, read from the session's log
-proc stopped_pins {log} {
-  set pins {}
-  if {[catch {open $log r} handle]} { return $pins }
-  foreach line [split [read $handle] \n] {
-    if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $handle
-  return [lsort -unique $pins]
-}
-
-# The router can stop on DRT-1231, a pin without an access point, on a net
-# that the pass did not change: trial T22's first pass stopped at the scan
-# enable of u_broadcast.key_data[32]_reg. The wires of every net on that
-# pin's cell are taken off and the routing runs again, three times at most.
-set handled {}
-for {set attempt 1} {[catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]} {incr attempt} {
-  set pins {}
-  if {[info exists ::env(ECO_LOG)]} {
-    foreach pin [stopped_pins $::env(ECO_LOG)] {
-      if {$pin ni $handled} { lappend pins $pin }
-    }
-  }
-  if {$attempt > 3 || [llength $pins] == 0} {
-    error $message
-  }
-  foreach pin $pins {
-    lappend handled $pin
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} { error "the router stopped at $pin, which is not in the design" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: the router stopped at $pin (DRT-1231), the nets of [$inst getName] are routed again"
-  }
-}
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 if {![design_is_routed]} {
   error "the ECO's detailed routing left unrouted nets"
 }

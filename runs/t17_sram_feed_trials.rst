@@ -133,6 +133,23 @@ more than 15 ps early and added no buffer. On R07's routed top the same
 step had read the first repeaters, 570.0 to 623.8 ps, and delayed four
 SRAMs.
 
+T22's first ECO pass then stopped in its detailed routing, 10 minutes into
+the first iteration, on the router's error DRT-1231 at the scan enable of
+``u_broadcast.key_data[32]_reg``:
+
+.. code-block:: text
+
+   Completing 60% with 1193 violations.
+   [ERROR DRT-1231] Pin u_broadcast.key_data\[32\]_reg/SE does not have access point
+
+Run again on the same routed top at the same thread count, it stopped at
+the same pin and the same point. The second run had a recovery in
+``flow/eco.tcl`` (commit 124df56) that read the pins from the pass's log
+and routed the nets of their cells again, but the log did not yet hold the
+line when the router stopped, so the recovery raised the error unchanged.
+It was taken out again. R07's passes never met this error. The ECO has
+no recovery from it.
+
 5. Hand-off views on R07's databases (T23)
 ==========================================
 

@@ -150,6 +150,13 @@ requirements. The following items are open:
   check of them exists. On this machine R07's clean `make signoff` took
   5 h 41 min to the hand-off views, and its sign-off runs and own checks
   ran on for over 50 minutes more.
+- The first ECO pass of trial T22 stopped on the router's DRT-1231 (a pin
+  without an access point, at the scan enable of
+  `u_broadcast.key_data[32]_reg`), and stopped at the same pin when run
+  again at the same thread count. A recovery that took the pin's name from
+  the pass's log did not find the line there when the router stopped, and
+  was taken out again. The ECO passes have no recovery from DRT-1231, so a
+  release run can stop there (runs/t17_sram_feed_trials.rst).
 - Flat clock skew of release 1.0 passes with 7.0 ps of margin at SS late,
   where the specification aims at 85 ps (section 10.4): key macro 0's
   clock pin is the latest sink at 775.9 ps. The cause is fixed on main and
