@@ -128,7 +128,10 @@ T22   match_engine  tree       +1.3      0         +5.3      \-        \-     62
 T22   match_engine  groute     -17.6     -24.2     +6.0      0         \-     n/a          scratch  t17_sram_feed_trials
 T23   both          views      \-        \-        \-        \-        \-     \-           b353489  t17_sram_feed_trials
 T24   match_engine  tree       +1.3      0         +5.3      \-        \-     62,827       2c16aa4  t17_sram_feed_trials
+T22   match_engine  route      -28.7     -137.9    -4.2      \-        0      n/a          scratch  t17_sram_feed_trials
 T25   match_engine  tree       +1.7      0         +6.0      \-        \-     n/a          681980b  t17_sram_feed_trials
+T25   match_engine  groute     -24.4     -57.0     +6.1      0         \-     n/a          681980b  t17_sram_feed_trials
+T25   match_engine  route      -32.8     -89.8     -4.8      \-        0      n/a          681980b  t17_sram_feed_trials
 R07   both          make       \-        \-        \-        \-        \-     \-           7190019  r07_clean_signoff
 S22   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        7190019  r07_clean_signoff
 E10   match_engine  clear      +12.0     0         +3.0      \-        0      n/a          7190019  r07_clean_signoff

@@ -111,9 +111,10 @@ tile's scan input), and hold +1.8 ps.
 4. Routed trials
 ================
 
-T22 and T25 were taken on from their trees through global route, detailed
-route and the first ECO pass (``flow/route.tcl`` and ``flow/eco.tcl`` as
-the Makefile runs them, at 8 and 7 threads). The following table gives
+T22 and T25 were taken on from their trees through global route and
+detailed route into the first ECO pass, which stopped (below), with
+``flow/route.tcl`` and ``flow/eco.tcl`` as the Makefile runs them, at 8
+and 7 threads. The following table gives
 the SRAM clock pins and the top's registers at SS, read with each stage's
 parasitics: the placement estimate at the tree, the global route's at
 global route, and the router's extraction after detailed routing.
@@ -125,11 +126,15 @@ T22 route   641.8 to 732.8, mean 667.0            645.0 to 666.6                
                                                                                    SRAMs 565.8 to 584.9
 T25 groute  685.8 to 771.8, mean 722.1            712.8 to 729.2                   no overflow; setup -24.4 ps at
                                                                                    ``g_tile[2].u_tile/scan_in[3]``
+T25 route   648.3 to 726.2, mean 673.3            657.3 to 674.8                   early: registers 563.4 to 637.1,
+                                                                                   SRAMs 576.5 to 593.7
+R07 route   643.0 to 728.9, mean 667.4            639.4 to 683.0                   before the balance, for comparison
 ==========  ====================================  ===============================  ===================================
 
-On T22's routed top the balance's SRAM step read the SRAM clock pins
-themselves, 645.0 to 666.6 ps against a target of 659.5 ps, found none
-more than 15 ps early and added no buffer. On R07's routed top the same
+On the routed tops of T22 and T25 the balance's SRAM step read the SRAM
+clock pins themselves, 645.0 to 666.6 ps against a target of 659.5 ps and
+657.3 to 674.8 ps against 664.6 ps, found none more than 15 ps early and
+added no buffer. On R07's routed top the same
 step had read the first repeaters, 570.0 to 623.8 ps, and delayed four
 SRAMs.
 
@@ -147,8 +152,12 @@ the same pin and the same point. The second run had a recovery in
 ``flow/eco.tcl`` (commit 124df56) that read the pins from the pass's log
 and routed the nets of their cells again, but the log did not yet hold the
 line when the router stopped, so the recovery raised the error unchanged.
-It was taken out again. R07's passes never met this error. The ECO has
-no recovery from it.
+It was taken out again. T25's first ECO pass, which changed 97 cells and
+routed 171 nets again (R07's changed 774 and 1,567), stopped on the same
+error at the same pin at the same point of its detailed routing. R07's
+passes never met this error, and its cause was not found: the flop and its
+neighbours stand where they stood on R07's routed top. The ECO has no
+recovery from it, so the release run would stop in ``5_3_eco``.
 
 5. Hand-off views on R07's databases (T23)
 ==========================================
@@ -165,6 +174,9 @@ brought these notes (4e0854a) names this trial T21 in its message.
 6. Not run
 ==========
 
-No trial of this code was routed to the end, no sign-off run was made on
-it, and no flat check ran on it. The release run is the full
-``make signoff`` of the release commit.
+No trial of this code got past the first ECO pass, so no flat check and
+no sign-off run was made on it, and flat skew with the SRAM pins counted
+is not known for it. The figures above read the top's registers and the
+SRAM pins at the top alone, not the tiles' flops. The release run is the
+full ``make signoff`` of the release commit, and it needs the ECO's
+detailed routing to pass DRT-1231 first.

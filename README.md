@@ -144,19 +144,22 @@ another run. S22 to S27 gave the same figures, apart from the power of S25 (sect
 Release 1.0 meets every sign-off check and every target of the
 requirements. The following items are open:
 
-- Release 1.1 has not been built. The commits after 160ca4d have run
-  through the tree stage and global route on R07's placed top only
-  (runs/t17_sram_feed_trials.rst); no routed top, sign-off run or flat
-  check of them exists. On this machine R07's clean `make signoff` took
-  5 h 41 min to the hand-off views, and its sign-off runs and own checks
-  ran on for over 50 minutes more.
-- The first ECO pass of trial T22 stopped on the router's DRT-1231 (a pin
-  without an access point, at the scan enable of
-  `u_broadcast.key_data[32]_reg`), and stopped at the same pin when run
-  again at the same thread count. A recovery that took the pin's name from
-  the pass's log did not find the line there when the router stopped, and
-  was taken out again. The ECO passes have no recovery from DRT-1231, so a
-  release run can stop there (runs/t17_sram_feed_trials.rst).
+- Release 1.1 has not been built. The commits after 160ca4d have run from
+  R07's placed top through the tree stage, global route and detailed route
+  (trials T22 and T25, runs/t17_sram_feed_trials.rst). On T25's routed
+  top the SRAM clock pins lie at 657.3 to 674.8 ps among registers at
+  648.3 to 726.2 ps, and the balance added no SRAM delay. No ECO pass
+  finished, so no flat check or sign-off run of these commits exists. On
+  this machine R07's clean `make signoff` took 5 h 41 min to the hand-off
+  views, and its sign-off runs and own checks ran on for over 50 minutes
+  more.
+- The first ECO pass of trials T22 and T25 stopped on the router's
+  DRT-1231 (a pin without an access point, at the scan enable of
+  `u_broadcast.key_data[32]_reg`), T22's twice at the same thread count.
+  R07's passes never met it, and its cause was not found. A recovery that
+  took the pin's name from the pass's log did not find the line there when
+  the router stopped, and was taken out again. Until the cause is fixed, a
+  release run of these commits stops in `5_3_eco`.
 - Flat clock skew of release 1.0 passes with 7.0 ps of margin at SS late,
   where the specification aims at 85 ps (section 10.4): key macro 0's
   clock pin is the latest sink at 775.9 ps. The cause is fixed on main and
