@@ -159,6 +159,17 @@ passes never met this error, and its cause was not found: the flop and its
 neighbours stand where they stood on R07's routed top. The ECO has no
 recovery from it, so the release run would stop in ``5_3_eco``.
 
+A probe then ran T25's first ECO pass again up to its detailed routing and
+wrote the database there (at 8 threads). Near the flop no cell was added
+or moved, and its scan-enable net ``net10235`` kept its wire. With that
+net's wire taken off and its guides kept, a new session's detailed routing
+passed the point where the pass had stopped and finished its first
+iteration (1,187 markers) with no DRT-1231. The session was stopped in its
+second iteration, so whether that routing ends clean is not known. Taking
+off the wires of the nets at the failing pins and routing again, from the
+database written before detailed routing, is the recovery that this
+suggests, and it is not part of the flow yet.
+
 5. Hand-off views on R07's databases (T23)
 ==========================================
 

@@ -158,7 +158,9 @@ requirements. The following items are open:
   `u_broadcast.key_data[32]_reg`), T22's twice at the same thread count.
   R07's passes never met it, and its cause was not found. A recovery that
   took the pin's name from the pass's log did not find the line there when
-  the router stopped, and was taken out again. Until the cause is fixed, a
+  the router stopped, and was taken out again. With the wire of that pin's
+  net taken off before detailed routing, a probe on T25 passed the point
+  and finished the router's first iteration. Until the flow does so, a
   release run of these commits stops in `5_3_eco`.
 - Flat clock skew of release 1.0 passes with 7.0 ps of margin at SS late,
   where the specification aims at 85 ps (section 10.4): key macro 0's
