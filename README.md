@@ -237,9 +237,10 @@ synthesized netlist; and the reset X check and the tile's scan shift check
 with their self-tests; the tests of the hand-off scripts on small inputs
 (`ci-handoff-tools`); and the self-test of the router marker report's
 reader on good and bad reports (`ci-drc-markers`). A fresh clone with an
-empty HOME passed it at commit 0bf7d57 in 12 minutes alone on the
-machine (16 minutes at 2562ee9 beside a `make signoff`, 14.5 minutes at
-7190019 beside a full run).
+empty HOME passed it at commit 82e087c in 10 minutes beside a routing
+trial (12 minutes at 2c16aa4 beside tree-stage trials, 12 minutes at
+0bf7d57 alone on the
+machine).
 
 The full run, from a clean checkout:
 
