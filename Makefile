@@ -279,23 +279,33 @@ $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.timing.txt: $(BUILD)/%/5_1_grt.odb $(c
 # 5_3 ECO on the routed database (the top)
 # ----------------------------------------------------------------------------
 
-# The ECO passes of runs E01 to E03 ran at 8 threads
-ECO_THREADS ?= 8
+# The ECO passes ran at 8 threads up to run R07. Their detailed routing
+# takes most of the top's run (2 h 48 min of R07's 5 h 41 min), and nothing
+# else runs beside them, so they get 12 threads: about 27 GB at the router's
+# peak, from R07's 18.8 GB at 8.
+ECO_THREADS ?= 12
+
+# An ECO pass is flow/eco.tcl run by flow/eco_pass.sh, which routes the
+# pass again in a new session (flow/eco_retry.tcl) from the database that
+# eco.tcl writes before its detailed routing, when the router stops on
+# DRT-1231 (a pin without an access point) at a net that the pass did not
+# change, as the first pass of trials T22 and T25 did.
+ECO_SCRIPTS := flow/eco.tcl flow/eco_session.tcl flow/eco_route.tcl flow/eco_retry.tcl flow/eco_pass.sh
 
 # Reads the router's extraction, balances the compute clock, repairs slew,
 # setup and hold in the functional mode, legalises only new and resized
 # cells, reroutes only the nets whose pins changed or moved, and extracts
 # again.
 $(BUILD)/%/5_3_eco.odb $(BUILD)/%/5_3_eco.spef $(BUILD)/%/5_3_eco.timing.txt: \
-    $(BUILD)/%/5_route.odb $(call src,flow/eco.tcl flow/eco_clock.tcl flow/clock_table.tcl) \
+    $(BUILD)/%/5_route.odb $(call src,$(ECO_SCRIPTS) flow/eco_clock.tcl flow/clock_table.tcl) \
     $$($$*_CLOCK_TABLE) $$(call src,constraints/$$*.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
 	$(call level_env,$*) IN_DB=$< IN_SPEF=$(@D)/5_route.spef \
 	  OUT_DB=$(@D)/5_3_eco.odb OUT_SPEF=$(@D)/5_3_eco.spef \
 	  TIMING_REPORT=$(@D)/5_3_eco.timing.txt \
 	  $(if $($*_GRT_ADJUSTMENTS),GRT_ADJUSTMENTS="$($*_GRT_ADJUSTMENTS)") \
 	  $(ECO_MARGINS) ECO_CLOCK_BALANCE=$(or $($*_ECO_CLOCK_BALANCE),0) \
-	  TILE_CLOCK_TABLE=$($*_CLOCK_TABLE) THREADS=$(ECO_THREADS) \
-	  $(OPENROAD) -exit -threads $(ECO_THREADS) -log $(@D)/5_3_eco.log flow/eco.tcl
+	  TILE_CLOCK_TABLE=$($*_CLOCK_TABLE) THREADS=$(ECO_THREADS) OPENROAD=$(OPENROAD) \
+	  sh flow/eco_pass.sh $(@D)/5_3_eco.log
 
 # A repair pass mends what the pass before left after its rerouting: in run
 # E01 one pin 4.5 ps over the slew limit and one scan input 0.8 ps short of
@@ -311,12 +321,12 @@ define eco_repair_pass
 	  TIMING_REPORT=$(@D)/$(2).timing.txt \
 	  $(if $($*_GRT_ADJUSTMENTS),GRT_ADJUSTMENTS="$($*_GRT_ADJUSTMENTS)") \
 	  ECO_SLEW_MARGIN=10 ECO_SLEW_MARGIN_PS=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_CLOCK_BALANCE=0 \
-	  THREADS=$(ECO_THREADS) \
-	  $(OPENROAD) -exit -threads $(ECO_THREADS) -log $(@D)/$(2).log flow/eco.tcl
+	  THREADS=$(ECO_THREADS) OPENROAD=$(OPENROAD) \
+	  sh flow/eco_pass.sh $(@D)/$(2).log
 endef
 
 $(BUILD)/%/5_4_eco.odb $(BUILD)/%/5_4_eco.spef $(BUILD)/%/5_4_eco.timing.txt: \
-    $(BUILD)/%/5_3_eco.odb $(call src,flow/eco.tcl) \
+    $(BUILD)/%/5_3_eco.odb $(call src,$(ECO_SCRIPTS)) \
     $$(call src,constraints/$$*.func.sdc) $$($$*_MACRO_LIBS_SS) $$($$*_MACRO_LIBS_FF)
 	$(call eco_repair_pass,5_3_eco,5_4_eco)
 

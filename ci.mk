@@ -5,7 +5,7 @@
 SIGNOFF ?= signoff
 PYTEST  ?= /usr/bin/python3 -m pytest
 
-.PHONY: ci ci-model ci-signoff-top ci-signoff-tile ci-early-tile ci-early-top \
+.PHONY: ci ci-eco-pass ci-model ci-signoff-top ci-signoff-tile ci-early-tile ci-early-top \
   ci-floorplan ci-reset-x ci-scan-shift ci-handoff-tools ci-drc-markers
 
 # The signoff runs and the tile flow are independent, so make -j runs them
@@ -14,7 +14,7 @@ ci:
 	$(MAKE) --no-print-directory -j 3 -O ci-signoff-top ci-signoff-tile ci-flow-all
 	@echo "ci: every check passed"
 
-ci-flow-all: ci-model ci-handoff-tools ci-drc-markers check-make-stamps ci-reset-x ci-flow ci-flow-selftest ci-floorplan ci-scan-shift \
+ci-flow-all: ci-model ci-handoff-tools ci-drc-markers ci-eco-pass check-make-stamps ci-reset-x ci-flow ci-flow-selftest ci-floorplan ci-scan-shift \
   ci-early-tile ci-early-top
 
 ci-model:
@@ -24,6 +24,10 @@ ci-model:
 # read-back's parsing, on small inputs of their own
 ci-handoff-tools:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTEST) -q -p no:cacheprovider flow/test_handoff_tools.py
+
+# The ECO pass's retry after DRT-1231, against a stand-in for OpenROAD
+ci-eco-pass:
+	sh flow/test_eco_pass.sh
 
 # The router's marker report as the marker-clearing step reads it, on
 # reports of its own that it must read and refuse (tests/cases/drc_markers)

@@ -190,6 +190,10 @@ signoff-runs:
 # beside the rest. Each check's verdict is printed in the list's order.
 OWN_CHECKS_FLAT := check-flat-timing check-clock-skew check-own-selftest
 
+# The scan shift check and its self-test simulate the netlists (about 50
+# minutes together in run R07), so they run beside the rest too.
+OWN_CHECKS_SCAN := check-scan-shift check-scan-shift-selftest
+
 own_check_loop = for check in $(1); do \
 	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own.$$check.log 2>&1; then \
 	    echo "PASS  $$check"; \
@@ -199,14 +203,17 @@ own_check_loop = for check in $(1); do \
 	done
 
 own-checks:
-	@rm -f $(BUILD)/own.flat.out $(BUILD)/own.rest.out
+	@rm -f $(BUILD)/own.flat.out $(BUILD)/own.scan.out $(BUILD)/own.rest.out
 	@{ $(call own_check_loop,$(OWN_CHECKS_FLAT)); } > $(BUILD)/own.flat.out & \
 	flat=$$!; \
-	{ $(call own_check_loop,$(filter-out $(OWN_CHECKS_FLAT),$(OWN_CHECKS))); } > $(BUILD)/own.rest.out; \
+	{ $(call own_check_loop,$(OWN_CHECKS_SCAN)); } > $(BUILD)/own.scan.out & \
+	scan=$$!; \
+	{ $(call own_check_loop,$(filter-out $(OWN_CHECKS_FLAT) $(OWN_CHECKS_SCAN),$(OWN_CHECKS))); } > $(BUILD)/own.rest.out; \
 	wait $$flat; \
+	wait $$scan; \
 	status=0; \
 	for check in $(OWN_CHECKS); do \
-	  line=$$(grep -h -E "^(PASS|FAIL)  $$check( |$$)" $(BUILD)/own.flat.out $(BUILD)/own.rest.out); \
+	  line=$$(grep -h -E "^(PASS|FAIL)  $$check( |$$)" $(BUILD)/own.flat.out $(BUILD)/own.scan.out $(BUILD)/own.rest.out); \
 	  if [ -z "$$line" ]; then line="FAIL  $$check (no verdict)"; fi; \
 	  echo "$$line"; \
 	  case "$$line" in PASS*) ;; *) status=1 ;; esac; \
@@ -218,6 +225,8 @@ own-checks:
 # the rest. The tile's sign-off run starts once the tile and its views are
 # built and runs beside the top's build; the top's runs beside the own
 # checks. Neither has make prerequisites, so nothing is built twice at once.
+# The views, a session a corner, are made three at a time once the level's
+# final database stands (about 5 GB each at the top).
 # The top's run reads the tile's run under build/signoff (its verdict on the
 # same GDS, and its power), and a run empties its folder when it starts, so
 # the top's run starts only once the tile's has ended. When no stage needs
@@ -228,10 +237,12 @@ signoff:
 	  echo "signoff: the sign-off configurations read build/, so BUILD must be build"; \
 	  exit 1; fi
 	@status=0; \
-	$(MAKE) --no-print-directory -k final-tile tile-views || status=1; \
+	$(MAKE) --no-print-directory -k final-tile || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 tile-views || status=1; \
 	$(MAKE) --no-print-directory signoff-run-match_tile > $(BUILD)/signoff-run.match_tile.out 2>&1 & \
 	tile_run=$$!; \
-	$(MAKE) --no-print-directory -k final-top handoff || status=1; \
+	$(MAKE) --no-print-directory -k final-top || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 handoff || status=1; \
 	wait $$tile_run || status=1; \
 	$(MAKE) --no-print-directory signoff-run-match_engine > $(BUILD)/signoff-run.match_engine.out 2>&1 & \
 	top_run=$$!; \

@@ -11,43 +11,14 @@
 # margins ECO_SLEW_MARGIN (percent, for repair_design), ECO_SLEW_MARGIN_PS
 # (for the slew rounds), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), besides
 # the level settings that route.tcl reads.
+#
+# The pass writes its database as it stands before detailed routing
+# (OUT_DB with .before_drt.odb, and .before_drt.txt with its counts), so
+# that flow/eco_pass.sh can route it again in a session of its own
+# (flow/eco_retry.tcl) when the router stops on DRT-1231.
 
-set_thread_count $::env(THREADS)
-
-# ----------------------------------------------------------------------------
-# Design, corners, constraints and parasitics
-# ----------------------------------------------------------------------------
-
-read_db $::env(IN_DB)
-
-define_corners ss ff
-foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS_SS)] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS_FF)] {
-  read_liberty -corner ff $lib
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-source $::env(PLATFORM)/setRC.tcl
-
-# Clock nets that the balance changes are estimated as routed on M5, as the
-# tree step estimates them, not at the platform's 51 ohm/um (the top's
-# registers came out 21 ps earlier than estimated that way in run E03)
-set_wire_rc -clock -layer M5
-
-set max_layer $::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-if {[info exists ::env(GRT_ADJUSTMENTS)]} {
-  foreach {layers value} $::env(GRT_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layers $value
-  }
-} else {
-  set_global_routing_layer_adjustment M2-$max_layer 0.25
-}
-set_dont_use $::env(DONT_USE_CELLS)
-
+set eco_db $::env(IN_DB)
+source [file join [file dirname [info script]] eco_session.tcl]
 # The router's extraction times the design. Nets that the ECO changes are
 # estimated from the incremental global route until they are extracted
 # again at the end: the estimate is made once for all nets, so that the
@@ -57,17 +28,6 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_spef $::env(IN_SPEF)
 
-proc eco_summary {title} {
-  puts "eco: $title"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -max -digits 1
-  report_tns -min -digits 1
-  puts "eco: failing setup endpoints [sta::endpoint_violation_count max]"
-  puts "eco: failing hold endpoints  [sta::endpoint_violation_count min]"
-  puts "eco: max slew violations     [sta::max_slew_violation_count]"
-  puts "eco: max cap violations      [sta::max_capacitance_violation_count]"
-}
 
 eco_summary "routed database"
 
@@ -287,53 +247,16 @@ puts "eco: $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(OUT)/5_3_eco.congestion.rpt
 
-# ----------------------------------------------------------------------------
-# Detailed routing of the changed nets
-# ----------------------------------------------------------------------------
-
-set drc_report $::env(OUT)/5_3_eco.drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
-if {![design_is_routed]} {
-  error "the ECO's detailed routing left unrouted nets"
-}
-global_connect
-write_db $::env(OUT_DB)
-
-set markers 0
-if {[file exists $drc_report]} {
-  set fh [open $drc_report r]
-  foreach line [split [read $fh] \n] {
-    if {[string match "violation type:*" [string trim $line]]} { incr markers }
-  }
-  close $fh
-}
-puts "eco: detailed routing left $markers markers"
 
 # ----------------------------------------------------------------------------
-# Extraction and timing
+# The database before detailed routing, for a retry in a new session
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $::env(OUT_SPEF)
-read_spef $::env(OUT_SPEF)
-eco_summary "extracted after the ECO"
-
-set fh [open $::env(TIMING_REPORT) w]
-puts $fh "design            $::env(DESIGN)"
-puts $fh "cells_changed     $changed_cells"
-puts $fh "nets_rerouted     $rerouted"
-puts $fh "router_markers    $markers"
-puts $fh "slew_violations   [sta::max_slew_violation_count]"
-puts $fh "setup_failing     [sta::endpoint_violation_count max]"
-puts $fh "hold_failing      [sta::endpoint_violation_count min]"
+set before [file rootname $::env(OUT_DB)].before_drt
+write_db $before.odb
+set fh [open $before.txt w]
+puts $fh "changed_cells $changed_cells"
+puts $fh "rerouted $rerouted"
 close $fh
-report_worst_slack -max -digits 1 >> $::env(TIMING_REPORT)
-report_worst_slack -min -digits 1 >> $::env(TIMING_REPORT)
-report_tns -max -digits 1 >> $::env(TIMING_REPORT)
-report_tns -min -digits 1 >> $::env(TIMING_REPORT)
-report_checks -scenes ss -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -format end >> $::env(TIMING_REPORT)
-report_checks -scenes ff -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-  -format end >> $::env(TIMING_REPORT)
-report_check_types -max_slew -max_capacitance -violators >> $::env(TIMING_REPORT)
+
+source [file join [file dirname [info script]] eco_route.tcl]

@@ -271,7 +271,7 @@ link to a cache folder.
 Results repeat exactly at fixed thread counts (R01's tile is bit-identical
 to S02's), so the Makefile pins them to those of the signed-off runs:
 `THREADS=8` for the stages, `ROUTE_THREADS=10` for detailed routing and
-`ECO_THREADS=8` for the ECO passes.
+`ECO_THREADS=12` for the ECO passes (8 up to run R07).
 
 Other targets: `make final-tile`, `make tile-views`, `make place-top`,
 `make route-top`, `make eco-top`, `make final-top`, `make handoff`,
