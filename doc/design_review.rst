@@ -438,4 +438,42 @@ T20                         sram.wire_length, sram.load_shift                   
 T21                         sram.aim, sram.load_shift                           runs/t17_sram_feed_trials.rst
 T22 and T24 (2c16aa4)       sram.load_shift                                     runs/t17_sram_feed_trials.rst
 T25 (681980b)               none; all 15 cases pass                             runs/t17_sram_feed_trials.rst
+R08 (27228a7, its own       sram.aim (-18.5 ps at state macro 0),               runs/r08_clean_run.rst
+placement)                  sram.load_shift (13.1 ps); 13 pass
+F1 (K28's fix on R08's      none; all 15 cases pass; the self-test catches      runs/r08_clean_run.rst
+placed top)                 every bad input
+F1 on R07's placed top      retap.latest_register, retap.late_spread (an        runs/r08_clean_run.rst
+                            alternative 0.6 ps better); 13 pass
 ==========================  ==================================================  ==============================
+
+6.7 SRAM feeds on the release run's own placement
+-------------------------------------------------
+
+Run R08 built the top from an empty folder at commit 27228a7. Its placement
+differs from R07's, since the tile's views changed, and
+``check-review-sram`` on its tree failed two cases that the trials on
+R07's placement had passed. The fault was found by that check, not by a
+reviewer.
+
+====  ========  ===============================  ===========================  ========================  ================
+ID    Severity  Failing case                     Fix or reason for none       Test or run               Status
+====  ========  ===============================  ===========================  ========================  ================
+K28   medium    Each feed was bounded at 8 ps    Each feed is bounded by the  sram.load_shift and       passes on R08's
+                against the arrivals with the    move that it and the feeds   sram.aim on R08's placed  placed top (F1:
+                feeds before it in place, so     before it make from the      top (F1) and on R07's     5.1 ps, -8.1 to
+                the six together moved           arrivals with no SRAM        (F1 on T25's placement)   +8.8 ps) and on
+                ``buffer_write_data[5]_reg``     buffer, as the case                                    R07's (10.0 ps,
+                13.1 ps on R08's tree; and       measures, and each finalist                            -4.1 to +3.6
+                state macro 0's best feeds       is tried with BUFx12 and                               ps)
+                stood 18 ps before and 19 ps     BUFx4 (half the input
+                after its aim.                   capacitance, later).
+====  ========  ===============================  ===========================  ========================  ================
+
+With the fix on R07's placed top, two retap cases fail: moving chain
+``max_length10401`` one level up, to ``clknet_3_7_0_clk_regs``, where key
+macros 0 and 2 now take their SRAM buffers, would make the latest register
+0.6 ps earlier and the late spread 0.6 ps narrower. The retap chooses each
+chain's feed before the SRAM buffers load the tree, by its latest leaf
+against the register mean, and does not judge it again. This stays open as
+a weakness of the flow; on R08's placement, which a clean run of main
+builds again, every retap case passes.

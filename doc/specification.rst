@@ -748,11 +748,14 @@ SRAM. The SRAM inputs carry the top's tightest hold margins, and their
 read paths have over 300 ps to spare, so the aim lies a little early. The
 nets are ranked by an estimate of the three nets that a move changes, and
 the best five and the first feed are judged again with the whole
-estimate, with the wire repeated as below. The buffers are first all taken
-off the tree and put back one at a time, and a feed whose buffer moves any
-register's late arrival by more than 8 ps, against the arrivals without it
-and the buffers still to come, is taken only if no finalist stays within
-that bound, because the design review bounds that move at 10 ps.
+estimate, with the wire repeated as below, each with the SRAM buffer at
+two sizes (``BUFx12_ASAP7_75t_L`` and ``BUFx4_ASAP7_75t_L``, which has
+half the input capacitance and comes later). The buffers are first all
+taken off the tree and put back one at a time, and a feed that, with the
+feeds chosen before it, moves any register's late arrival by more than
+8 ps from its arrival with no SRAM buffer on the tree is taken only if no
+finalist stays within that bound, because the design review bounds the
+move of all six together at 10 ps (review K28).
 
 Each SRAM clock wire is repeated by the flow itself, not by the tree's
 repair, which is not run again after the feeds are chosen. Along an L route
@@ -763,9 +766,9 @@ a row at the height of the key macros), it goes to the first row beyond,
 up to 58 um. The 45 um leave 15 um of the trees' 60 um spacing for
 legalisation. The key macros' clock pins sit at their far corners, up to
 113 um from the nearest tree net that is early enough, which takes two or
-three stages more than a register's leaf. The SRAM buffers are therefore
-``BUFx12_ASAP7_75t_L`` and the repeaters ``BUFx16f_ASAP7_75t_L``, so that
-even the farthest key macro comes within its aim at SS. The LVT stages
+three stages more than a register's leaf. The SRAM buffers and repeaters
+are therefore LVT (repeaters ``BUFx16f_ASAP7_75t_L``), so that even the
+farthest key macro comes within its aim at SS. The LVT stages
 track the RVT register tree less well across corners, so at FF the SRAM
 clock pins come after the register mean (design review K24).
 

@@ -544,6 +544,12 @@ proc sram_chain {driver} {
 set sram_spacing 45.0
 set sram_jump 58.0
 set sram_buffer_master BUFx12_ASAP7_75t_L
+# Each finalist feed is tried with the SRAM buffer at both sizes. The
+# smaller has half the input capacitance (0.53 against 1.16 fF), so it
+# moves the registers on its feed less, and comes later: on run R08's tree
+# the best feed of state macro 0 with BUFx12 stood 18 ps before the aim
+# and the next 19 ps after it, both beyond check-review-sram's 15 ps.
+set sram_buffer_masters [list $sram_buffer_master BUFx4_ASAP7_75t_L]
 set sram_repeater BUFx16f_ASAP7_75t_L
 
 proc strip_sram_wire {driver} {
@@ -731,7 +737,7 @@ proc register_shift {registers unloaded} {
 }
 
 proc choose_sram_feeds {} {
-  global block sram_lead sram_reach sram_finalists sram_shift
+  global block sram_lead sram_reach sram_finalists sram_shift sram_buffer_masters
   set dbu [$block getDbUnitsPerMicron]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -769,6 +775,19 @@ proc choose_sram_feeds {} {
     $input disconnect
   }
 
+  # Register arrivals with no SRAM buffer on the tree. Each feed is judged
+  # by how far it and the feeds chosen before it move a register from
+  # these, as check-review-sram's sram.load_shift measures. Judged against
+  # the arrivals with the feeds before it in place, each feed of run R08's
+  # tree kept within sram_shift, and the six together moved
+  # buffer_write_data[5]_reg by 13.1 ps (state macro 0's feed alone 8.0 ps,
+  # key macros 0 and 2 on the net above it 2.5 ps each).
+  estimate_parasitics -placement
+  set unloaded [dict create]
+  foreach pin $registers {
+    dict set unloaded $pin [get_property $pin arrival_max_rise]
+  }
+
   set left {}
   set sram_pins {}
   foreach name [lsort -dictionary $drivers] {
@@ -780,14 +799,10 @@ proc choose_sram_feeds {} {
     set original [dict get $feeds $name]
     set original_place [$driver getLocation]
 
-    # Register arrivals without this buffer and those still to come. A feed
-    # whose new load moves a register by more than sram_shift from these is
-    # passed over (design review K14).
-    estimate_parasitics -placement
-    set unloaded [dict create]
-    foreach pin $registers {
-      dict set unloaded $pin [get_property $pin arrival_max_rise]
-    }
+    # A feed that, with the feeds chosen before it, moves a register by more
+    # than sram_shift from its arrival without SRAM buffers is passed over
+    # (design review K14).
+    $driver swapMaster [[ord::get_db] findMaster [lindex $sram_buffer_masters 0]]
     [$driver findITerm A] connect $original
     estimate_parasitics -placement
     set before [get_property $sram_pin arrival_max_rise]
@@ -826,29 +841,34 @@ proc choose_sram_feeds {} {
     set best ""
     foreach trial $finalists {
       set net [lindex $trial 1]
-      if {$net eq $original} {
-        [$driver findITerm A] disconnect
-        [$driver findITerm A] connect $original
-        $driver setLocation {*}$original_place
-      } else {
+      foreach master_name $sram_buffer_masters {
         strip_sram_wire $driver
-        feed_sram $driver $net $sram_location
-      }
-      set count [repeat_sram_wire $driver]
-      estimate_parasitics -placement
-      set late [get_property $sram_pin arrival_max_rise]
-      set shift [register_shift $registers $unloaded]
-      puts [format "SRAM feeds: %s from %s, %.1f ps with %d repeaters, registers moved up to %.1f ps (one-net estimate %s)" \
-        [get_full_name $sram_pin] [$net getName] $late $count $shift [lindex $trial 2]]
-      set fits [expr {$shift <= $sram_shift}]
-      if {$best eq "" || ($fits && !$best_fits)
-          || ($fits == $best_fits && abs($late - $target) < abs($best_late - $target))} {
-        set best $net
-        set best_late $late
-        set best_fits $fits
+        $driver swapMaster [[ord::get_db] findMaster $master_name]
+        if {$net eq $original} {
+          [$driver findITerm A] disconnect
+          [$driver findITerm A] connect $original
+          $driver setLocation {*}$original_place
+        } else {
+          feed_sram $driver $net $sram_location
+        }
+        set count [repeat_sram_wire $driver]
+        estimate_parasitics -placement
+        set late [get_property $sram_pin arrival_max_rise]
+        set shift [register_shift $registers $unloaded]
+        puts [format "SRAM feeds: %s from %s by %s, %.1f ps with %d repeaters, registers moved up to %.1f ps (one-net estimate %s)" \
+          [get_full_name $sram_pin] [$net getName] $master_name $late $count $shift [lindex $trial 2]]
+        set fits [expr {$shift <= $sram_shift}]
+        if {$best eq "" || ($fits && !$best_fits)
+            || ($fits == $best_fits && abs($late - $target) < abs($best_late - $target))} {
+          set best $net
+          set best_master $master_name
+          set best_late $late
+          set best_fits $fits
+        }
       }
     }
     strip_sram_wire $driver
+    $driver swapMaster [[ord::get_db] findMaster $best_master]
     if {$best eq $original} {
       [$driver findITerm A] disconnect
       [$driver findITerm A] connect $original
@@ -858,8 +878,8 @@ proc choose_sram_feeds {} {
     }
     repeat_sram_wire $driver
     estimate_parasitics -placement
-    puts [format "SRAM feeds: %s from %s of %d nets tried, %.1f ps, was %.1f ps from %s" \
-      [get_full_name $sram_pin] [$best getName] [llength $trials] $best_late \
+    puts [format "SRAM feeds: %s from %s by %s of %d nets tried, %.1f ps, was %.1f ps from %s" \
+      [get_full_name $sram_pin] [$best getName] $best_master [llength $trials] $best_late \
       $before [$original getName]]
     if {$best ne $original} { lappend left [$original getName] }
   }

@@ -132,6 +132,7 @@ T22   match_engine  route      -28.7     -137.9    -4.2      \-        0      n/
 T25   match_engine  tree       +1.7      0         +6.0      \-        \-     n/a          681980b  t17_sram_feed_trials
 T25   match_engine  groute     -24.4     -57.0     +6.1      0         \-     n/a          681980b  t17_sram_feed_trials
 T25   match_engine  route      -32.8     -89.8     -4.8      \-        0      n/a          681980b  t17_sram_feed_trials
+T26   match_engine  eco        -2.3      -2.3      +0.9      \-        0      n/a          27228a7  t26_eco_retry
 R07   both          make       \-        \-        \-        \-        \-     \-           7190019  r07_clean_signoff
 S22   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        7190019  r07_clean_signoff
 E10   match_engine  clear      +12.0     0         +3.0      \-        0      n/a          7190019  r07_clean_signoff
@@ -142,6 +143,11 @@ S26   match_tile    release    +18.5     \-        +1.3      \-        pass   3,
 S27   match_engine  release    +12.0     \-        +5.4      \-        pass   n/a          7190019  r07_clean_signoff
 S28   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        131abaf  r07_clean_signoff
 S29   match_engine  sign-off   +12.0     \-        +5.4      \-        pass   n/a          131abaf  r07_clean_signoff
+R08   both          make       \-        \-        \-        \-        \-     \-           27228a7  r08_clean_run
+R08   match_engine  tree       +0.4      0         +5.8      \-        \-     n/a          27228a7  r08_clean_run
+R08   match_engine  groute     -52.2     -243.0    +6.0      0         \-     n/a          27228a7  r08_clean_run
+R08   match_engine  route      -35.1     -66.5     -7.7      \-        \-     n/a          27228a7  r08_clean_run
+F1    match_engine  tree       +0.5      0         +6.0      \-        \-     n/a          scratch  r08_clean_run
 ====  ============  =========  ========  ========  ========  ========  =====  ===========  =======  ===============
 
 Area is the placed cell area (standard cells; at the top also the tiles and
