@@ -162,7 +162,8 @@ OWN_CHECKS := check-floorplan check-floorplan-final check-keep-out check-keep-ou
   check-scan-shift check-scan-shift-selftest check-reset-x check-reset-x-selftest \
   check-flat-timing check-clock-skew check-flat-slew check-slvt check-own-selftest \
   check-view-limit-selftest \
-  check-handoff-readback check-handoff-readback-selftest
+  check-handoff-readback check-handoff-readback-selftest \
+  check-review-sram check-review-sram-selftest
 
 signoff-build:
 	$(MAKE) --no-print-directory final-tile tile-views final-top handoff
@@ -194,6 +195,10 @@ OWN_CHECKS_FLAT := check-flat-timing check-clock-skew check-own-selftest
 # minutes together in run R07), so they run beside the rest too.
 OWN_CHECKS_SCAN := check-scan-shift check-scan-shift-selftest
 
+# The design review's cases on the top's tree stage (review.mk), the
+# self-test after the cases, since it reads their figures
+OWN_CHECKS_REVIEW := check-review-sram check-review-sram-selftest
+
 own_check_loop = for check in $(1); do \
 	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own.$$check.log 2>&1; then \
 	    echo "PASS  $$check"; \
@@ -203,17 +208,20 @@ own_check_loop = for check in $(1); do \
 	done
 
 own-checks:
-	@rm -f $(BUILD)/own.flat.out $(BUILD)/own.scan.out $(BUILD)/own.rest.out
+	@rm -f $(BUILD)/own.flat.out $(BUILD)/own.scan.out $(BUILD)/own.review.out $(BUILD)/own.rest.out
 	@{ $(call own_check_loop,$(OWN_CHECKS_FLAT)); } > $(BUILD)/own.flat.out & \
 	flat=$$!; \
 	{ $(call own_check_loop,$(OWN_CHECKS_SCAN)); } > $(BUILD)/own.scan.out & \
 	scan=$$!; \
-	{ $(call own_check_loop,$(filter-out $(OWN_CHECKS_FLAT) $(OWN_CHECKS_SCAN),$(OWN_CHECKS))); } > $(BUILD)/own.rest.out; \
+	{ $(call own_check_loop,$(OWN_CHECKS_REVIEW)); } > $(BUILD)/own.review.out & \
+	review=$$!; \
+	{ $(call own_check_loop,$(filter-out $(OWN_CHECKS_FLAT) $(OWN_CHECKS_SCAN) $(OWN_CHECKS_REVIEW),$(OWN_CHECKS))); } > $(BUILD)/own.rest.out; \
 	wait $$flat; \
 	wait $$scan; \
+	wait $$review; \
 	status=0; \
 	for check in $(OWN_CHECKS); do \
-	  line=$$(grep -h -E "^(PASS|FAIL)  $$check( |$$)" $(BUILD)/own.flat.out $(BUILD)/own.scan.out $(BUILD)/own.rest.out); \
+	  line=$$(grep -h -E "^(PASS|FAIL)  $$check( |$$)" $(BUILD)/own.flat.out $(BUILD)/own.scan.out $(BUILD)/own.review.out $(BUILD)/own.rest.out); \
 	  if [ -z "$$line" ]; then line="FAIL  $$check (no verdict)"; fi; \
 	  echo "$$line"; \
 	  case "$$line" in PASS*) ;; *) status=1 ;; esac; \
