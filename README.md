@@ -62,11 +62,11 @@ Both levels of release 1.0 are signed off on run R07
 
 ## Main since release 1.0
 
-The commits after 160ca4d change the hand-off views, the SRAM clock feeds
-and the documents. No full run of them has been made, so release 1.0 on
-run R07 stays the signed-off state, and the table of results below is
-R07's. Release 1.1 is to be built by one clean `make signoff` of these
-commits.
+The commits after 160ca4d change the hand-off views, the SRAM clock feeds,
+the top's ECO passes and the documents. No run of main has yet signed off
+both levels, so release 1.0 on run R07 stays the signed-off state, and the
+table of results below is R07's. Release 1.1 is to be built by one clean
+`make signoff` of main.
 
 - Liberty views (doc/integration.rst sections 8.2 and 8.3): every check is
   a table over the clock edge and the data edge, every clock-to-output arc
@@ -82,13 +82,39 @@ commits.
   each key macro's wire for the SRAM clock pin and delayed four SRAMs by 36
   to 87 ps against the register mean. The balance now follows the wire to
   the pin, the flow repeats the SRAM wires on row sites, and each feed is
-  judged with its wire repeated and by how far it moves the registers. The
-  flow's stages read SRAM views that hold the 227 ps input limit
-  (flow/sram_limits.py). Trials T17 to T25 ran the tree stage on R07's
-  placed top (runs/t17_sram_feed_trials.rst). The design review of the
-  change is doc/design_review.rst section 6.6.
+  judged with its wire repeated and by how far it and the feeds before it
+  move the registers, with the SRAM buffer at two sizes (commit b166eec,
+  design review K28). The flow's stages read SRAM views that hold the
+  227 ps input limit (flow/sram_limits.py). Trials T17 to T25 ran the tree
+  stage on R07's placed top (runs/t17_sram_feed_trials.rst); trial F1 ran
+  b166eec's tree stage on R08's placed top, where all 15 cases of
+  `make check-review-sram` pass (runs/r08_clean_run.rst, section 3). The
+  design review of the change is doc/design_review.rst sections 6.6 and
+  6.7. From commit fd2ab61 `make signoff` runs `check-review-sram` and its
+  self-test among the own checks.
+- ECO passes (commit 27228a7): when the router stops on DRT-1231 (a pin
+  without an access point, at a net that the pass did not change),
+  flow/eco_pass.sh routes the pass again in a new session from the
+  database that the pass writes before its detailed routing, with the
+  wires of the nets on the named pins taken off. Trial T26 routed T25's
+  first pass so with 0 markers (runs/t26_eco_retry.rst), and R08's first
+  pass met DRT-1231 at another flop and went on the same way. CI tests the
+  wrapper against a stand-in for OpenROAD (`make ci-eco-pass`).
+- Run time (commit 27228a7): the ECO passes run at 12 threads (8 up to
+  R07) with at most 24 router iterations, the views of a level three
+  corners at a time, and the scan checks beside the other own checks.
 - The specification, the design review and the integration notes give the
   design as it stands, and the run history moved to the run records.
+
+### Run R08
+
+R08 is `make signoff SIGNOFF_RUN_ARGS=--record` from a fresh clone of
+27228a7 with `build/` linked to an empty cache folder, started at 20:56
+(runs/r08_clean_run.rst). It cannot be release 1.1: on its tree
+`check-review-sram` fails sram.aim (state macro 0 18.5 ps before its aim)
+and sram.load_shift (13.1 ps against 10 ps), which b166eec fixes. Its tile
+repeats R07's. It reached the top's detailed routing in 2 h 6 min (R07:
+2 h 35 min).
 
 ## Results of release 1.0
 
@@ -144,35 +170,28 @@ another run. S22 to S27 gave the same figures, apart from the power of S25 (sect
 Release 1.0 meets every sign-off check and every target of the
 requirements. The following items are open:
 
-- Release 1.1 has not been built. The commits after 160ca4d have run from
-  R07's placed top through the tree stage, global route and detailed route
-  (trials T22 and T25, runs/t17_sram_feed_trials.rst). On T25's routed
-  top the SRAM clock pins lie at 657.3 to 674.8 ps among registers at
-  648.3 to 726.2 ps, and the balance added no SRAM delay. No ECO pass
-  finished, so no flat check or sign-off run of these commits exists. On
-  this machine R07's clean `make signoff` took 5 h 41 min to the hand-off
-  views, and its sign-off runs and own checks ran on for over 50 minutes
-  more.
-- The first ECO pass of trials T22 and T25 stopped on the router's
-  DRT-1231 (a pin without an access point, at the scan enable of
-  `u_broadcast.key_data[32]_reg`), T22's twice at the same thread count.
-  R07's passes never met it, and its cause was not found. A recovery that
-  took the pin's name from the pass's log did not find the line there when
-  the router stopped, and was taken out again. With the wire of that pin's
-  net taken off before detailed routing, a probe on T25 passed the point
-  and finished the router's first iteration. Until the flow does so, a
-  release run of these commits stops in `5_3_eco`.
+- Release 1.1 has not been built. Main (the fix of K28 and the own checks
+  of fd2ab61 on top of R08's commit) needs one clean `make signoff`, then
+  `signoff run --release` at both levels. Its stages up to placement are
+  R08's, so its tree is trial F1's, on which every case of
+  `check-review-sram` passes. Flat skew at 85 ps with the SRAM pins counted
+  is not yet shown on a routed top of main.
+- With b166eec's feeds on R07's placed top, two retap cases of
+  `check-review-sram` fail: one alternative feed of a repeater chain would
+  make the latest register and the late spread 0.6 ps better (design
+  review 6.7). The retap chooses before the SRAM buffers load the tree and
+  is not judged again.
+- Why the router finds no access point at the scan-enable pins of
+  `u_broadcast.key_data[32]_reg` (T22, T25) and `east_data[210]_reg`
+  (R08) was not found; the flow routes the pass again instead
+  (section above).
 - Flat clock skew of release 1.0 passes with 7.0 ps of margin at SS late,
   where the specification aims at 85 ps (section 10.4): key macro 0's
-  clock pin is the latest sink at 775.9 ps. The cause is fixed on main and
-  not yet shown on a routed top.
-- `make check-review-sram` fails on R07's tree (sram.wire_length,
-  sram.aim, sram.slew_limit_held and the retap cases, as doc/design_review.rst
-  section 6.5 lists). On the trees of main's trials it fails as section
-  6.6 lists.
+  clock pin is the latest sink at 775.9 ps. `make check-review-sram` fails
+  on R07's tree (doc/design_review.rst section 6.5).
 - At FF the LVT SRAM clock stages come up to 29 ps after the aim, which is
   set at SS (review K24). Hold at the SRAM inputs is repaired at FF, and
-  the tree stage of the trials keeps +6.0 ps there.
+  the tree stage of F1 keeps +6.0 ps there.
 - The tile's new views are up to 33 ps pessimistic at SS at their early
   figures behind the SDC's driver (doc/integration.rst section 8.3). On
   R07's routed top the top's own flow read +9.6 ps of setup with them,
@@ -196,7 +215,8 @@ requirements. The following items are open:
   views that main writes lie up to 20.4 ps late, an offset made inside the
   model writer (probe H02); the views carry no derate, so the tile's own
   5% on its paths is seen only in flat timing; the SRAMs' timing views are
-  typical only, so every figure that rests on them is an estimate.
+  typical only, so every figure that rests on them is an estimate. The
+  integration notes' generated port table is still R07's.
 
 ## Repository
 
@@ -236,11 +256,11 @@ check; `signoff run --early` on the tile's placed database and the top's
 synthesized netlist; and the reset X check and the tile's scan shift check
 with their self-tests; the tests of the hand-off scripts on small inputs
 (`ci-handoff-tools`); and the self-test of the router marker report's
-reader on good and bad reports (`ci-drc-markers`). A fresh clone with an
-empty HOME passed it at commit 82e087c in 10 minutes beside a routing
-trial (12 minutes at 2c16aa4 beside tree-stage trials, 12 minutes at
-0bf7d57 alone on the
-machine).
+reader on good and bad reports (`ci-drc-markers`); and the ECO pass's
+retry after DRT-1231 against a stand-in for OpenROAD (`ci-eco-pass`). A
+fresh clone with an empty HOME passed it at commit 27228a7 in 21 minutes
+at a low priority beside run R08 and trial T26 (10 minutes at 82e087c
+beside a routing trial, 12 minutes at 0bf7d57 alone on the machine).
 
 The full run, from a clean checkout:
 
@@ -260,7 +280,8 @@ targets on the placed and final databases, the keep-out in the GDS, scan
 shift through every chain of both levels, the reset X check, flat timing
 (against the hand-off SDC, so that the port budgets count from the same
 register as in sign-off), clock skew and slew across the hierarchy, the SLVT share, the tile views'
-input limit and the hand-off read-back, each with a self-test. After a
+input limit, the hand-off read-back and the design review's SRAM feed
+cases on the top's tree (`check-review-sram`), each with a self-test. After a
 change that moves the main sign-off figures, `make signoff
 SIGNOFF_RUN_ARGS=--record` renews runs/signoff.csv, which is then
 committed.
