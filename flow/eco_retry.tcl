@@ -15,7 +15,10 @@
 # ECO_STOPPED_PINS (one pin a line, as the router names it), and then
 # routes, extracts and reports as eco.tcl does (flow/eco_route.tcl). Stops
 # on a pin that is not in the design, or whose net has no wire or no guides,
-# since routing again would not change what the router met.
+# since routing again would not change what the router met. With
+# ECO_REROUTE_ALL=1 it takes off the wires of every signal net that has
+# guides instead (run R08's first pass met DRT-1231 at a second pin in its
+# first retry's third iteration).
 
 set before [file rootname $::env(OUT_DB)].before_drt
 foreach file [list $before.odb $before.txt] {
@@ -38,7 +41,26 @@ foreach key {changed_cells rerouted} {
 
 set block [ord::get_db_block]
 set pins [split [string trim $::env(ECO_STOPPED_PINS)] \n]
-if {[llength $pins] == 0} {
+set all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"}]
+if {$all} {
+  # The last resort of flow/eco_pass.sh: every signal net that has guides
+  # loses its wire, so that the router routes the whole design from the
+  # guides, as the first detailed routing did
+  set taken 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    if {[llength [$net getGuides]] == 0} { incr kept; continue }
+    odb::dbWire_destroy $wire
+    incr taken
+  }
+  if {$taken == 0} { error "eco_retry: no net with a wire and guides to route again" }
+  set rerouted [expr {$rerouted + $taken}]
+  puts "eco: every signal net routed again from its guides: $taken wires taken off, $kept wires without guides kept"
+  set pins {}
+} elseif {[llength $pins] == 0} {
   error "eco_retry: ECO_STOPPED_PINS names no pin"
 }
 foreach pin $pins {

@@ -6,8 +6,10 @@
 # The stand-in writes the log lines that the router writes and the files
 # that eco.tcl writes before detailed routing, as each case asks. The
 # wrapper must retry on DRT-1231 with every pin named so far (backslashes
-# kept), and fail on any other error, on a stop at a pin already handled and
-# on a pass that did not reach detailed routing. Exits 1 on any wrong verdict.
+# kept); after three such retries, or on a stop at a pin already handled,
+# route every net again once (ECO_REROUTE_ALL, no pins); and fail on any
+# other error, on a failure of that last session and on a pass that did not
+# reach detailed routing. Exits 1 on any wrong verdict.
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
@@ -36,7 +38,18 @@ case "$STUB_MODE:$script" in
   retry:eco_retry.tcl)
     [ "$ECO_STOPPED_PINS" = "$pin_a" ] || { echo "pins: $ECO_STOPPED_PINS" > "$log"; exit 1; }
     echo routed > "$log"; exit 0 ;;
-  again:eco_retry.tcl) : > "$log"; stop "$pin_a" ;;
+  again:eco_retry.tcl|againfail:eco_retry.tcl)
+    if [ "${ECO_REROUTE_ALL:-}" = 1 ]; then
+      [ "$STUB_MODE" = again ] && { echo routed > "$log"; exit 0; }
+      : > "$log"; stop "$pin_b"
+    fi
+    : > "$log"; stop "$pin_a" ;;
+  four:eco_retry.tcl)
+    if [ "${ECO_REROUTE_ALL:-}" = 1 ]; then
+      [ -z "$ECO_STOPPED_PINS" ] || { echo "pins given to the full reroute" > "$log"; exit 1; }
+      echo routed > "$log"; exit 0
+    fi
+    : > "$log"; stop "u_pin_$count/D" ;;
   second:eco_retry.tcl)
     if [ "$count" -eq 1 ]; then : > "$log"; stop "$pin_b"; fi
     expect=$(printf '%s\n%s' "$pin_a" "$pin_b")
@@ -49,11 +62,11 @@ chmod +x "$work/openroad"
 
 failures=0
 # mode, wrapper status expected, sessions expected
-for case in "ok 0 1" "retry 0 2" "second 0 3" "other 1 1" "again 1 2" "nodb 1 1"; do
+for case in "ok 0 1" "retry 0 2" "second 0 3" "other 1 1" "again 0 3" "againfail 1 3" "four 0 5" "nodb 1 1"; do
   set -- $case
   rm -f "$work"/pass* "$work/count"
   STUB_MODE=$1 STUB_COUNT=$work/count OPENROAD=$work/openroad THREADS=1 \
-    OUT_DB=$work/pass.odb sh "$here/eco_pass.sh" "$work/pass.log" > "$work/out" 2>&1
+    OUT_DB=$work/pass.odb timeout 60 sh "$here/eco_pass.sh" "$work/pass.log" > "$work/out" 2>&1
   status=$?
   [ $status -eq 0 ] || status=1
   sessions=$(cat "$work/count")

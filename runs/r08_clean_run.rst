@@ -43,7 +43,27 @@ The pass's first session stopped ten minutes into detailed routing on::
 
 a scan-enable pin, as on T22 and T25, but of another flop. flow/eco_pass.sh
 read the pin from the ended session's log and started the retry session
-(``5_3_eco.retry1.log``) at 23:11:54.
+(``5_3_eco.retry1.log``) at 23:11:54, which took the wire of ``net10360``
+off (118 guides kept). Its router read 1,148 markers after the first
+iteration and 129 after the second, and stopped 20% into the third, at
+23:54:44, on::
+
+  [ERROR DRT-1231] Pin buffer_address\[5\]_reg/D does not have access point
+
+a data pin this time. The second retry (``5_3_eco.retry2.log``) took off
+the wires of both pins' nets (``_14166_``, 6 guides kept) and started at
+23:54:44.
+
+Each retry starts the detailed routing again from the database before it,
+so a stop in a later iteration costs that iteration's time again. On main
+(after R08's commit) flow/eco_pass.sh ends its retries, after three of them
+or at a stop on a pin already handled, with one session that takes off
+the wires of every signal net that has guides (28,091 on T25's database,
+none without guides) and routes them all from their guides, as the first
+detailed routing did (``5_3_eco.retry_all.log``); the CI test has two more
+cases for it and was seen failing on a wrapper that leaves the switch out
+(2 cases wrong) and on one that does not stop after that session (the
+stand-in was called 2,426 times in the test's 60 s time-out).
 
 3. check-review-sram on R08's tree, and trial F1
 ================================================

@@ -97,9 +97,12 @@ table of results below is R07's. Release 1.1 is to be built by one clean
   flow/eco_pass.sh routes the pass again in a new session from the
   database that the pass writes before its detailed routing, with the
   wires of the nets on the named pins taken off. Trial T26 routed T25's
-  first pass so with 0 markers (runs/t26_eco_retry.rst), and R08's first
-  pass met DRT-1231 at another flop and went on the same way. CI tests the
-  wrapper against a stand-in for OpenROAD (`make ci-eco-pass`).
+  first pass so with 0 markers (runs/t26_eco_retry.rst). R08's first pass
+  met DRT-1231 at another flop, and its first retry at a third pin in a
+  later iteration. After three such retries, or at a pin already handled,
+  the wrapper now routes every signal net again from its guides in one
+  last session. CI tests the wrapper against a stand-in for OpenROAD
+  (`make ci-eco-pass`, eight cases).
 - Run time (commit 27228a7): the ECO passes run at 12 threads (8 up to
   R07) with at most 24 router iterations, the views of a level three
   corners at a time, and the scan checks beside the other own checks.
