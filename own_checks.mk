@@ -250,16 +250,25 @@ check-slvt-selftest: flow/check_slvt.py
 	@echo "selftest: the SLVT tile was caught"
 
 # Every limit lowered to 250 ps must fail the flat slew check, and the SRAMs'
-# input limit lowered to 150 ps must fail it on the SRAM pins.
+# input limit lowered to 10 ps under the worst SRAM input slew that the
+# first session reports (at the SRAMs' own 227 ps) must fail it on the SRAM
+# pins. A fixed 150 ps, under R07's worst of 170.0 ps, lay above run R08's
+# worst of 139.3 ps, so that the fault was no fault there.
 check-flat-slew-selftest: flow/flat_slew.tcl
 	@$(call flat_slew,$(FLAT_SELFTEST)/slew_250,250)
 	@cat $(FLAT_SELFTEST)/slew_250/flat_slew.txt
 	@grep -q '^FLAT_SLEW FAIL$$' $(FLAT_SELFTEST)/slew_250/flat_slew.txt || \
 	  { echo "selftest: a slew limit of 250 ps was not caught"; exit 1; }
 	@echo "selftest: a slew limit of 250 ps was caught"
-	@$(call flat_slew,$(FLAT_SELFTEST)/slew_sram_150,,150)
-	@cat $(FLAT_SELFTEST)/slew_sram_150/flat_slew.txt
-	@grep -q '^FLAT_SLEW FAIL$$' $(FLAT_SELFTEST)/slew_sram_150/flat_slew.txt && \
-	  grep -q '^sram: [1-9][0-9]* of ' $(FLAT_SELFTEST)/slew_sram_150/flat_slew.txt || \
-	  { echo "selftest: an SRAM input limit of 150 ps was not caught"; exit 1; }
-	@echo "selftest: an SRAM input limit of 150 ps was caught"
+	@worst=$$(sed -n 's/^sram: 0 of [0-9]* input pins over .*; worst [^ ]* \([0-9.]*\) ps of 227.0 ps.*/\1/p' \
+	  $(FLAT_SELFTEST)/slew_250/flat_slew.txt); \
+	if [ -z "$$worst" ]; then echo "selftest: no worst SRAM input slew at 227 ps in $(FLAT_SELFTEST)/slew_250/flat_slew.txt"; exit 1; fi; \
+	limit=$$(awk -v w="$$worst" 'BEGIN { printf "%d", w - 10 }'); \
+	if [ "$$limit" -le 0 ]; then echo "selftest: worst SRAM input slew $$worst ps leaves no limit below it"; exit 1; fi; \
+	echo "selftest: worst SRAM input slew $$worst ps, so the SRAM limit is lowered to $$limit ps"; \
+	$(call flat_slew,$(FLAT_SELFTEST)/slew_sram,,$$limit) && \
+	cat $(FLAT_SELFTEST)/slew_sram/flat_slew.txt && \
+	{ grep -q '^FLAT_SLEW FAIL$$' $(FLAT_SELFTEST)/slew_sram/flat_slew.txt && \
+	  grep -q '^sram: [1-9][0-9]* of ' $(FLAT_SELFTEST)/slew_sram/flat_slew.txt || \
+	  { echo "selftest: an SRAM input limit of $$limit ps was not caught"; exit 1; }; } && \
+	echo "selftest: an SRAM input limit of $$limit ps was caught"
