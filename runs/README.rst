@@ -147,6 +147,9 @@ R08   both          make       \-        \-        \-        \-        \-     \-
 R08   match_engine  tree       +0.4      0         +5.8      \-        \-     n/a          27228a7  r08_clean_run
 R08   match_engine  groute     -52.2     -243.0    +6.0      0         \-     n/a          27228a7  r08_clean_run
 R08   match_engine  route      -35.1     -66.5     -7.7      \-        \-     n/a          27228a7  r08_clean_run
+R08   match_engine  eco        +9.7      0         +1.6      \-        0      n/a          27228a7  r08_clean_run
+S30   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        27228a7  r08_clean_run
+S31   match_engine  sign-off   +17.1     \-        +2.0      \-        pass   n/a          27228a7  r08_clean_run
 F1    match_engine  tree       +0.5      0         +6.0      \-        \-     n/a          scratch  r08_clean_run
 ====  ============  =========  ========  ========  ========  ========  =====  ===========  =======  ===============
 

@@ -28,7 +28,16 @@ top tree stage                  22:01:08  setup +0.4 ps, hold +5.8 ps
 top global route                22:11:50  setup -52.2 ps (8 endpoints), no overflow
 top detailed routing            23:02:06  setup -35.1 ps, hold -7.7 ps (18 endpoints)
 first ECO pass, first session   23:11:54  stopped on DRT-1231, section 2
+first ECO pass                  00:13:01  two retries; setup -3.6 ps, hold -2.4 ps
+second ECO pass                 00:45:48  setup +9.7 ps, hold +1.6 ps, 0 markers
+marker step, fill and GDS       00:47:28  no marker, database passed through
+hand-off views and manifest     00:53     top's three views in 4 min
+tile sign-off (S30)             01:08     SIGNOFF PASS, 27 groups
+top sign-off (S31)              01:41     SIGNOFF PASS, 29 groups
+own checks                      01:41     one failed, section 5
 ==============================  ========  ======================================
+
+The top reached its GDS in 3 h 51 min from the start (R07: 5 h 37 min).
 
 The tile's databases and figures repeat R07's (same flow and thread
 counts); the top's placement differs from R07's, because the top reads
@@ -46,13 +55,20 @@ read the pin from the ended session's log and started the retry session
 (``5_3_eco.retry1.log``) at 23:11:54, which took the wire of ``net10360``
 off (118 guides kept). Its router read 1,148 markers after the first
 iteration and 129 after the second, and stopped 20% into the third, at
-23:54:44, on::
+23:40:38, on::
 
   [ERROR DRT-1231] Pin buffer_address\[5\]_reg/D does not have access point
 
 a data pin this time. The second retry (``5_3_eco.retry2.log``) took off
 the wires of both pins' nets (``_14166_``, 6 guides kept) and started at
-23:54:44.
+23:40:38. Its router read 0 markers after 29 min 10 s, and the pass ended
+at 00:13:01 (1 h 11 min for the pass, of which 38 min in the two sessions
+that stopped), with setup -3.6 ps on 2 endpoints, hold -2.4 ps on 2 and no
+slew violation in the flow's own timing. The second pass
+(``5_4_eco``, 99 new or resized cells, 191 nets) met no DRT-1231, routed
+in 27 min 24 s to 0 markers and ended at 00:45:48 with setup +9.7 ps, hold
++1.6 ps and no violation; ``5_5_clear`` found no marker and passed the
+database through.
 
 Each retry starts the detailed routing again from the database before it,
 so a stop in a later iteration costs that iteration's time again. On main
@@ -112,3 +128,61 @@ tile views and SRAM views are R08's own:
 
 Since the stages up to placement do not read flow/top_clock.tcl, a clean
 run of the fix builds R08's placement again, and its tree is F1's.
+
+4. Flat checks and own checks
+=============================
+
+Own checks of ``make signoff`` at commit 27228a7 (which does not yet list
+``check-review-sram``; section 3 gives that check):
+
+- check-flat-timing: SS setup +18.5 ps (inside ``g_tile[2]``, R07 +9.4 ps
+  at ``scan_in[16]``), FF hold +1.7 ps (inside ``g_tile[3]``, R07 +1.7
+  ps); broadcast +305.4 and +9.6 ps, stall +144.5 and +148.2 ps.
+- check-clock-skew, SS, over every register clock pin of the top and the
+  tiles and the six SRAM clock pins: 64.3 ps early and 78.6 ps late, within
+  the specification's aim of 85 ps (R07: 85.9 and 93.0 ps); without the
+  SRAM pins 64.3 and 75.5 ps. The SRAM pins lie at 672.5 to 694.5 ps late,
+  inside the top's registers' 672.5 to 727.8 ps; key macro 2's is the
+  earliest sink at 672.5 ps, and the latest sink is a flop in ``g_tile[3]``
+  at 751.1 ps. FF: 60.8 and 70.6 ps.
+- PASS: check-floorplan, check-floorplan-final, check-keep-out and its
+  self-test, check-reset-x and its self-test, check-flat-slew, check-slvt,
+  check-view-limit-selftest, check-handoff-readback (every constrained port
+  of both levels at SS, FF and TT, none more than 2 ps optimistic) and its
+  self-test, check-scan-shift and its self-test, check-flat-timing,
+  check-clock-skew.
+- FAIL: check-own-selftest, section 5.
+
+5. Sign-off, and the end of the run
+===================================
+
+Both levels gave SIGNOFF PASS under ``--record``::
+
+  match_tile: SIGNOFF PASS match_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  match_engine: SIGNOFF PASS match_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Top figures (S31) against R07's (S29): setup +17.1 ps at SS (+12.0), hold
++2.0 ps at FF (+5.4) and +26.0 ps at SS, IR drop VDD 1.31% (1.33%) and
+VSS 1.13% (1.03%), both at SRAM clock buffers, 140.16 mW (140.24), cell
+area 3,848.7 um2 of standard cells (3,877.2), 466,681 um of wire
+(467,114), die 102,876 um2 (the same). The worst hold path runs from
+``east_data[156]_reg`` to ``u_broadcast.key_y[7]_reg``; the flow's own
+timing after the second ECO pass read +1.6 ps, so the pass's 5 ps hold
+margin did not survive its rerouting. The tile's figures are R07's.
+
+``make signoff`` ended with ``signoff: not signed off``: check-own-selftest
+failed in its flat slew part. The self-test lowered the SRAMs' input limit
+to a fixed 150 ps, which R07's worst SRAM input slew (170.0 ps) exceeded;
+R08's worst is 139.3 ps (``wd_in[85]`` of key macro 3), so the lowered
+limit found no pin over it and the self-test reported ``an SRAM input
+limit of 150 ps was not caught``. The check itself passed. Commit ba470da
+sets the fault's limit 10 ps under the worst SRAM input slew that the
+self-test's first session reads; on R08's build that is 129 ps, and the
+fault is caught on 2 pins.
+
+The run's ``--record`` rewrote runs/signoff.csv in its clone. It is not
+committed, since R08 is not a release (section 3); ``signoff run
+--release`` was not run on R08.
+
+R08 took 4 h 45 min from start to its verdict line, with trials, CI and
+the tree-stage work of section 3 beside it at a lower priority.

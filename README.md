@@ -112,12 +112,29 @@ table of results below is R07's. Release 1.1 is to be built by one clean
 ### Run R08
 
 R08 is `make signoff SIGNOFF_RUN_ARGS=--record` from a fresh clone of
-27228a7 with `build/` linked to an empty cache folder, started at 20:56
-(runs/r08_clean_run.rst). It cannot be release 1.1: on its tree
-`check-review-sram` fails sram.aim (state macro 0 18.5 ps before its aim)
-and sram.load_shift (13.1 ps against 10 ps), which b166eec fixes. Its tile
-repeats R07's. It reached the top's detailed routing in 2 h 6 min (R07:
-2 h 35 min).
+27228a7 with `build/` linked to an empty cache folder and no step by hand,
+from 20:56 to 01:41 (4 h 45 min; R07 took 5 h 41 min to its views), beside
+trials at a lower priority (runs/r08_clean_run.rst). It is not release
+1.1:
+
+- Both levels gave SIGNOFF PASS (S30: tile, 27 groups, R07's figures; S31:
+  top, 29 groups, setup +17.1 ps, hold +2.0 ps at FF, IR VDD 1.31% and VSS
+  1.13%, 140.16 mW).
+- Flat: setup +18.5 ps, hold +1.7 ps; clock skew at SS with the SRAM clock
+  pins counted 64.3 ps early and 78.6 ps late (R07: 85.9 and 93.0 ps),
+  inside the specification's aim of 85 ps; the SRAM pins lie at 672.5 to
+  694.5 ps among the top's registers at 672.5 to 727.8 ps.
+- The hand-off read-back with the 2 ps bound passed on every port of both
+  levels, and every other own check passed except check-own-selftest:
+  its flat slew fault lowered the SRAM input limit to a fixed 150 ps, above
+  R08's worst SRAM input slew of 139.3 ps, so the fault was no fault.
+  Commit ba470da derives that limit from the design's worst slew.
+- `make check-review-sram` on R08's tree failed sram.aim and
+  sram.load_shift, which b166eec fixes (trial F1 on R08's placement: all 15
+  cases pass). Its first ECO pass met DRT-1231 twice and routed on its
+  second retry.
+- Top hold at FF fell from R07's +5.4 ps to +2.0 ps: the second ECO pass's
+  5 ps hold margin did not survive its rerouting (flow's own +1.6 ps).
 
 ## Results of release 1.0
 
@@ -173,12 +190,18 @@ another run. S22 to S27 gave the same figures, apart from the power of S25 (sect
 Release 1.0 meets every sign-off check and every target of the
 requirements. The following items are open:
 
-- Release 1.1 has not been built. Main (the fix of K28 and the own checks
-  of fd2ab61 on top of R08's commit) needs one clean `make signoff`, then
-  `signoff run --release` at both levels. Its stages up to placement are
-  R08's, so its tree is trial F1's, on which every case of
-  `check-review-sram` passes. Flat skew at 85 ps with the SRAM pins counted
-  is not yet shown on a routed top of main.
+- Release 1.1 has not been built. Main (R08's commit with the feed fix of
+  K28, the last-resort full reroute of the ECO retry, the review cases
+  among the own checks and the self-test fix of ba470da) needs one clean
+  `make signoff`, then `signoff run --release` at both levels. Its stages
+  up to placement are R08's, so its tree is trial F1's, on which every
+  case of `check-review-sram` passes. Flat skew within 85 ps with the SRAM
+  pins counted is shown on R08 (78.6 ps late), whose feeds main has
+  changed, and not yet on a routed top of main.
+- The ECO retry's last resort (every signal net routed again from its
+  guides) has been run only against a stand-in for OpenROAD and up to
+  the router's start on T25's database, not through a routing.
+- Top hold at FF is +2.0 ps on R08 against R07's +5.4 ps (section above).
 - With b166eec's feeds on R07's placed top, two retap cases of
   `check-review-sram` fail: one alternative feed of a repeater chain would
   make the latest register and the late spread 0.6 ps better (design
