@@ -32,9 +32,9 @@ first ECO pass                  00:13:01  two retries; setup -3.6 ps, hold -2.4 
 second ECO pass                 00:45:48  setup +9.7 ps, hold +1.6 ps, 0 markers
 marker step, fill and GDS       00:47:28  no marker, database passed through
 hand-off views and manifest     00:53     top's three views in 4 min
-tile sign-off (S30)             01:08     SIGNOFF PASS, 27 groups
-top sign-off (S31)              01:41     SIGNOFF PASS, 29 groups
-own checks                      01:41     one failed, section 5
+tile sign-off (S30)             21:49     SIGNOFF PASS, 27 groups, beside the top's build
+top sign-off (S31)              01:32     SIGNOFF PASS, 29 groups
+own checks                      01:34:59  one failed, section 5; the verdict line
 ==============================  ========  ======================================
 
 The top reached its GDS in 3 h 51 min from the start (R07: 5 h 37 min).
@@ -184,5 +184,5 @@ The run's ``--record`` rewrote runs/signoff.csv in its clone. It is not
 committed, since R08 is not a release (section 3); ``signoff run
 --release`` was not run on R08.
 
-R08 took 4 h 45 min from start to its verdict line, with trials, CI and
+R08 took 4 h 39 min from start to its verdict line, with trials, CI and
 the tree-stage work of section 3 beside it at a lower priority.

@@ -113,7 +113,7 @@ table of results below is R07's. Release 1.1 is to be built by one clean
 
 R08 is `make signoff SIGNOFF_RUN_ARGS=--record` from a fresh clone of
 27228a7 with `build/` linked to an empty cache folder and no step by hand,
-from 20:56 to 01:41 (4 h 45 min; R07 took 5 h 41 min to its views), beside
+from 20:56 to 01:35 (4 h 39 min; R07 took 5 h 41 min to its views), beside
 trials at a lower priority (runs/r08_clean_run.rst). It is not release
 1.1:
 
