@@ -129,6 +129,25 @@ tile views and SRAM views are R08's own:
 Since the stages up to placement do not read flow/top_clock.tcl, a clean
 run of the fix builds R08's placement again, and its tree is F1's.
 
+F1 was taken on with the flow's rules and thread counts (global route at
+8 threads, detailed routing at 10, ECO passes at 12), the later stages at
+a lower priority beside R08:
+
+- Global route: no overflow; setup -76.5 ps at ``g_tile[0]``'s
+  ``scan_in[3]`` (7 endpoints, tile scan inputs, as on T25), hold +5.4 ps.
+- Detailed routing: setup -49.7 ps at ``scan_out[28]`` (8 endpoints),
+  hold -6.7 ps (37 endpoints, scan inputs and tile key inputs), against
+  R08's -35.1 and -7.7 ps.
+- First ECO pass (the scripts of eb05f59): 129 new or resized cells, 212
+  nets, no DRT-1231, 0 markers; setup -9.7 ps on 1 endpoint, hold -2.5 ps
+  on 5, no slew violation, for the second pass.
+- Second ECO pass: 53 new or resized cells, 103 nets; its first session
+  stopped on DRT-1231 at ``u_query_loader.records\[1\]\[214\]_reg/SE``
+  about 28 minutes into detailed routing, and its first retry (net
+  ``net10294``, 122 guides kept) started at 02:28 and was stopped unfinished
+  by the session's end. Four of the five pins met so far are scan-enable
+  pins (``SE``).
+
 4. Flat checks and own checks
 =============================
 

@@ -200,7 +200,11 @@ requirements. The following items are open:
   changed, and not yet on a routed top of main.
 - The ECO retry's last resort (every signal net routed again from its
   guides) has been run only against a stand-in for OpenROAD and up to
-  the router's start on T25's database, not through a routing.
+  the router's start on T25's database, not through a routing. Trial F1
+  (main's tree on R08's placement) routed its first ECO pass with no
+  DRT-1231; its second pass stopped on DRT-1231 at a scan-enable pin after
+  about 28 minutes, and its retry was not finished (runs/r08_clean_run.rst,
+  section 3). Four of the five pins met so far are scan-enable pins.
 - Top hold at FF is +2.0 ps on R08 against R07's +5.4 ps (section above).
 - With b166eec's feeds on R07's placed top, two retap cases of
   `check-review-sram` fail: one alternative feed of a repeater chain would
