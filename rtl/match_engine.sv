@@ -174,6 +174,7 @@ module match_engine
     .cfg_scale          (cfg_scale),
     .input_error        (input_error),
     .frame_sent         (frame_sent),
+    .output_offered     (m_axis_tvalid),
     .frame_width_m1     (frame_width_m1),
     .frame_positions_m1 (frame_positions_m1),
     .frame_scale        (frame_scale),

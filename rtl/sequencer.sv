@@ -21,6 +21,7 @@ module sequencer
   input  logic [15:0]           cfg_scale,
   input  logic                  input_error,
   input  logic                  frame_sent,
+  input  logic                  output_offered,
 
   // Frame copies and control
   output logic [7:0]            frame_width_m1,
@@ -132,7 +133,11 @@ module sequencer
           if (flush_done_pulse) begin
             flush_done_seen <= 1'b1;
           end
-          if (flush_done_seen && flush_cycles[4]) begin
+          // The flush state ends only with no output beat offered: a beat
+          // offered when the frame stopped stays until the output stream
+          // takes it (AXI4-Stream), and would otherwise be taken as the
+          // next frame's first beat
+          if (flush_done_seen && flush_cycles[4] && !output_offered) begin
             frame_state <= FRAME_IDLE;
           end
         end
