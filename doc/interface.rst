@@ -114,8 +114,8 @@ Unused bits read 0 and are ignored on writes. FRAME and SCALE reset to 0.
 3.1 CTRL
 --------
 
-Each CTRL write must set exactly one bit. The following table gives the
-outcome of each write.
+Each CTRL write must set exactly one of bits 0 to 2. The following table gives
+the outcome of each write.
 
 ================  =============================  ===========  ==============
 Write             Condition                      Effect       PSLVERR
@@ -127,12 +127,17 @@ START             BUSY, compute reset seen, or   none         1
 ABORT             BUSY and not FLUSHING          flush state  0
 ABORT             otherwise                      none         0
 FLUSH_DONE        FLUSHING                       idle after   0
-                                                 the drain
+                                                 the drain,
+                                                 with no
+                                                 output beat
+                                                 offered
 FLUSH_DONE        otherwise                      none         1
 none or several   any                            none         1
 ================  =============================  ===========  ==============
 
 START clears DONE, ERROR and ABORTED once the compute domain has taken it.
+ABORT acts within 5 ``clk`` cycles after its access phase. A frame whose last
+output beat is accepted before then ends DONE.
 
 3.2 STATUS
 ----------
@@ -143,14 +148,15 @@ cycle after a START write until the frame has ended, including the flush
 state. DONE means that the last frame ended with its last output beat
 accepted. ERROR means that it ended on a ``s_axis_tlast`` mismatch, and
 ABORTED that it ended on ABORT. FLUSHING means the engine is in the flush
-state and waits for FLUSH_DONE.
+state and waits for FLUSH_DONE and for an offered output beat to be accepted.
 
 3.3 Writes while busy
 ---------------------
 
 A write to FRAME or SCALE while BUSY is 1 is refused with PSLVERR and changes
 nothing. A write to STATUS or CONFIG, and any access to an unmapped address,
-is refused with PSLVERR, and a refused read returns 0.
+is refused with PSLVERR, and a refused read returns 0. Every address other
+than the five offsets, unaligned ones included, is unmapped.
 
 4. APB timing
 =============
@@ -192,8 +198,9 @@ stops the DMA before it writes FLUSH_DONE, so no beat is offered then.
 
 ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` are registered and
 hold while ``m_axis_tready`` is 0. A result beat is never withdrawn, also not
-by ABORT or a ``s_axis_tlast`` error: it stays offered until taken. Only
-``rst_n`` withdraws it. ``m_axis_tready`` reaches the output registers'
+by ABORT or a ``s_axis_tlast`` error: it stays offered until taken, and the
+engine stays in the flush state until then (section 7). Only ``rst_n``
+withdraws it. ``m_axis_tready`` reaches the output registers'
 enables through one gate. While ``m_axis_tvalid`` is 0, ``m_axis_tlast`` is 0
 and ``m_axis_tdata`` is not defined.
 
@@ -207,12 +214,13 @@ The following table states what each reset does alone. Both need at least
 Reset           Effect
 ==============  ============================================================
 ``rst_n``       The compute domain and the tiles return to idle and the
-                frame in progress is lost. ``s_axis_tready`` and
-                ``m_axis_tvalid`` are 0 from the third ``clk`` edge
-                after ``rst_n`` falls until the next START. The pclk ends of the crossings
-                are cleared, so STATUS reads 0 afterwards. FRAME and SCALE
-                keep their values. While the compute reset is seen, START is
-                refused with PSLVERR.
+                frame in progress is lost. ``rst_n`` is the ARESETn of
+                both streams. ``s_axis_tready`` and ``m_axis_tvalid``
+                are 0 from the third ``clk`` edge after ``rst_n`` falls
+                until the next START. The pclk ends of the crossings are
+                cleared, so STATUS reads 0 afterwards. FRAME and SCALE
+                keep their values. While the compute reset is seen,
+                START is refused with PSLVERR.
 ``presetn``     The APB registers return to their reset values and
                 ``apb_pready`` is 0 until a fresh status snapshot has
                 arrived from the compute domain, about five ``pclk``
@@ -221,7 +229,8 @@ Reset           Effect
                 cleared. A running frame goes on with the configuration it
                 copied at START, and STATUS shows BUSY until it ends. A START
                 in transit when ``presetn`` falls may or may not start a
-                frame, and STATUS shows which.
+                frame, and STATUS shows which. The same holds for an
+                ABORT or FLUSH_DONE in transit.
 both            Everything is idle, registers at reset values.
 ==============  ============================================================
 
@@ -234,8 +243,11 @@ in reset.
 ====================
 
 #. Write FRAME and SCALE.
-#. Write CTRL.START, and start the DMA with the sequence of
-   doc/specification.rst section 3.
-#. Poll STATUS until BUSY is 0, or wait for the last output beat.
+#. Write CTRL.START, and start both DMAs, the input one with the sequence of
+   doc/specification.rst section 3. Both streams must run together, because
+   a held output stream holds the input.
+#. Poll STATUS until BUSY is 0.
 #. If ERROR or ABORTED is set, or after writing CTRL.ABORT: wait for
-   FLUSHING, stop the DMA, then write CTRL.FLUSH_DONE and wait for BUSY 0.
+   FLUSHING, stop the input DMA, and let the output DMA accept and discard
+   any beat that is offered. Then write CTRL.FLUSH_DONE and poll STATUS until
+   BUSY is 0.

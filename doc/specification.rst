@@ -170,9 +170,12 @@ puts the engine in the flush state. In the flush state the sequencer issues
 nothing and the pipeline drains. An output beat that is already offered stays
 offered until it is accepted, and no further beat is offered. The input stream
 is kept ready, and every beat is accepted and discarded. The engine leaves the
-flush state for idle when software writes FLUSH_DONE (meaning that the DMA has
-stopped) and at least 16 cycles have passed in the flush state. START is
-refused until then.
+flush state for idle once three conditions hold: software has written
+FLUSH_DONE (meaning that the input DMA has stopped), at least 16 cycles have
+passed in the flush state, and no output beat is offered. An output beat of
+the ended frame is therefore accepted and discarded before the engine goes
+idle, and the next frame carries only its own beats. START is refused until
+then.
 
 3. Input stream
 ===============
@@ -219,8 +222,11 @@ preamble, so its last beat is the last beat of the stream. The last beat of the 
 ``s_axis_tlast`` high.
 
 A beat whose ``s_axis_tlast`` differs from this rule sets STATUS.ERROR and
-ends the frame (section 2.6). A repeated beat or a lost beat is found at the
-next end of a pass.
+ends the frame (section 2.6). It is found when the beat leaves the input
+queue, up to one group after it was taken, and beats taken meanwhile are
+handled as usual. A repeated beat or a lost beat is found at the next end of
+a pass. A lost last beat of the frame is not found, and the frame waits for it
+until ABORT.
 
 3.4 Counts
 ----------
