@@ -74,7 +74,8 @@
       "+test=reset +seed=3",
       "+test=sweep +seed=4",
       "+test=errors +seed=5",
-      "+test=apb +seed=6"
+      "+test=apb +seed=6",
+      "+test=held +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -41,6 +41,8 @@ CASES = [
     ("last64_24x24",     24,    24,  0x0400,            9,   64),
     ("case1_43x24",      43,    24,  0x0C00,           10,  128),
     ("trunc_256x2",     256,     2,  0x8000,           11,   16),
+    ("held_16x8",        16,     8,  0x0800,           12,  128),
+    ("held_8x4",          8,     4,  0x0800,           13,  128),
 ]
 
 # Full field of 14,080 positions, the 1/8 feature map of a 1280 x 704 frame.

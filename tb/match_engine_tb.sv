@@ -291,6 +291,8 @@ module match_engine_tb;
   // Output stream
   bit     out_random;
   bit     out_hold;
+  int     out_hold_at = -1;
+  bit     out_close_on_take = 1'b0;
   int     out_gap_pct;
   int     out_long_low_permille;
   int     out_long_low_min = 200;
@@ -423,6 +425,11 @@ module match_engine_tb;
         output_closed = 1'b1;
         busy_expected = 1'b0;
         frame_active  = 1'b0;
+      end
+      if (out_pos == out_hold_at) out_hold = 1'b1;
+      if (out_close_on_take) begin
+        output_closed     = 1'b1;
+        out_close_on_take = 1'b0;
       end
     end
     hold_valid = checking && m_axis_tvalid && !m_axis_tready;
@@ -808,6 +815,77 @@ module match_engine_tb;
     fault_frame  = 1'b0;
     out_compare  = 1'b1;
     $display("flush checked: cause 0x%02h, %0d beat held", cause, offered);
+  endtask
+
+  // Called after the fault or ABORT with an output beat held: the beat must
+  // outlast FLUSH_DONE, and the engine must stay in the flush state until the
+  // beat is taken
+  task automatic check_held_flush(input logic [31:0] cause);
+    logic [31:0]  status;
+    logic [31:0]  flushing;
+    logic [128:0] beat;
+    int           polls;
+    int           taken;
+
+    flushing = STATUS_BUSY | STATUS_FLUSHING | cause;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 20000) fail("FLUSHING never set");
+    end while (!status[4]);
+    if (status != flushing)
+      fail($sformatf("STATUS 0x%02h in the flush state, expected 0x%02h", status, flushing));
+    if (!m_axis_tvalid || m_axis_tready)
+      fail("no output beat held when the frame ended");
+    beat  = {m_axis_tlast, m_axis_tdata};
+    taken = out_taken;
+
+    // Input beats discarded, then DMA stopped
+    flush_ready_check = 1'b1;
+    in_junk           = 1'b1;
+    wait_clk(60);
+    in_junk = 1'b0;
+    in_run  = 1'b0;
+    wait_clk(4);
+
+    // FLUSH_DONE with the beat still held. The ready check pauses until
+    // STATUS shows the flush state kept, so that a premature end of the
+    // flush fails on STATUS.
+    flush_ready_check = 1'b0;
+    apb_write(ADDR_CTRL, CTRL_FLUSH_DONE, 1'b0);
+    busy_expected = 1'b0;
+    wait_clk(40);
+    for (int i = 0; i < 4; i++) begin
+      read_status(status);
+      if (status != flushing)
+        fail($sformatf("STATUS 0x%02h after FLUSH_DONE with output beat %0d held, expected 0x%02h",
+                       status, out_pos, flushing));
+    end
+    flush_ready_check = 1'b1;
+    start_refused("output beat held after FLUSH_DONE");
+    if (!m_axis_tvalid || {m_axis_tlast, m_axis_tdata} !== beat || out_taken != taken)
+      fail("held output beat withdrawn or changed after FLUSH_DONE");
+
+    // Held beat taken, then idle
+    flush_ready_check = 1'b0;
+    frame_active      = 1'b0;
+    out_close_on_take = 1'b1;
+    out_hold          = 1'b0;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 200) fail("BUSY stays high after the held output beat was taken");
+    end while (status[0]);
+    if (out_taken - taken != 1)
+      fail($sformatf("%0d output beats taken after FLUSH_DONE, expected the held one", out_taken - taken));
+    if (status != cause) fail($sformatf("STATUS 0x%02h after the flush, expected 0x%02h", status, cause));
+    input_closed = 1'b1;
+    fault_frame  = 1'b0;
+    out_compare  = 1'b1;
+    out_hold_at  = -1;
+    $display("held flush checked: cause 0x%02h, output beat %0d taken after FLUSH_DONE", cause, out_pos - 1);
   endtask
 
   // ==========================================================================
@@ -1198,6 +1276,73 @@ module match_engine_tb;
     if (status != STATUS_DONE) fail($sformatf("STATUS 0x%02h after ABORT while idle", status));
   endtask
 
+  // Output beat held over ABORT or an input error, then the next frame
+  task automatic test_held();
+    int trigger;
+    int delay;
+    first_reset();
+    set_traffic(0, 0, 0, 0);
+
+    // ABORT with beat 3 held mid-frame
+    load_case("held_16x8");
+    program_frame();
+    arm_streams();
+    out_hold_at = 3;
+    start_frame();
+    while (!(m_axis_tvalid && out_hold)) @(posedge clk);
+    wait_clk(20);
+    $display("ABORT with output beat %0d of %0d held", out_pos, out_count);
+    apb_write(ADDR_CTRL, CTRL_ABORT, 1'b0);
+    check_held_flush(STATUS_ABORTED);
+    run_case("held_8x4");
+
+    // Input tlast error with a beat held
+    load_case("trunc_256x2");
+    program_frame();
+    in_repeat_at = in_count - 2;
+    fault_frame  = 1'b1;
+    out_compare  = 1'b0;
+    arm_streams();
+    start_frame();
+
+    // The output is held from two chunks (32 beats) before the faulty beat.
+    // Held earlier, the full result queue stops the input short of it, and
+    // held later, no result beat may be offered when it is found.
+    trigger = in_repeat_at - 32;
+    while (in_pos < trigger) @(posedge clk);
+    out_hold = 1'b1;
+    $display("repeated input beat %0d, output held from input beat %0d", in_repeat_at, in_pos);
+    check_held_flush(STATUS_ERROR);
+    in_repeat_at = -1;
+    run_case("small_4x3");
+
+    // ABORT with the last beat held
+    load_case("held_8x4");
+    program_frame();
+    arm_streams();
+    out_hold_at = out_count - 1;
+    start_frame();
+    while (!(m_axis_tvalid && out_hold)) @(posedge clk);
+    wait_clk(20);
+    if (!m_axis_tlast) fail("last output beat held without m_axis_tlast");
+    $display("ABORT with the last output beat held");
+    input_closed = 1'b0;
+    apb_write(ADDR_CTRL, CTRL_ABORT, 1'b0);
+    check_held_flush(STATUS_ABORTED);
+
+    // Next frame, output DMA started late
+    load_case("held_16x8");
+    program_frame();
+    arm_streams();
+    out_hold = 1'b1;
+    start_frame();
+    delay = $urandom_range(400, 50);
+    wait_clk(delay);
+    out_hold = 1'b0;
+    $display("output DMA started %0d cycles after START", delay);
+    finish_frame();
+  endtask
+
   // One refused or harmless access while a frame runs
   task automatic busy_access(input logic [31:0] frame_value);
     logic [31:0] data;
@@ -1427,6 +1572,14 @@ module match_engine_tb;
     end
   end
 
+  initial begin : run_held
+    wait (test_selected);
+    if (test_name == "held") begin
+      test_held();
+      test_passed();
+    end
+  end
+
   initial begin : run_full_frame
     wait (test_selected);
     if (test_name == "full_frame") begin
@@ -1460,7 +1613,7 @@ module match_engine_tb;
 
     case (test_name)
       "workload", "small", "stress", "gaps", "last", "case1", "trunc",
-      "reset", "sweep", "errors", "apb", "full_frame": test_selected = 1'b1;
+      "reset", "sweep", "errors", "apb", "held", "full_frame": test_selected = 1'b1;
       default: fail({"unknown test ", test_name});
     endcase
   end
