@@ -127,23 +127,25 @@ N2    high      27 x 19 positions: the group of  The sequencer issues empty   be
                 stall while its marker is in     passed stage 14, and only
                 flight, and the stall freezes    then raises the stall
                 the marker that would end it.    (specification 2.4).
-N3    high      After ABORT or a tlast error     The flush state holds an     bench ``errors``          passes
-                the DMA still offers a beat and  offered output beat until
+N3    high      After ABORT or a tlast error     The flush state holds an     bench ``errors``,         passes (section
+                the DMA still offers a beat and  offered output beat until    ``held``                  6.8)
                 the output may be mid-beat, so   taken, discards input until
-                the next frame starts shifted.   FLUSH_DONE, and refuses
-                                                 START until then
-                                                 (specification 2.6).
+                the next frame starts shifted.   FLUSH_DONE, ends only once
+                                                 no output beat is offered,
+                                                 and refuses START until
+                                                 then (specification 2.6).
 ====  ========  ===============================  ===========================  ========================  ===========
 
 6. Changes after the RTL freeze
 ===============================
 
-Three changes were reviewed after the freeze: the register slice at the
+Four changes were reviewed after the freeze: the register slice at the
 stream input, with the output register loading on ``output_load`` (commit
 ef213d4, interface section 5, specification section 14), the clock
 structure of commits beb097a and 1ae2b07 (specification sections 10 and
-11.4), and the SRAM clock feeds with the retap by latest leaf (commits
-634369b and 40b3122). The stream cases run in ``make check-review``, the
+11.4), the SRAM clock feeds with the retap by latest leaf (commits
+634369b and 40b3122), and the flush state's exit (commit 3c1f6e4,
+specification section 2.6). The stream cases run in ``make check-review``, the
 clock cases in ``make check-review-clock REVIEW_ROUTED=FOLDER`` on the
 routed databases of run R02, and the SRAM feed cases in ``make
 check-review-sram REVIEW_SRAM=FOLDER`` on a tree database. Each target has
@@ -477,3 +479,39 @@ chain's feed before the SRAM buffers load the tree, by its latest leaf
 against the register mean, and does not judge it again. This stays open as
 a weakness of the flow; on R08's placement, which a clean run of main
 builds again, every retap case passes.
+
+6.8 Flush exit with an output beat offered
+------------------------------------------
+
+Up to commit 54cd733 the sequencer left the flush state on FLUSH_DONE and
+its 16-cycle count alone, while the output register kept a beat that the
+output DMA had not taken. That beat was then taken as the next frame's
+first, and a held last beat ended the next frame at once. The bench's
+``errors`` test freed the held beat before FLUSH_DONE and did not see it.
+Commit 3c1f6e4 holds the flush state while ``m_axis_tvalid`` is 1. The
+change and its documents were then read for faults, with cases simulated
+on a copy of the repository (66 release points of the held beat around
+FLUSH_DONE, each followed by a START, showed no stale beat). The faults
+found lay in the software sequence and the interface text, and are fixed
+there.
+
+====  ========  ===============================  ===========================  ========================  ================
+ID    Severity  Failing case                     Fix or reason for none       Test or run               Status
+====  ========  ===============================  ===========================  ========================  ================
+N4    high      An output beat offered at ABORT  The flush state ends only    bench ``held``: fails on  passes
+                or a tlast error and not taken   once no beat is offered      54cd733, passes on
+                before FLUSH_DONE becomes the    (specification 2.6).         3c1f6e4
+                next frame's first beat.
+N5    medium    A tlast error: software that     Step 3 polls until BUSY is   none (documents)          fixed in
+                polls BUSY alone never reaches   0 or FLUSHING is 1                                     interface 7
+                FLUSH_DONE.                      (interface 7).
+N6    medium    ABORT after the last output      Step 4 waits for FLUSHING    none (documents)          fixed in
+                beat is accepted ends DONE, and  or BUSY 0, and stops at                                interface 7
+                software waiting for FLUSHING    DONE.
+                waits for good.
+N7    low       After ``presetn`` with a beat    Software writes FLUSH_DONE   none (documents)          fixed in
+                held, STATUS can't show whether  again while FLUSHING reads                             interface 6
+                FLUSH_DONE was taken.            1; a second is ignored.
+N8    low       The exit rule was stated in      Stated in specification      none (documents)          fixed
+                five places.                     2.6 alone.
+====  ========  ===============================  ===========================  ========================  ================

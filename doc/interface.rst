@@ -127,10 +127,7 @@ START             BUSY, compute reset seen, or   none         1
 ABORT             BUSY and not FLUSHING          flush state  0
 ABORT             otherwise                      none         0
 FLUSH_DONE        FLUSHING                       idle after   0
-                                                 the drain,
-                                                 with no
-                                                 output beat
-                                                 offered
+                                                 the drain
 FLUSH_DONE        otherwise                      none         1
 none or several   any                            none         1
 ================  =============================  ===========  ==============
@@ -148,7 +145,7 @@ cycle after a START write until the frame has ended, including the flush
 state. DONE means that the last frame ended with its last output beat
 accepted. ERROR means that it ended on a ``s_axis_tlast`` mismatch, and
 ABORTED that it ended on ABORT. FLUSHING means the engine is in the flush
-state and waits for FLUSH_DONE and for an offered output beat to be accepted.
+state of doc/specification.rst section 2.6.
 
 3.3 Writes while busy
 ---------------------
@@ -191,16 +188,15 @@ cycle.
 
 In the first cycle after the flush state ends, ``s_axis_tready`` can still
 be 1. A beat taken then is discarded. The software sequence (section 7)
-stops the DMA before it writes FLUSH_DONE, so no beat is offered then.
+stops the input DMA before it writes FLUSH_DONE, so no beat is offered then.
 
 5.2 Output
 ----------
 
 ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` are registered and
 hold while ``m_axis_tready`` is 0. A result beat is never withdrawn, also not
-by ABORT or a ``s_axis_tlast`` error: it stays offered until taken, and the
-engine stays in the flush state until then (section 7). Only ``rst_n``
-withdraws it. ``m_axis_tready`` reaches the output registers'
+by ABORT or a ``s_axis_tlast`` error: it stays offered until taken. Only
+``rst_n`` withdraws it. ``m_axis_tready`` reaches the output registers'
 enables through one gate. While ``m_axis_tvalid`` is 0, ``m_axis_tlast`` is 0
 and ``m_axis_tdata`` is not defined.
 
@@ -230,7 +226,11 @@ Reset           Effect
                 copied at START, and STATUS shows BUSY until it ends. A START
                 in transit when ``presetn`` falls may or may not start a
                 frame, and STATUS shows which. The same holds for an
-                ABORT or FLUSH_DONE in transit.
+                ABORT or FLUSH_DONE in transit. While an output beat
+                is still offered in the flush state, STATUS can't show
+                whether FLUSH_DONE was taken, so software writes it
+                again if FLUSHING reads 1 after ``presetn``. A second
+                FLUSH_DONE is ignored.
 both            Everything is idle, registers at reset values.
 ==============  ============================================================
 
@@ -246,8 +246,9 @@ in reset.
 #. Write CTRL.START, and start both DMAs, the input one with the sequence of
    doc/specification.rst section 3. Both streams must run together, because
    a held output stream holds the input.
-#. Poll STATUS until BUSY is 0.
-#. If ERROR or ABORTED is set, or after writing CTRL.ABORT: wait for
-   FLUSHING, stop the input DMA, and let the output DMA accept and discard
-   any beat that is offered. Then write CTRL.FLUSH_DONE and poll STATUS until
-   BUSY is 0.
+#. Poll STATUS until BUSY is 0 or FLUSHING is 1.
+#. If FLUSHING is 1, or after writing CTRL.ABORT: poll STATUS until
+   FLUSHING is 1 or BUSY is 0. With BUSY 0 and DONE set, the frame ended
+   before the ABORT acted and nothing more is needed. Otherwise stop the
+   input DMA, and let the output DMA accept and discard any beat that is
+   offered. Then write CTRL.FLUSH_DONE and poll STATUS until BUSY is 0.
