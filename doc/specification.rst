@@ -988,7 +988,12 @@ Release  Commit    Design and flow               Run    Sign-off
                    the sign-off runs in ``make          release bars S26 and S27
                    signoff`` from 131abaf               (``signoff run
                                                         --release``)
+1.1      a0fb11e+  RTL, constraints and flow of  R09    S32 and S33 (``make
+                   3c1f6e4, testbench of                signoff`` of 3c1f6e4),
+                   a0fb11e                              release bars S34 and S35
 =======  ========  ============================  =====  ==========================
 
-Run R07 gave SIGNOFF PASS at both levels with every own check passing and
+Run R09 gave SIGNOFF PASS at both levels and met the release bars, with
+every own check passing except two retap cases of ``check-review-sram``
+(runs/r09_release_run.rst). Run R07 gave SIGNOFF PASS at both levels with every own check passing and
 the release bars met (runs/r07_clean_signoff.rst).

@@ -12,12 +12,12 @@ clock gating. `LANES` is 1, so a group holds 8 queries.
 
 ![Routed top level (M4 to M7): tile groups west and east with their mouth channels, the key-read channel and feeders in the center column](doc/images/match_engine_routed.png)
 
-The routed picture is of the top of run R07 (commit 7190019), the run of
-release 1.0, after its ECO passes and the step that routes marked nets
-again, drawn by flow/picture.py from that run's final database. The placed
-floorplan, with the SRAMs and the keep-out in front of the west mouth, is
-in doc/images/match_engine_placed.png, and the routed tile in
-doc/images/match_tile_routed.png, both from R07 too.
+The routed picture is of the top of run R09 (commit 3c1f6e4), the run of
+release 1.1, drawn by flow/picture.py from that run's final database, as
+is the placed floorplan with the SRAMs and the keep-out in front of the
+west mouth (doc/images/match_engine_placed.png). The tile pictures
+(doc/images/match_tile_*.png) are from R07; R09's tile repeats R07's
+figures.
 
 ## Releases
 
@@ -28,6 +28,7 @@ section 15).
 
 | Release | Commit | Design and flow | Run | Sign-off |
 |---|---|---|---|---|
+| 1.1 | this commit or later on main (see below) | RTL, constraints, flow and sign-off configurations of 3c1f6e4, testbench and bench list of a0fb11e | R09 | S32, S33 (`make signoff` of 3c1f6e4); release bars S34, S35 (`signoff run --release` at a0fb11e on R09's build) |
 | 1.0 | 160ca4d | RTL, constraints, flow and sign-off configurations of 7190019, with the order of the sign-off runs in `make signoff` from 131abaf | R07 | S28, S29 (`make signoff` at 131abaf); release bars S26, S27 (`signoff run --release`) |
 
 Between 7190019 and 160ca4d only commit 131abaf changes a build file: it
@@ -59,6 +60,35 @@ Both levels of release 1.0 are signed off on run R07
   R07's build, rebuilt no stage, gave SIGNOFF PASS at both levels (S28,
   S29), passed every own check and ended with "signoff: every level
   passed and every own check passed".
+
+## Release 1.1 (run R09)
+
+R09 is `make signoff SIGNOFF_RUN_ARGS=--record` from a fresh clone of
+3c1f6e4 with `build/` linked to an empty cache folder and no step by hand,
+from 08:14 to 10:51 on 28 December (2 h 37 min; no DRT-1231 in either ECO
+pass), recorded in runs/r09_release_run.rst:
+
+- Tile S32: SIGNOFF PASS, 27 groups, R07's figures (setup +18.5 ps, hold
+  +1.3 ps). Top S33: SIGNOFF PASS, 29 groups: setup +11.8 ps at SS, hold
+  +4.7 ps at FF, worst slew 285.6 ps, IR drop 1.21% (VDD) and 1.21% (VSS),
+  140.4 mW, 23,990 cells synthesized, mutants 27 of 30 and 18 of 20.
+- `signoff run --release` on R09's build from a clone of a0fb11e (with
+  R09's runs/signoff.csv and the twelve bench runs): tile SIGNOFF PASS, 28
+  groups (S34); top SIGNOFF PASS, 30 groups (S35).
+- Own checks: every check passes except `check-review-sram`, whose cases
+  retap.latest_register and retap.late_spread fail by 3.0 ps (moving chain
+  wire10294 to clknet_3_7_0_clk_regs would make the latest register 725.5
+  to 722.5 ps); its 13 SRAM cases pass and its self-test passes. `make
+  signoff` therefore ended "not signed off". Flat setup +18.5 ps, hold
+  +1.7 ps; flat clock skew at SS with the SRAM pins 72.5 ps early and 83.9
+  ps late (aim 85, limit 100); flat slew 287.3 ps at the top.
+- Design change since 1.0: the flush state ends only once no output beat
+  is offered (commit 3c1f6e4, specification section 2.6), tested by the
+  bench run `held`, which fails on the earlier sequencer. The full frame
+  passes bit-exact on 3c1f6e4 with the figures of the table below.
+
+The results table below is still release 1.0's (R07); R09's figures are
+in this section and in runs/r09_release_run.rst.
 
 ## Main since release 1.0
 
@@ -190,14 +220,16 @@ another run. S22 to S27 gave the same figures, apart from the power of S25 (sect
 Release 1.0 meets every sign-off check and every target of the
 requirements. The following items are open:
 
-- Release 1.1 has not been built. Main (R08's commit with the feed fix of
-  K28, the last-resort full reroute of the ECO retry, the review cases
-  among the own checks and the self-test fix of ba470da) needs one clean
-  `make signoff`, then `signoff run --release` at both levels. Its stages
-  up to placement are R08's, so its tree is trial F1's, on which every
-  case of `check-review-sram` passes. Flat skew within 85 ps with the SRAM
-  pins counted is shown on R08 (78.6 ps late), whose feeds main has
-  changed, and not yet on a routed top of main.
+- Release 1.1 (R09) fails two retap cases of `check-review-sram` by
+  3.0 ps, so its `make signoff` ended "not signed off" although both
+  levels give SIGNOFF PASS. The retap aims each chain's latest leaf at the
+  register mean; the case asks that no alternative feed make the latest
+  register earlier. No fix was tried.
+- R09's tile synthesis log (build/match_tile/1_synth.log) was overwritten
+  after the run by a stopped `make -B pictures`; no other file of the
+  build changed. The results table and most of the integration notes'
+  figures are still R07's; the integration notes' generated tables are
+  R09's.
 - The ECO retry's last resort (every signal net routed again from its
   guides) has been run only against a stand-in for OpenROAD and up to
   the router's start on T25's database, not through a routing. Trial F1
