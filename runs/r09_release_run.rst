@@ -24,7 +24,7 @@ top detailed routing            09:27     setup -30.6 ps, hold -12.4 ps
 first ECO pass                  09:49     no DRT-1231; setup -14.2, hold -1.2 ps
 second ECO pass                 10:05     no DRT-1231; setup +6.1, hold +2.3 ps
 marker step, GDS                10:07     database passed through
-tile sign-off (S32)             09:2x     SIGNOFF PASS, 27 groups
+tile sign-off (S32)             08:46     SIGNOFF PASS, 27 groups
 top sign-off (S33)              10:51     SIGNOFF PASS, 29 groups
 ==============================  ========  ======================================
 

@@ -320,7 +320,7 @@ with their self-tests; the tests of the hand-off scripts on small inputs
 (`ci-handoff-tools`); and the self-test of the router marker report's
 reader on good and bad reports (`ci-drc-markers`); and the ECO pass's
 retry after DRT-1231 against a stand-in for OpenROAD (`ci-eco-pass`). A
-fresh clone with an empty HOME passed it at commit 27228a7 in 21 minutes
+fresh clone with an empty HOME passed it at commit 33fdf96 in 13 minutes (beside run R09), and at commit 27228a7 in 21 minutes
 at a low priority beside run R08 and trial T26 (10 minutes at 82e087c
 beside a routing trial, 12 minutes at 0bf7d57 alone on the machine).
 
