@@ -471,14 +471,29 @@ K28   medium    Each feed was bounded at 8 ps    Each feed is bounded by the  sr
                 after its aim.                   capacitance, later).
 ====  ========  ===============================  ===========================  ========================  ================
 
-With the fix on R07's placed top, two retap cases fail: moving chain
-``max_length10401`` one level up, to ``clknet_3_7_0_clk_regs``, where key
-macros 0 and 2 now take their SRAM buffers, would make the latest register
-0.6 ps earlier and the late spread 0.6 ps narrower. The retap chooses each
-chain's feed before the SRAM buffers load the tree, by its latest leaf
-against the register mean, and does not judge it again. This stays open as
-a weakness of the flow; on R08's placement, which a clean run of main
-builds again, every retap case passes.
+The retap chooses each chain's feed before the SRAM buffers load the
+tree, by its latest leaf against the register mean, and does not judge it
+again. Two retap cases of ``check-review-sram`` therefore depend on the
+placement, as the following table shows.
+
+====  ========  ===============================  ===========================  ========================  ================
+ID    Severity  Failing case                     Fix or reason for none       Test or run               Status
+====  ========  ===============================  ===========================  ========================  ================
+K29   low       retap.latest_register and        Judging the chains again     ``check-review-sram`` on  open, in
+                retap.late_spread: on R09's      after the SRAM feeds meets   R07's placement (fails    signoff/pending;
+                tree, chain ``wire10294`` fed    both cases, but key macro 0  by 0.6 ps), R08's         release 1.1 is
+                from ``clknet_3_7_0_clk_regs``   then takes its feed from     (passes), R09's (fails    not signed off
+                would make the latest register   the chain's new net and      by 3.0 ps); trial T27
+                and the late spread 3.0 ps       comes 15.6 ps after its aim
+                better (725.5 against 722.5      (tolerance 15 ps), so the
+                ps, 117.6 against 114.6 ps).     three cases conflict on
+                                                 R09's placement.
+====  ========  ===============================  ===========================  ========================  ================
+
+Trial T27 is recorded in runs/t27_retap_again.rst. Flat clock skew on
+R09's routed top is 83.9 ps late at SS against the limit of 100 ps, and
+both levels give SIGNOFF PASS. The miss is in the tree stage's estimate,
+which the routed balance changes afterwards.
 
 6.8 Flush exit with an output beat offered
 ------------------------------------------
