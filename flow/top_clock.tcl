@@ -169,6 +169,12 @@ proc place_clock_pins {} {
     retap_repeated_leaves
     choose_sram_feeds
 
+    # A chain that moves changes the load on an SRAM buffer's feed, so the
+    # SRAM feeds are chosen again after it, for two rounds at most
+    for {set round 0} {$round < 2 && [retap_again] > 0} {incr round} {
+      choose_sram_feeds
+    }
+
     # The tiles' flops sit a whole tile tree behind their pins, which the
     # timer leaves to the view's arcs and does not add to the pin's arrival.
     # The tile's clock table gives them from the pin's arrival and slew, and
@@ -433,6 +439,9 @@ proc retap_repeated_leaves {} {
     puts [format "repeated leaves: chain %s (%d sinks) from %s, latest leaf %.1f ps, mean %.1f ps, was %.1f and %.1f ps" \
       $name [llength $sinks] [$best getName] $best_latest $best_mean $before $before_mean]
 
+    # Every feed tried, for the second judgement once the SRAM feeds stand
+    dict set ::retap_feeds $name [lmap {candidate latest} $tried {$candidate getName}]
+
     # The feeds not taken, which the design review measures again
     foreach {candidate latest} $tried {
       if {$candidate ne $best} {
@@ -450,6 +459,128 @@ proc retap_repeated_leaves {} {
   repair_clock_nets -max_wire_length 60
   detailed_placement
   estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Repeater chains judged again with the SRAM buffers in place
+# ----------------------------------------------------------------------------
+
+# The retap chooses each chain's feed before the SRAM buffers load the tree.
+# On run R09's tree, chain wire10294 on the feed one level above its own
+# would have made the latest top register 3.0 ps earlier and the late
+# spread as much narrower (design review K29). So once the SRAM feeds
+# stand, each chain's feeds that the retap tried are tried again, and the
+# chain keeps the one that no other betters over all the top's registers
+# at SS: no later latest register, no earlier earliest register and no
+# wider spread, the measure of the review's retap cases. Where no feed
+# meets all three, the chain keeps the feed with the earliest latest
+# register, and the log says so. The trunk match that follows moves all
+# registers alike, so it keeps the order. A feed whose driver stands more
+# than one repeater spacing from the chain's head is passed over, since
+# the tree's repair is not run after the SRAM feeds.
+set retap_feeds [dict create]
+set retap_reach 60.0
+# Differences under the review's 0.1 ps reading do not move a chain
+set retap_tie 0.05
+
+proc register_span {registers} {
+  set low ""
+  set high ""
+  foreach pin $registers {
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e6} { continue }
+    if {$low eq "" || $late < $low} { set low $late }
+    if {$high eq "" || $late > $high} { set high $late }
+  }
+  if {$low eq ""} { error "no top register has a clock arrival" }
+  list $low $high
+}
+
+proc retap_again {} {
+  global block retap_feeds retap_reach retap_tie
+  set dbu [$block getDbUnitsPerMicron]
+  set_propagated_clock [all_clocks]
+
+  # The registers that the design review's cases measure
+  set registers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+    if {([string match SDFH* $cell_name] || [string match DFF* $cell_name])
+        && [lsearch [get_name [get_property $pin clocks]] clk] >= 0} {
+      lappend registers $pin
+    }
+  }
+
+  set moved 0
+  dict for {name names} $retap_feeds {
+    set head [$block findInst $name]
+    if {$head eq "NULL"} {
+      puts "retap again: chain $name is no longer in the tree"
+      continue
+    }
+    set input [$head findITerm A]
+    set current [$input getNet]
+    lassign [$head getLocation] head_x head_y
+
+    # The feed that the chain has now, then the others that the retap tried
+    set candidates [list $current]
+    foreach net_name $names {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL" || $net eq $current} { continue }
+      set driver [net_driver $net]
+      if {$driver eq ""} { continue }
+      lassign [$driver getLocation] x y
+      set reach [expr {(abs($x - $head_x) + abs($y - $head_y)) / double($dbu)}]
+      if {$reach > $retap_reach} {
+        puts [format "retap again: chain %s, feed %s passed over, its driver %.1f um away" \
+          $name $net_name $reach]
+        continue
+      }
+      lappend candidates $net
+    }
+
+    set spans {}
+    foreach candidate $candidates {
+      $input disconnect
+      $input connect $candidate
+      estimate_parasitics -placement
+      lassign [register_span $registers] low high
+      lappend spans [list $candidate $low $high]
+      puts [format "retap again: chain %s on %s, top registers %.1f to %.1f ps" \
+        $name [$candidate getName] $low $high]
+    }
+
+    # A feed that no other betters, else the earliest latest register
+    set best ""
+    foreach span $spans {
+      lassign $span candidate low high
+      set bettered 0
+      foreach other $spans {
+        lassign $other unused other_low other_high
+        if {$other_high < $high - $retap_tie || $other_low > $low + $retap_tie
+            || $other_high - $other_low < $high - $low - $retap_tie} { set bettered 1 }
+      }
+      if {!$bettered} { set best $span; break }
+    }
+    if {$best eq ""} {
+      set best [lindex [lsort -real -index 2 $spans] 0]
+      puts "retap again: chain $name, every feed is bettered by another in one measure"
+    }
+    set chosen [lindex $best 0]
+    $input disconnect
+    $input connect $chosen
+    if {$chosen ne $current} {
+      puts [format "retap again: chain %s moved from %s to %s, top registers %.1f to %.1f ps" \
+        $name [$current getName] [$chosen getName] [lindex $best 1] [lindex $best 2]]
+      # The feed left, which the design review measures as an alternative
+      puts [format "repeated leaves: chain %s alternative %s, chosen first by the retap" \
+        $name [$current getName]]
+      remove_unloaded_branch $current
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  return $moved
 }
 
 # ----------------------------------------------------------------------------
@@ -544,12 +675,15 @@ proc sram_chain {driver} {
 set sram_spacing 45.0
 set sram_jump 58.0
 set sram_buffer_master BUFx12_ASAP7_75t_L
-# Each finalist feed is tried with the SRAM buffer at both sizes. The
-# smaller has half the input capacitance (0.53 against 1.16 fF), so it
+# Each finalist feed is tried with the SRAM buffer at three sizes. BUFx4
+# has half the input capacitance of BUFx12 (0.53 against 1.16 fF), so it
 # moves the registers on its feed less, and comes later: on run R08's tree
 # the best feed of state macro 0 with BUFx12 stood 18 ps before the aim
 # and the next 19 ps after it, both beyond check-review-sram's 15 ps.
-set sram_buffer_masters [list $sram_buffer_master BUFx4_ASAP7_75t_L]
+# BUFx16f comes earlier: on R09's placement, with a repeater chain moved
+# onto its feed (trial T27), key macro 0 came 15.6 ps after its aim with
+# BUFx12 and 11.0 ps after it with BUFx16f.
+set sram_buffer_masters [list $sram_buffer_master BUFx4_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
 set sram_repeater BUFx16f_ASAP7_75t_L
 
 proc strip_sram_wire {driver} {
