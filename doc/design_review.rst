@@ -479,15 +479,15 @@ placement, as the following table shows.
 ====  ========  ===============================  ===========================  ========================  ================
 ID    Severity  Failing case                     Fix or reason for none       Test or run               Status
 ====  ========  ===============================  ===========================  ========================  ================
-K29   low       retap.latest_register and        Judging the chains again     ``check-review-sram`` on  open, in
-                retap.late_spread: on R09's      after the SRAM feeds meets   R07's placement (fails    signoff/pending;
-                tree, chain ``wire10294`` fed    both cases, but key macro 0  by 0.6 ps), R08's         release 1.1 is
-                from ``clknet_3_7_0_clk_regs``   then takes its feed from     (passes), R09's (fails    not signed off
-                would make the latest register   the chain's new net and      by 3.0 ps); trial T27
-                and the late spread 3.0 ps       comes 15.6 ps after its aim
-                better (725.5 against 722.5      (tolerance 15 ps), so the
-                ps, 117.6 against 114.6 ps).     three cases conflict on
-                                                 R09's placement.
+K29   low       retap.latest_register and        The chains are judged again  ``check-review-sram`` on  T27's third form
+                retap.late_spread: on R09's      once the SRAM feeds stand,   R07's placement (fails    passes all 15
+                tree, chain ``wire10294`` fed    the SRAM feeds are chosen    by 0.6 ps), R08's         cases on R09's
+                from ``clknet_3_7_0_clk_regs``   again after a move, and      (passes), R09's (fails    placement; R09
+                would make the latest register   BUFx16f is a third SRAM      by 3.0 ps); trial T27     itself fails,
+                and the late spread 3.0 ps       buffer size (ef869bd).                                 listed in
+                better (725.5 against 722.5      Without BUFx16f, key macro                             signoff/pending
+                ps, 117.6 against 114.6 ps).     0 then came 15.6 ps after
+                                                 its aim.
 ====  ========  ===============================  ===========================  ========================  ================
 
 Trial T27 is recorded in runs/t27_retap_again.rst. Flat clock skew on

@@ -24,33 +24,20 @@ ps. SS is 0.63 V and 100 C, and the SRAMs' views are typical only (section
 ==========================  ==================================================================
 Run                         Content
 ==========================  ==================================================================
-R07                         ``make signoff SIGNOFF_RUN_ARGS=--record`` from a clean checkout
-                            of commit 7190019, which built both levels and wrote their
-                            hand-off views
-E10                         the top's ECO pass (``5_3_eco``), its repair pass
-                            (``5_4_eco``) and the step that routes the marked nets again
-                            (``5_5_clear``) in R07, and the routed and final databases
-                            that they gave
-S22                         sign-off of the tile on R07's build
-S23                         sign-off of the top on R07's build
-S26, S27                    ``signoff run --release`` of the tile and the top on R07's
-                            build
-S28, S29                    sign-off of the tile and the top by ``make signoff`` at
-                            commit 131abaf on R07's build, which rebuilt no stage
 R09                         ``make signoff SIGNOFF_RUN_ARGS=--record`` from a clean checkout
-                            of commit 3c1f6e4, the run of release 1.1
+                            of commit 3c1f6e4, which built both levels, the top through its
+                            ECO passes, and wrote their hand-off views
 S32, S33                    sign-off of the tile and the top in R09
 S34, S35                    ``signoff run --release`` of the tile and the top on R09's
                             build at commit a0fb11e
-R07's own checks            the project's own checks on R07's build, in the same
-                            ``make signoff`` as S28 and S29
-read-back of R07's views    ``make check-handoff-readback`` on R07's hand-off views
-H01                         the read-back of R02's hand-off views
-                            (runs/h01_handoff_readback.rst), named where compared
+R09's own checks            the project's own checks on R09's build, in the same
+                            ``make signoff`` as S32 and S33
 ==========================  ==================================================================
 
-The tile's Liberty views are written with an edge of 100, 85 and 75 ps at
-``clk`` (SS, TT and FF), the edge that the top's trunk delivers.
+The tile's Liberty views give each check and clock-to-output arc as a
+table over the edge at ``clk`` (0 to 200 ps, section 8.2). Only their
+clock tree path groups are taken at a single edge, the one that the top's
+trunk delivers: 100, 85 and 75 ps at SS, TT and FF.
 
 Every stream input lands in a register slice beside its pin, and
 ``m_axis_tready`` reaches the output registers' enables through one gate
@@ -60,17 +47,12 @@ at most four beats, and ``s_axis_tready`` is registered.
 These notes describe release 1.1 (doc/specification.rst section 15). Its
 RTL, constraints, flow and sign-off configurations are those of commit
 3c1f6e4, with the testbench of a0fb11e, and its views are those that run
-R09 wrote in ``build/handoff/`` (runs/r09_release_run.rst). R09 ran ``make
-signoff SIGNOFF_RUN_ARGS=--record`` from a clean clone of 3c1f6e4 and gave
-SIGNOFF PASS at both levels (S32, S33), and ``signoff run --release`` on
-its build at commit a0fb11e passed at both levels (S34, S35). The generated
-tables of sections 4 and 7 are from R09's views. The other figures of
-these notes were measured on release 1.0 (run R07, commit 7190019) and
-name that run. Release 1.1 differs from 1.0 in the flush state's exit
-(doc/specification.rst section 2.6), the SRAM clock feeds (section 10.5),
-the Liberty views (section 8) and the ECO passes, so its placement, clock
-tree and routing differ from R07's. The following table gives the
-verdicts of R09.
+R09 wrote in ``build/handoff/`` (runs/r09_release_run.rst). The generated
+tables of sections 4 and 8.2 are from R09's views. Release 1.1 differs
+from release 1.0 in the flush state's exit (doc/specification.rst section
+2.6), the SRAM clock feeds (section 10.5), the Liberty views (section 8)
+and the ECO passes, so its placement, clock tree and routing are new. The
+following table gives the verdicts of R09.
 
 ==========================  ============  ===============================================
 Part                        Verdict       Miss
@@ -79,9 +61,23 @@ Part                        Verdict       Miss
                                           28 groups (S34, release bars)
 ``match_engine``, S33, S35  SIGNOFF PASS  none, 29 groups and record (S33), 30 groups
                                           (S35, release bars)
-own checks                  one fails     ``check-review-sram``: two retap cases miss
-                                          by 3.0 ps (doc/design_review.rst section 6.7)
+R09's own checks            one fails     ``check-review-sram``: ``retap.latest_register``
+                                          and ``retap.late_spread``
 ==========================  ============  ===============================================
+
+Both levels of R09 give SIGNOFF PASS (S32 for the tile, S33 for the top)
+and meet the release bars (S34, S35). The project's own check
+``check-review-sram`` fails two of its cases on R09's tree stage at SS. In
+``retap.latest_register`` the latest top register comes at 725.5 ps, where
+chain ``wire10294`` fed from ``clknet_3_7_0_clk_regs`` would give
+722.5 ps. In ``retap.late_spread`` the late spread is 117.6 ps, against
+114.6 ps with that feed. Release 1.1 is therefore not signed off, and the
+two misses stand in signoff/pending (doc/design_review.rst section 6.7,
+K29). Trial T27 (runs/t27_retap_again.rst) moved the chain and met both
+cases, but key macro 0's clock pin, fed from the same net, then came
+15.6 ps after its aim, beyond the tolerance of 15 ps, so the cases
+conflict on R09's placement. Every other own check of R09 passes, the
+self-tests included.
 
 R09's figures at the top: setup +11.8 ps (SS), hold +4.7 ps (FF), static
 IR drop 1.21% on VDD and VSS, 140.4 mW at the workload (TT), worst pin
@@ -94,12 +90,9 @@ Flat clock skew at SS with the SRAM clock pins counted: 72.5 ps early and
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``.
 ``make handoff-as-built`` writes them from the databases as they stand,
-without starting a stage. R07's views were written by ``make handoff``
-within the run. ``make signoff`` at commit 131abaf copied the reference
-model into the hand-off again and wrote the manifest again, which names
-that commit as its source. The 18 views were not written again, and the
-manifest's SHA-256 match them. The following table lists the views of each
-level ``LEVEL``
+without starting a stage. R09's views were written by ``make handoff``
+within the run, and ``MANIFEST`` names commit 3c1f6e4 as their source.
+The following table lists the views of each level ``LEVEL``
 (``match_tile`` and ``match_engine``).
 
 ==============================  ==================================================
@@ -125,21 +118,21 @@ so they need none of the project's own scripts. ``MANIFEST`` is
 generated by flow/handoff_manifest.py and says so. The top's netlist reads
 each tile as a cell ``match_tile`` and each SRAM as a cell of its own, so an
 integrator reads it with the tile's views and the platform's SRAM views.
-The tile's views were written in R07 from its databases, which S22 signed
+The tile's views were written in R09 from its databases, which S32 signed
 off.
 
 ``make check-handoff-readback`` reads every view back once as an integrator
-would. On R07's views every view read: the manifest's 18 views and 3 model
+would. On R09's views every view read: the manifest's 18 views and 3 model
 files are as listed, LEF, Liberty at each corner and netlist of each level
 agree on the ports (423 at the top, 355 at the tile), the SDC of both modes
 read on the netlists, and each GDS has its level as top cell over exactly
-the LEF's outline (read-back of R07's views).
+the LEF's outline (R09's own check ``check-handoff-readback``).
 
 3. Outline
 ==========
 
-The following table gives the outlines (S23 and S22, the same in the LEF
-views by the read-back of R07's views).
+The following table gives the outlines (S33 and S32, the same in the LEF
+views by R09's own check ``check-handoff-readback``).
 
 ======================  ================  ================  ====================================
 Level                   Die (um)          Core (um)         Routing
@@ -148,15 +141,16 @@ Level                   Die (um)          Core (um)         Routing
 ``match_tile``          53.406 x 104.76   51.246 x 102.6    signals and power M1 to M6
 ======================  ================  ================  ====================================
 
-The top's die is 102,876 um2 (S23), frozen at the RTL freeze (P10). Its
+The top's die is 102,876 um2 (S33), frozen at the RTL freeze (P10). Its
 core starts 2.7 um inside the die on every side. The eight tiles sit in a
 west group (x 3.024 to 121.662 um) and an east group (x 332.208 to
 450.846 um), two by two, with the south row at y 2.7 um and the north row
-at y 119.34 um (E10's final DEF). The four key SRAMs stand in two stacks at
+at y 119.34 um (R09's final DEF). The four key SRAMs stand in two stacks at
 x 187.07 and 233.28 um and the two state SRAMs east of them, at x 268.69
 and 292.32 um. The placed floorplan is in
-doc/images/match_engine_placed.png (run R07). The block is placed as it is
-drawn: its pins face south (section 4).
+doc/images/match_engine_placed.png, drawn from R09's placed database by
+flow/picture.py. The block is placed as it is drawn: its pins face south
+(section 4).
 
 4. Pins and obstructions
 ========================
@@ -222,12 +216,12 @@ The abstract obstructs every metal layer, M1 to M9, and the implant layers
 over the core, except the monitor's keep-out, over which only M6 to M9 are
 obstructed (section 6). Nothing of the SoC may route over the rest of the
 block, and the SoC reaches the supply straps from above only (section 5.2).
-The obstruction leaves a strip of about 2.7 um along the west and east
-edges and 2.6 um along the north edge open.
+The obstruction leaves a strip of about 2.7 um open along the west, east
+and north edges.
 
 The keep-out is opened because the hand-off runs flow/lef_keep_out.py on
 the abstract that OpenROAD writes, and the tables above are generated from
-R07's abstract as handed off.
+R09's abstract as handed off.
 
 5. Power
 ========
@@ -253,8 +247,8 @@ The supplies are ``VDD`` and ``VSS``, one domain. Their pins are the top's
 
 The M9 straps are the only supply pins. The M8 straps are the block's own
 and are reached through its V8 arrays under every crossing with M9. The
-abstract obstructs M9 around the pins as well (to y 224.195 um, 86 nm past
-their north ends, and from y 0 at the south edge, in R07's LEF), so an SoC
+abstract obstructs M9 around the pins as well (to y 224.123 um, 14 nm past
+their north ends, and from y 0 at the south edge, in R09's LEF), so an SoC
 wire on M9 cannot reach a pin from the side. ASAP7's only layer above M9 is
 ``Pad`` (horizontal, via layer V9), which the abstract leaves free. The
 SoC's grid runs its ``Pad`` straps, or its bumps' redistribution, across
@@ -267,24 +261,24 @@ SoC should land on every strap and at several points along it.
 
 The following table gives the power of the bench's ``workload`` test
 (147.4 us of simulated time, mode ``func``, corner TT, both clocks at
-their periods), as sign-off measured it (S23 for the top, S22 for one
+their periods), as sign-off measured it (S33 for the top, S32 for one
 tile).
 
 ==============================  ==========  ==========================================
 Part                            mW          Basis
 ==============================  ==========  ==========================================
-whole block                     140.2       S23, 20.68 uJ over the workload
-eight tiles                     83.3        10.42 mW each, from the tile's own run S22
+whole block                     140.4       S33, 20.70 uJ over the workload
+eight tiles                     83.3        10.42 mW each, from the tile's own run S32
 six SRAMs                       41.5        their Liberty views' 15.5 mW and the 26 mW
                                             that signoff/match_engine.toml adds for the
                                             drop analysis (5 and 3 mW a macro)
-top's own cells                 15.4        clock 4.7, sequential 5.5, combinational 5.2
-leakage, top's own cells        0.78        S23
-leakage, one tile               0.007       S22
+top's own cells                 15.5        clock 4.8, sequential 5.5, combinational 5.2
+leakage, top's own cells        0.78        S33
+leakage, one tile               0.007       S32
 ==============================  ==========  ==========================================
 
 Activity comes from a simulation without cell delays, so glitch power is
-left out, and the SRAM figures are estimates (S23's notes).
+left out, and the SRAM figures are estimates (S33's notes).
 
 5.4 IR drop
 -----------
@@ -293,29 +287,27 @@ The budget is a static drop of 3% per rail from the supply to any cell. Of
 it, 2.0% falls in the top up to the tile pins and 1.0% inside the tile
 (signoff/match_engine.limits.toml and match_tile.limits.toml). Both were
 measured with ideal supplies at the pins, at 0.7 V with the workload's TT
-power. The following table gives the limits and the drops measured in S22
-and S23.
+power. The following table gives the limits and the drops measured in S32
+and S33.
 
 ======  =====  ======================  ======  ========================  ==============  ================
-Rail    Tile   Tile measured (S22)     Top     Top measured (S23)        Sum measured    Left of the 3%
+Rail    Tile   Tile measured (S32)     Top     Top measured (S33)        Sum measured    Left of the 3%
         limit                          limit
 ======  =====  ======================  ======  ========================  ==============  ================
-VDD     1.0%   0.311% (2.18 mV)        2.0%    1.333% (9.33 mV)          1.644%          1.356% (9.5 mV)
-VSS     1.0%   0.307% (2.15 mV)        2.0%    1.035% (7.24 mV)          1.342%          1.658% (11.6 mV)
+VDD     1.0%   0.311% (2.18 mV)        2.0%    1.215% (8.50 mV)          1.526%          1.474% (10.3 mV)
+VSS     1.0%   0.307% (2.15 mV)        2.0%    1.206% (8.44 mV)          1.513%          1.487% (10.4 mV)
 ======  =====  ======================  ======  ========================  ==============  ================
 
-Both rails meet the top's 2.0% share. The worst ``VDD`` point is
-``clkbuf_sram_5``, the clock buffer of state SRAM 1, near the north edge
-(at 290.7, 222.8 um), and the worst ``VSS`` point a repeater of the
-placement stage, ``place6978``, in the center column (at 227.0,
-105.3 um).
+Both rails meet the top's 2.0% share. The worst point of both rails is
+``wire_sram_4_2``, a repeater on the clock feed of state SRAM 0, at
+(287.1, 183.9) um on ``VDD`` and (287.1, 184.1) um on ``VSS``.
 
-The sums add each level's worst point as if they met. Neither worst point
-of the top is a tile pin, so the sums are upper bounds. The drop in the
+The sums add each level's worst point as if they met. The top's worst
+point is not a tile pin, so the sums are upper bounds. The drop in the
 SoC's own grid, from its supply to the block's M9 straps, comes on top of
 them. The limits give the whole 3% to the block, so by the budget the SoC's
-grid may add nothing. By the measured figures it may add up to 1.36% on
-``VDD`` and 1.66% on ``VSS`` (about 9.5 and 11.6 mV at 0.7 V). The SRAM
+grid may add nothing. By the measured figures it may add up to 1.47% on
+``VDD`` and 1.49% on ``VSS`` (about 10.3 and 10.4 mV at 0.7 V). The SRAM
 power is an estimate, and this margin is one too.
 
 6. Monitor keep-out
@@ -323,23 +315,23 @@ power is an estimate, and this margin is one too.
 
 The keep-out for the process and thermal monitor is the square from
 (136.2, 98.4) to (166.2, 128.4) um in the block's coordinates, 30 x 30 um,
-centred at one third of the width and half the height (E10's final DEF,
+centred at one third of the width and half the height (R09's final DEF,
 doc/specification.rst section 9.2). It lies 14.5 um east of the west tile
 group, in front of its mouth.
 
 The block leaves it free of cells (a hard placement blockage) and of every
 shape on M1 to M5, the power grid's included (routing blockages on M1 to
 M5). Neither the database nor the GDS has a cell or an M1 to M5 shape in
-it (R07's own checks ``check-floorplan-final`` and ``check-keep-out``).
-The following table gives what crosses it above M5, counted on E10's final
+it (R09's own checks ``check-floorplan-final`` and ``check-keep-out``).
+The following table gives what crosses it above M5, counted on R09's final
 DEF by flow/keep_out_crossings.py.
 
 ======  ================================  ==========================================
 Layer   Signals                           Supplies
 ======  ================================  ==========================================
-M6      160 nets, 164 wire segments       6 straps of ``VDD`` and 6 of ``VSS``
-V6      19 vias of 15 nets                6 via arrays per supply
-M7      15 nets, 15 wire segments         1 strap per supply
+M6      165 nets, 170 wire segments       6 straps of ``VDD`` and 6 of ``VSS``
+V6      28 vias of 21 nets                6 via arrays per supply
+M7      21 nets, 24 wire segments         1 strap per supply
 V7      none                              1 via array per supply
 M8      none                              1 strap per supply
 V8      none                              2 via arrays per supply
@@ -370,16 +362,16 @@ open item (section 12).
 ---------
 
 The following table gives the clock ports (doc/specification.rst section
-7.1, the SDC, and the LEF and SS Liberty of R07's views).
+7.1, the SDC, and the LEF and SS Liberty of R09's views).
 
 =========  ===========  ======================  ======================  ==============  =================
 Port       Clock        ``func``                ``shift``               Pin             Pin capacitance
                                                                                         (SS Liberty)
 =========  ===========  ======================  ======================  ==============  =================
-``clk``    compute      1.111 ns, 900 MHz;      10 ns                   M5, x 226.8 um  1.34 fF
+``clk``    compute      1.111 ns, 900 MHz;      10 ns                   M5, x 226.8 um  1.35 fF
                         uncertainty 33 setup,
                         10 hold
-``pclk``   APB          5 ns, 200 MHz;          10 ns                   M5, x 223.1 um  4.36 fF
+``pclk``   APB          5 ns, 200 MHz;          10 ns                   M5, x 223.1 um  4.06 fF
                         uncertainty 150 setup,
                         10 hold
 =========  ===========  ======================  ======================  ==============  =================
@@ -395,63 +387,61 @@ to the tiles' group mouths (doc/specification.rst section 10).
 7.2 Insertion delay and skew
 ----------------------------
 
-The following table gives the clock's arrival at the clock pins of R07's
+The following table gives the clock's arrival at the clock pins of R09's
 registers, from the clock pin's edge, with the SDC's 5% derates and its
 driver at the clock pin. Early and late are the min and max latencies of
-the active edge. Sign-off (S23) gives each register the mean of the two and
-reads each tile as its Liberty view. The flat figures are those of R07's
+the active edge. Sign-off (S33) gives each register the mean of the two and
+reads each tile as its Liberty view. The flat figures are those of R09's
 own check ``check-clock-skew``, which reads the tiles as netlists.
 
 ==========  ======  ==========================================  ===========  ====================  ===========
 Clock       Corner  Sinks                                       Earliest     Mean                  Latest
 ==========  ======  ==========================================  ===========  ====================  ===========
-``clk``     SS      top's 4,376 registers (S23, means)          640.4        658.6                 719.3
-``clk``     SS      top's 4,376 registers, flat                 595.6 early  703.6 late            765.2 late
-``clk``     SS      six SRAM clock pins, flat                   598.2 early  733.0 late            775.9 late
-``clk``     SS      each tile's 2,369 flops, flat               612.3 early  717.6 to 731.6 late   757.4 late
-``clk``     SS      eight tile clock inputs, flat               362.6 early  416.6 late            424.0 late
-``clk``     FF      top's 4,376 registers (S23, means)          336.1        350.3                 399.8
-``clk``     FF      top's 4,376 registers, flat                 313.8 early  373.5 late            424.5 late
-``clk``     FF      six SRAM clock pins, flat                   321.4 early  400.5 late            424.9 late
-``clk``     FF      each tile's 2,369 flops, flat               341.6 early  398.7 to 409.3 late   428.8 late
-``clk``     FF      eight tile clock inputs, flat               207.0 early  238.9 late            244.3 late
-``pclk``    SS      86 registers (S23, means)                   107.7        110.5                 114.1
-``pclk``    FF      86 registers (S23, means)                   56.4         58.5                  61.1
+``clk``     SS      top's 4,376 registers (S33, means)          632.6        650.9                 694.2
+``clk``     SS      top's 4,376 registers, flat                 588.2 early  695.8 late            742.0 late
+``clk``     SS      six SRAM clock pins, flat                   592.3 early  684.4 late            701.4 late
+``clk``     SS      each tile's 2,369 flops, flat               614.6 early  720.1 to 734.0 late   759.8 late
+``clk``     SS      eight tile clock inputs, flat               366.4 early  420.9 late            426.8 late
+``clk``     FF      top's 4,376 registers (S33, means)          332.0        345.8                 378.9
+``clk``     FF      top's 4,376 registers, flat                 309.5 early  368.9 late            404.9 late
+``clk``     FF      six SRAM clock pins, flat                   329.3 early  378.9 late            383.8 late
+``clk``     FF      each tile's 2,369 flops, flat               344.3 early  401.6 to 407.7 late   427.1 late
+``clk``     FF      eight tile clock inputs, flat               210.6 early  241.0 late            242.9 late
+``pclk``    SS      86 registers (S33, means)                   104.4        108.2                 111.2
+``pclk``    FF      86 registers (S33, means)                   54.9         57.8                  60.3
 ==========  ======  ==========================================  ===========  ====================  ===========
 
 The tile clock inputs are the loads of each tile's ``clk`` net and are not
-registers. The SRAM clock pins read up to 88.6 ps of slew at SS and
-83.8 ps at FF, behind the repeaters on the SRAM clock nets
+registers. The SRAM clock pins read up to 85.8 ps of slew at SS and
+80.1 ps at FF, behind the repeaters on the SRAM clock nets
 (doc/specification.rst section 10.5).
-
-The hand-off views give the same through an integrator's timer. The netlist,
-SPEF and SDC, each tile as its Liberty, report 595.7 to 775.9 ps at SS and
-313.8 to 424.8 ps at FF for ``clk``, the latest at key SRAM 0's clock pin
-at both corners, and 99.1 to 123.7 ps and 52.2 to 66.0 ps for ``pclk``
-(read-back of R07's views, ``report_clock_latency``).
 
 The Liberty views carry the tree as clock tree path groups on each clock
 pin, without derates and without a driver at the pin. The following table
-gives them for the rising edge (R07's views).
+gives them for the rising edge (R09's views).
 
 =========  ======  ========  ========  =======================================================
 Clock      Corner  Minimum   Maximum   Sinks at the extremes
 =========  ======  ========  ========  =======================================================
-``clk``    SS      618.3     728.5     ``east_data[29]_reg``, the clock pin of key SRAM 0
-``clk``    FF      326.3     405.1     ``east_data[29]_reg``, the clock pin of ``g_tile[3]``
-                                       (224.1 of network latency and 181.0 inside the
+``clk``    SS      610.5     717.0     ``u_broadcast.west_data[62]_reg``, the clock pin of
+                                       ``g_tile[3]`` (392.6 of network latency and 324.4
+                                       inside the tile)
+``clk``    FF      321.8     403.8     ``east_data[29]_reg``, the clock pin of ``g_tile[3]``
+                                       (222.8 of network latency and 181.0 inside the
                                        tile)
-``clk``    TT      432.7     519.7     ``east_data[29]_reg``, the clock pin of key SRAM 0
-``pclk``   SS      77.6      89.3      ``cfg_positions[4]_reg``, ``apb_prdata[8]_reg``
-``pclk``   FF      44.3      51.6      ``u_clock_crossing.snapshot_stale_reg``,
-                                       ``apb_prdata[8]_reg``
-``pclk``   TT      56.6      65.2      ``cfg_positions[4]_reg``, ``apb_prdata[8]_reg``
+``clk``    TT      428.4     518.6     ``east_data[29]_reg``, the clock pin of ``g_tile[3]``
+                                       (284.2 of network latency and 234.4 inside the
+                                       tile)
+``pclk``   SS      76.4      88.3      ``cfg_positions[0]_reg``, ``cfg_scale[1]_reg``
+``pclk``   FF      43.5      51.7      ``cfg_positions[4]_reg``, ``cfg_scale[1]_reg``
+``pclk``   TT      55.5      64.8      ``cfg_positions[0]_reg``, ``cfg_scale[1]_reg``
 =========  ======  ========  ========  =======================================================
 
 The sinks are those of the latency reports that flow/views.tcl writes
 beside each view. At every corner the minimum lies below the maximum. The
-groups carry no derate and no driver, so they lie inside the read-back's
-figures above.
+groups carry no derate and no driver, so at SS and FF those of ``clk`` lie
+inside the flat figures of the first table, and those of ``pclk`` below
+sign-off's.
 
 The view writer of OpenSTA (``write_timing_model``) writes only the
 network latency up to a group's sinks, without a tile's own clock tree
@@ -460,15 +450,15 @@ latency with the macros' internal latency, and stops on a minimum above
 its maximum.
 
 The compute clock's skew over every register, tiles included, and the six
-SRAM clock pins, measured flat, is 85.9 ps early and 93.0 ps late at SS and
-61.1 and 70.4 ps at FF, against a limit of 100 ps, so R07's own check
-``check-clock-skew`` passes. At SS both extremes are SRAM clock pins, the
-earliest that of state SRAM 1 at 682.9 ps late and the latest that of key
-SRAM 0 at 775.9 ps. Without the SRAM clock pins the skew at SS is 77.8 ps
-early and 80.1 ps late, and at FF the figures are the same. The
-242 registers at the ``clk`` ports lie within 12.2 ps of the mean arrival
-at SS (7.9 ps at FF) against sign-off's limit of 55.6 ps, and the 58 at
-the ``pclk`` ports within 3.6 ps (S23).
+SRAM clock pins, measured flat, is 72.5 ps early and 83.9 ps late at SS and
+62.9 and 72.8 ps at FF, against a limit of 100 ps, so R09's own check
+``check-clock-skew`` passes. At SS the earliest sink is the clock pin of
+state SRAM 0 at 675.8 ps late, and the latest a flop of ``g_tile[3]`` at
+759.8 ps. Without the SRAM clock pins the skew at SS is 72.5 ps early and
+83.8 ps late, and at FF the figures are the same. The 242 registers at the
+``clk`` ports lie within 13.0 ps of the mean arrival at SS (7.8 ps at FF)
+against sign-off's limit of 55.6 ps, and the 58 at the ``pclk`` ports
+within 3.0 ps (S33).
 
 7.3 What the port budgets count from
 ------------------------------------
@@ -477,26 +467,28 @@ The SDC's port budgets (section 8) count from the register nearest the
 mean clock arrival of the top's registers, not from the clock pin. The
 hand-off SDC carries it as ``-reference_pin`` on every ``set_input_delay``
 and ``set_output_delay``. The following table gives those registers'
-arrival under the SDC's derates (read-back of R07's views, the SS means
-also S23's).
+arrival under the SDC's derates. Early and late are flat, from R09's own
+check ``check-clock-skew``, which covers ``clk`` only, and the mean is
+S33's.
 
 =========  ==========================================================  ======  ======  ======  ======
 Clock      Reference register pin                                      Corner  Early   Late    Mean
 =========  ==========================================================  ======  ======  ======  ======
-``clk``    ``u_finisher.remainder_y[34]_reg/CLK``                      SS      613.3   703.9   658.6
-``clk``    ``u_finisher.remainder_y[34]_reg/CLK``                      FF      330.0   377.1   353.5
-``pclk``   ``start_toggle_reg/CLK``                                    SS      101.7   119.3   110.5
-``pclk``   ``start_toggle_reg/CLK``                                    FF      53.5    62.4    58.0
+``clk``    ``u_query_loader.records[1][33]_reg/CLK``                   SS      606.1   695.8   650.9
+``clk``    ``u_query_loader.records[1][33]_reg/CLK``                   FF      321.0   366.4   343.7
+``pclk``   ``apb_prdata[14]_reg/CLK``                                  SS      \-      \-      108.2
+``pclk``   ``apb_prdata[14]_reg/CLK``                                  FF      \-      \-      57.9
 =========  ==========================================================  ======  ======  ======  ======
 
-The SDC was resolved at SS. At FF sign-off takes the register nearest the
-mean there, ``u_finisher.held_sum_y[12]_reg/CLK`` at 350.3 ps (S23), so
-with the hand-off SDC the FF budgets of ``clk`` count from a point 3.2 ps
-later. For ``pclk`` sign-off takes ``u_apb_registers.scale_write_reg/CLK``
-at FF, at 58.6 ps (S23), 0.6 ps after the hand-off SDC's reference. The
-``shift`` SDC counts the ``clk`` budgets from another register,
-``u_stream_output.queue_data[0][108]_reg/CLK``, whose mean arrival at SS
-is 656.6 ps, 2.0 ps before that of ``func`` (S23).
+The SDC was resolved at SS, where sign-off takes the same registers. At FF
+sign-off takes the register nearest the mean there,
+``u_stream_input.queue[3][115]_reg/CLK`` at 345.8 ps (S33), so with the
+hand-off SDC the FF budgets of ``clk`` count from a point 2.1 ps earlier.
+For ``pclk`` sign-off takes ``snap_error_reg/CLK`` at FF, at 57.8 ps
+(S33), 0.1 ps before the hand-off SDC's reference. The ``shift`` SDC
+counts the ``clk`` budgets from another register,
+``u_query_loader.shifter[129]_reg/CLK``, whose mean arrival at SS is
+652.4 ps, 1.5 ps after that of ``func`` (S33).
 
 7.4 What the SoC's clock tree must balance to
 ---------------------------------------------
@@ -504,12 +496,12 @@ is 656.6 ps, 2.0 ps before that of ``func`` (S23).
 The SoC's registers that drive and take the stream ports must be clocked
 as if they were the block's own registers at the mean arrival. The SoC's
 tree treats the block's ``clk`` pin as a sink with an insertion delay of
-658.6 ps at SS and 350.3 to 353.5 ps at FF, and its APB registers treat
-``pclk`` as a sink of 110.5 ps at SS and 58.0 to 58.6 ps at FF (R07,
-section 7.3). The block's own tiles lie later still (717.6 to 731.6 ps
-mean, flat, at SS), but no port is timed against them. Then the port
-budgets of section 8 hold as the SDC states them. Any skew between the
-SoC's registers and that reference comes out of the budgets.
+650.9 ps at SS and 343.7 to 345.8 ps at FF, and its APB registers treat
+``pclk`` as a sink of 108.2 ps at SS and 57.8 to 57.9 ps at FF (section
+7.3). The block's own tiles lie later still (720.1 to 734.0 ps mean, flat,
+at SS), but no port is timed against them. Then the port budgets of
+section 8 hold as the SDC states them. Any skew between the SoC's
+registers and that reference comes out of the budgets.
 
 8. Port timing
 ==============
@@ -609,27 +601,28 @@ go to the slice registers, and ``s_axis_tvalid`` and ``s_axis_tlast`` also
 reach the ``s_axis_tready`` register through a gate or two
 (doc/interface.rst section 5.1). The following table gives the flat setup
 slack at the ports at SS, with the tiles read as netlists and the hand-off
-SDC's budgets (R07's own check ``check-flat-timing``).
+SDC's budgets (R09's own check ``check-flat-timing``).
 
 ================================  ========  ==================================
 Ports                             Slack     Port
 ================================  ========  ==================================
-worst input                       +9.4      ``scan_in[16]``
-worst stream input                +32.0     ``m_axis_tready``
-tenth worst input                 +50.0     ``scan_in[31]``
-worst output                      +40.1     ``scan_out[11]``
-second worst output               +42.0     ``scan_out[4]``
+worst input                       +49.9     ``m_axis_tready``
+worst scan input                  +53.2     ``scan_in[16]``
+tenth worst input path            +57.5     ``m_axis_tready``
+worst output                      +29.7     ``scan_out[8]``
+second worst output               +37.8     ``scan_out[5]``
 ================================  ========  ==================================
 
-No ``s_axis_*`` input is among the ten worst input paths. The worst input
-path runs from ``scan_in[16]`` into a scan flop of ``g_tile[4]`` and is the
-worst setup path of the flat analysis. The worst output starts at a flop of
-``g_tile[2]`` and leaves through the tile's ``scan_out[3]``. The tile views
-are written with an edge of 100 ps at ``clk`` at SS (section 1), and
-``scan_out[30]`` keeps +52.1 ps. The top's
-trunk delivers up to 102.4 ps of slew at the tiles' ``clk`` pins at SS and
-79.1 ps at FF (R07's own check ``check-clock-skew``), slightly more than
-the views assume.
+No ``s_axis_*`` input is among the ten worst input paths. Nine of them run
+from ``m_axis_tready`` to the output data registers, and the tenth from
+``scan_in[16]`` into a scan flop of ``g_tile[4]``. The worst setup path of
+the flat analysis lies inside ``g_tile[0]``, at +18.5 ps. The worst output
+starts at a flop of ``g_tile[2]`` and leaves through the tile's
+``scan_out[0]``. The top's trunk delivers up to 100.9 ps of slew at the
+tiles' ``clk`` pins at SS and 80.0 ps at FF (R09's own check
+``check-clock-skew``). The tile views' arcs are tables over that edge, and
+only their clock tree path groups assume 100 ps at SS and 75 ps at FF
+(section 1).
 
 8.3 How far the Liberty can be trusted
 --------------------------------------
@@ -644,11 +637,10 @@ the view does not, and on a view without its supply pins. Its self-test
 shows it failing on a missing view, a misspelled pin, an earliest output
 made 5 ps later, a hold made 5 ps shorter and a view without supply pins.
 
-The following table gives the read-back of the views that the current
-flow writes, run on R07's routed databases (trial T23), as view minus
-database in ps, where a negative figure is pessimistic. The worst figure of
-each column is shown as the least pessimistic and the most pessimistic
-port.
+The following table gives R09's own check ``check-handoff-readback`` on
+R09's views, as view minus database in ps, where a negative figure is
+pessimistic. The worst figure of each column is shown as the least
+pessimistic and the most pessimistic port.
 
 =======  ======  ================  ===============  ===============  ===============
 Level    Corner  Setup             Hold             Latest output    Earliest output
@@ -656,20 +648,19 @@ Level    Corner  Setup             Hold             Latest output    Earliest ou
 tile     SS      0.0 to -33.0      0.0 to -28.6     -16.8 to -20.4   -31.6 to -31.7
 tile     FF      0.0 to -12.7      0.0 to -13.8     -9.6 to -9.8     -10.9 to -10.9
 tile     TT      0.0 to -19.4      0.0 to -19.2     -12.5 to -13.4   -18.2 to -18.2
-top      SS      -1.3 to -186.3    -0.9 to -5.6     -6.5 to -18.9    -1.2 to -19.3
-top      FF      -0.4 to -91.3     -0.6 to -2.5     -3.5 to -8.5     -0.4 to -7.0
-top      TT      -0.6 to -114.8    -0.7 to -3.6     -4.7 to -12.3    -0.6 to -11.2
+top      SS      -1.4 to -146.9    -0.9 to -4.6     -7.0 to -18.7    -1.2 to -17.4
+top      FF      -0.4 to -91.6     -0.6 to -2.1     -3.8 to -8.7     -0.4 to -6.2
+top      TT      -0.7 to -109.4    -0.7 to -3.1     -5.1 to -12.3    -0.6 to -10.0
 =======  ======  ================  ===============  ===============  ===============
 
-No arc is optimistic. The latest outputs lie 3.5 to 20.4 ps after the
-database, an offset made inside the model writer (probe H02,
-runs/h02_output_arc_probe.rst). The tile's early checks and outputs are up
-to 33 ps pessimistic at SS behind the SDC's weak driver, because the early
-analysis takes only the pins on a port's net (0.81 fF on the tile's
-``clk``, against 6.81 fF with the wire). The setup of ``presetn`` and
-``rst_n``, which the SDC times as a maximum delay that ignores clock
-latency, is 91 to 186 ps pessimistic. At ideal edges every figure of the
-top is within 0.0 ps of the database.
+No arc is optimistic. The latest outputs lie 3.8 to 20.4 ps after the
+database, an offset that probe H02 found inside the model writer on R07's
+views (runs/h02_output_arc_probe.rst). The tile's early checks and outputs
+are up to 33.0 ps pessimistic at SS behind the SDC's weak driver, because
+the early analysis takes only the pins on a port's net (0.81 fF on the
+tile's ``clk``, against 6.81 fF with the wire). The setup of ``presetn``
+and ``rst_n``, which the SDC times as a maximum delay that ignores clock
+latency, is 89.6 to 146.9 ps pessimistic.
 
 9. Resets
 =========
@@ -697,8 +688,8 @@ behind it is in reset.
 The block has full scan with the ASAP7 scan flop ``SDFHx*``, which has
 only an inverted output, so each chain inverts. Every flop except the
 synchronizers' first stages is on a chain, and no chain mixes clocks. The
-following table gives the 37 chains as the scan shift check on R07
-shifted them through the final netlists.
+following table gives the 37 chains as R09's own check
+``check-scan-shift`` shifted them through the final netlists.
 
 =======================  ======  ===================================  ======================
 Chains                   Clock   Ports                                Flops per chain
@@ -718,12 +709,12 @@ Both are 1 in ``shift``, and the SDC of each mode holds them so.
 
 Shift runs at 100 MHz. The ``shift`` SDC clocks ``clk`` and ``pclk`` at 10
 ns, with the scan ports' budgets of 2.5 ns of section 8.1. Sign-off gives
-setup +6,810 ps at SS and hold +18.8 ps at SS and +5.4 ps at FF in ``shift``
-(S23). The longest chain takes 1,093 shift cycles, 10.93 us at 100 MHz.
-Sign-off's formal comparison of netlist and RTL holds ``scan_en`` and
-``scan_mode`` at 0 and leaves the scan outputs out (S23). That every chain
-shifts through is shown by R07's own check, in a simulation of the final
-netlists that does not use their timing.
+setup +6,805 ps at SS and hold +28.9 ps at SS and +4.7 ps at FF in
+``shift`` (S33). The longest chain takes 1,093 shift cycles, 10.93 us at
+100 MHz. Sign-off's formal comparison of netlist and RTL holds ``scan_en``
+and ``scan_mode`` at 0 and leaves the scan outputs out (S33). That every
+chain shifts through is shown by R09's own check ``check-scan-shift``, in
+a simulation of the final netlists that does not use their timing.
 
 11. SRAMs
 =========
@@ -733,7 +724,7 @@ words of 256 bits, the key buffer, two banks of two) and two
 ``fakeram_256x128`` (256 words of 128 bits, the state buffer), each
 84 um tall (33.25 and 16.72 um wide). Their LEF and Liberty views come from
 the ASAP7 platform, and they have no layout. Sign-off's DRC and LVS take
-them as black boxes with their LEF pins (S23). The SoC supplies their
+them as black boxes with their LEF pins (S33). The SoC supplies their
 layout, from the memory compiler that replaces them.
 
 Their timing views are typical only (0.7 V, 25 C) and the same at every
@@ -741,136 +732,131 @@ corner: an access time of 218 ps from ``clk`` to ``rd_out``, and setup and
 hold times of 50 ps at every input, whatever the slew and load. The SDC
 derates them by 10% either way (early 0.90, late 1.10), so every figure
 that rests on them is an estimate: the slack of every path through them,
-the block's power and its drop (S23's notes).
+the block's power and its drop (S33's notes).
 
 The following table gives the times that a memory compiler's views must
 meet for the block to keep a slack of at least zero on every path through
 an SRAM. They follow from the worst slack through each macro's read data
-and into its inputs, read from R07's hand-off views with the SDC's derates
-(``make handoff-sram-budgets``). The access time may grow by the setup
-slack through the read data over 1.10, a setup or hold time by the slack
-into the inputs, and the earliest access may shrink by the hold slack
-through the read data over 0.90.
+and into its inputs, measured on R09's hand-off views with the SDC's
+derates by the script of ``make handoff-sram-budgets``
+(flow/sram_budgets.tcl). The access time may grow by the setup slack
+through the read data over 1.10, a setup or hold time by the slack into
+the inputs, and the earliest access may shrink by the hold slack through
+the read data over 0.90.
 
 ====================  ===============  ================  ===============  ================
 Macro                 Access time,     Setup time,       Hold time,       Access time,
                       SS view          SS view           FF view          FF view
 ====================  ===============  ================  ===============  ================
-``fakeram7_256x256``  at most 573 ps   at most 421 ps    at most 55 ps    no lower limit
-``fakeram_256x128``   at most 759 ps   at most 625 ps    at most 58 ps    at least 6 ps
+``fakeram7_256x256``  at most 619 ps   at most 342 ps    at most 55 ps    no lower limit
+``fakeram_256x128``   at most 809 ps   at most 707 ps    at most 59 ps    at least 17 ps
 ====================  ===============  ================  ===============  ================
 
 The following table gives the worst slack behind those limits over the
-instances of each macro, in ps (R07's views).
+instances of each macro, in ps (R09's views).
 
 ====================  =========  =================  ============  =================  ============
 Macro                 Instances  Read data, setup   Inputs,       Read data, hold    Inputs, hold
                                  at SS              setup at SS   at FF              at FF
 ====================  =========  =================  ============  =================  ============
-``fakeram7_256x256``  4          +391.2             +371.9        +216.4             +5.8
-``fakeram_256x128``   2          +595.9             +575.2        +191.5             +8.5
+``fakeram7_256x256``  4          +441.6             +292.8        +200.6             +5.5
+``fakeram_256x128``   2          +650.5             +657.7        +181.8             +9.4
 ====================  =========  =================  ============  =================  ============
 
-The hold time is the tight one, with 5.8 ps of slack into the key SRAMs'
-inputs at FF (``wd_in[252]`` of ``u_key_buffer.g_macro[3]``) and 8.5 ps
-into the state SRAMs' (``wd_in[49]`` of ``u_state_buffer.g_macro[1]``).
-The key SRAMs' read data keep 216.4 ps of hold slack at FF, which over 0.90
+The hold time is the tight one, with 5.5 ps of slack into the key SRAMs'
+inputs at FF (``wd_in[209]`` of ``u_key_buffer.g_macro[1]``) and 9.4 ps
+into the state SRAMs' (``wd_in[18]`` of ``u_state_buffer.g_macro[1]``).
+The key SRAMs' read data keep 200.6 ps of hold slack at FF, which over 0.90
 exceeds the whole access time of 218 ps, so their earliest access has no
-lower limit. A view with a
-longer hold time, or with access and setup times beyond the first table,
-needs the block's timing repair again. Each limit holds with the other times
-as today, the output slews of today's views (9 to 227 ps over 5 to 500 fF)
-and the ``clk`` pin's 25 fF. The views' tables reach 227 ps of input slew,
-and R07's SRAM clock pins read up to 88.6 ps at SS (section 7.2). These
+lower limit. A view with a longer hold time, or with access and setup
+times beyond the first table, needs the block's timing repair again. Each
+limit holds with the other times as today, the output slews of today's
+views (9 to 227 ps over 5 to 500 fF) and the ``clk`` pin's 25 fF. The views' tables reach 227 ps of input slew,
+and R09's SRAM clock pins read up to 85.8 ps at SS (section 7.2). These
 figures move with the layout.
 
 12. Open items and known weaknesses
 ===================================
 
-Nothing is open against a sign-off check or a target of the
-requirements. The following items stay open as weaknesses of R07:
+No sign-off check fails on R09. The following items stay open as
+weaknesses of R09:
 
-- Late clock skew at the SRAM clock pins. The latest flat sink at SS is
-  the clock pin of key SRAM 0 at 775.9 ps, so the late skew with the SRAM
-  clock pins counted is 93.0 ps, 7.0 ps inside the 100 ps limit, where the
-  registers alone read 80.1 ps (section 7.2). The ECO's SRAM step put three
-  buffers ahead of ``clkbuf_sram_0``, which by the step's own estimate left
-  that pin 7.0 ps past its target of 659.1 ps (E10). ``check-clock-skew``
-  passes, but with the smallest margin of the flat clock figures. The step
-  had taken the first repeater of each key macro's wire for the SRAM pin.
-  The flow on main finds the pin through the repeaters, and no routed top
-  of it has been signed off yet (runs/t17_sram_feed_trials.rst).
-- SRAM slew limit. R07's own check ``check-flat-slew`` judges every SRAM
-  input pin against the 227 ps of its library and reads 0 of 1,346 over,
-  the worst a key macro's ``wd_in[24]`` at 170.0 ps (57.0 ps of margin).
-  No repair step of R07's flow sees that limit, because the timer holds
-  it on the SRAMs' outputs only (doc/design_review.rst section 6.5, K13).
-  The flow on main reads SRAM views that hold it at every input.
-- ``make check-review-sram`` fails on R07's tree (doc/design_review.rst
-  section 6.5). On the tree of trial T25 of the flow on main all 15 cases
-  pass (section 6.6).
-- Mutant survivors (runs/m01_mutant_survivors.rst). Five stay weaknesses:
-  the state buffer's macro-0 enable, three lost resets of lane valid bits,
-  and the sums-out gate's stall term, which is proved equal only under the
-  stall rule of doc/specification.rst section 2.4. Three more are proved
-  equal at their module's outputs. No test sees any of them at the top's
-  ports.
-- Full-size frame. One full-size frame ran bit-exact with random input
-  gaps and output back-pressure, at two seeds (7 and 11) and one traffic
-  setting (F02). Neither full-frame run is part of CI.
+- Retap cases. ``check-review-sram`` fails ``retap.latest_register`` and
+  ``retap.late_spread`` on R09's tree stage and passes its other 13 cases
+  (section 1, doc/design_review.rst section 6.7, K29).
+- Flat clock skew margin. The late skew at SS is 83.9 ps with the SRAM
+  clock pins counted and 83.8 ps without, 16.1 ps inside the limit of
+  100 ps, the smallest margin of the four skew figures that
+  ``check-clock-skew`` judges (section 7.2). The latest sink is a flop of
+  ``g_tile[3]``, and the SRAM clock pins come no later than 701.4 ps.
+- SRAM clock pins at FF (doc/design_review.rst section 6.6, K24). The SRAM
+  feeds are aimed at SS, and their LVT stages track the RVT register tree
+  less well at FF. Flat on R09 the six SRAM clock pins lie 20.0 ps before
+  to 5.6 ps after the late mean of the top's registers at SS, and 5.2 to
+  14.9 ps after it at FF (R09's own check ``check-clock-skew``). Hold into
+  the SRAM inputs is repaired at FF (section 11).
+- Mutant survivors. S33 and S32 leave the eight survivors that study M01
+  answered (runs/m01_mutant_survivors.rst): mutants 2, 15, 16, 98 and 101
+  at the top and 90, 99 and 111 at the tile. Five stay weaknesses: the
+  state buffer's macro-0 enable, three lost resets of lane valid bits, and
+  the sums-out gate's stall term, which is proved equal only under the
+  stall rule of doc/specification.rst section 2.4. The other three are
+  proved equal at their module's outputs by M01's proofs at commit
+  c5650db, and 3c1f6e4 changes none of the modules involved. No test sees
+  any of the eight at the top's ports.
+- Full-size frame. One full-size frame ran bit-exact on the RTL of
+  3c1f6e4 with random input gaps and output back-pressure, at two seeds
+  (7 and 11) and one traffic setting (run F03, runs/r09_release_run.rst
+  section 4). No full-frame run is part of CI.
 
-The following items that were open on earlier builds are met on R07:
+The following items that were open on earlier builds are met on R09:
 
-- Router marker after the second ECO pass. ``5_4_eco`` leaves one M2
-  spacing marker between ``net12560``, the net of repeater ``wire12566``
-  that drives ``g_tile[0].u_tile/scan_in[2]``, and the obstruction of
-  ``g_tile[3]``, as it did in R06. The step ``5_5_clear``
-  (flow/clear_markers.tcl) puts temporary obstructions on M2 and M3 along
-  that tile's east edge, routes the net again and takes the obstructions
-  off, and its detailed routing ends with 0 markers (E10). Sign-off's
-  routing group passes with 0 violations, and its drc group, which ran its
-  deck on 212 of the die's 1,058 windows, passes with no judged marker
-  (S23).
-- Static IR drop on ``VSS`` at the top. S23 reads 1.035% (7.24 mV) at
-  ``place6978`` against the top's 2.0%, where R05 read 2.40% (section
-  5.4). R06 and R07 have the SRAM grid halo of 0.3 um of commit c70aad8.
-  The row ``match_engine:ir:drop/VSS`` is no longer in the pending list,
-  so sign-off's ir group passes (S23).
-- Flat setup. R07's own check ``check-flat-timing`` reads +9.4 ps at SS,
-  at ``scan_in[16]``, and ``scan_out[30]``, which missed by 3.5 ps on R05,
-  keeps +52.1 ps (section 8.2). The tile's views are written at the clock
-  edge that the top's trunk delivers (commit 18dc8cc).
-- Slew at the SRAM clock pins. R07's SRAM clock nets have repeaters
-  (commit 56a599f), and the pins read up to 88.6 ps at SS and 83.8 ps at
-  FF, where R05 read 216.8 and 205.0 ps (R07's own check
+- Router markers after the ECO passes. Neither ECO pass of R09 leaves a
+  router marker, so ``5_5_clear`` (flow/clear_markers.tcl), which routes
+  again any net that the last pass leaves with one, passed the database
+  through (R09). Sign-off's routing group passes with 0 violations, and
+  its drc group, which ran its deck on 212 of the die's 1,058 windows,
+  passes with no judged marker (S33).
+- SRAM clock feeds. Each SRAM clock pin has a clock buffer of its own
+  behind repeaters, and the balance finds the pin through them. On R09's
+  tree the six pins lie 4.5 ps before to 7.8 ps after their aim, within
+  the 15 ps of ``check-review-sram``, and S33 and S35 pass on this top.
+- SRAM slew limit. The flow's SRAM views hold the libraries' 227 ps at
+  every input, so the timer judges it there (``check-review-sram``, case
+  ``sram.slew_limit_held``). R09's own check ``check-flat-slew`` reads 0 of
+  1,346 SRAM input pins over it, the worst ``wd_in[109]`` of key SRAM 3 at
+  137.4 ps (89.6 ps of margin).
+- Static IR drop at the top. S33 reads 1.215% on ``VDD`` and 1.206% on
+  ``VSS`` against the top's 2.0% (section 5.4), and sign-off's ir group
+  passes.
+- Flat setup. R09's own check ``check-flat-timing`` reads +18.5 ps at SS,
+  inside ``g_tile[0]``, and every port keeps at least +29.7 ps (section
+  8.2).
+- Slew at the SRAM clock pins. The SRAM clock nets have repeaters, and the
+  pins read up to 85.8 ps at SS and 80.1 ps at FF (R09's own check
   ``check-clock-skew``).
-- Flat clock skew. R07's own check ``check-clock-skew`` passes at 93.0 ps
-  late at SS with the SRAM clock pins counted (section 7.2), where R04 read
-  123.7 ps.
-- Flat hold. Flat hold at FF keeps +1.7 ps, inside ``g_tile[4]`` at a scan
-  input (R07's own check ``check-flat-timing``). Sign-off's worst hold is
-  +5.4 ps at FF, from ``key_write_data[193]_reg`` to the scan input of
-  ``query_record[76]_reg`` (S23).
+- Flat hold. Flat hold at FF keeps +1.7 ps, inside ``g_tile[4]`` at the
+  scan input of ``key_data[215]_reg`` (R09's own check
+  ``check-flat-timing``). Sign-off's worst hold is +4.7 ps at FF, from
+  ``key_write_data[79]_reg`` to the scan input of ``key_write_data[69]_reg``
+  (S33).
 - Slew margin at the top. The worst pin at sign-off is
-  ``g_tile[0].u_tile/scan_in[2]``, the load of the net that ``5_5_clear``
-  routes again, at 256.0 ps, 34.0 ps under the tiles' input limit of
-  290 ps (S23), where E05 kept 0.6 ps. On R06 the worst pin was
-  ``_24283_/B`` at 285.4 ps, 34.6 ps under 320 ps (S21).
-- Slew at the tiles' inputs. Flat at SS no pin of the top or the tiles
-  reads over its limit. The top's worst is 292.9 ps (27.1 ps of margin)
-  and the tiles' 276.2 ps (43.8 ps), where 863 pins inside E05's tiles
-  read over 320 ps (R07's own check ``check-flat-slew``).
+  ``u_broadcast.west_data[163]_reg/D`` at 285.6 ps at SS, 34.4 ps under its
+  limit of 320 ps (S33).
+- Flat slew. Flat at SS no pin of the top or the tiles reads over its
+  limit. The top's worst is 287.3 ps (32.7 ps of margin) and the tiles'
+  276.2 ps (43.8 ps) (R09's own check ``check-flat-slew``).
 - The abstract opens the monitor's keep-out (section 4), and the Liberty
   views' clock tree path groups of ``clk`` include the tiles' internal
   latency, with each minimum below its maximum (section 7.2).
 
-R07's hand-off has the following weaknesses:
+R09's hand-off has the following weaknesses:
 
 - The Liberty views' latest clock-to-output delays lie up to 20.4 ps
-  after the database, an offset made inside the model writer (probe H02),
-  and the tile's early figures are up to 33 ps pessimistic at SS (section
-  8.3). The views model mode ``func`` only, and carry none of the tile's
-  derates, which only flat timing applies.
+  after the database, an offset that probe H02 found inside the model
+  writer on R07's views, and the tile's early figures are up to 33.0 ps
+  pessimistic at SS (section 8.3). The views model mode ``func`` only, and
+  carry none of the tile's derates, which only flat timing applies.
 - The view tables interpolate between their grid points, and clock edges
   over 200 ps are extrapolated. The read-back judges the SDC's driver and
   ideal edges, not every point between them. The top's clock pins carry no
@@ -879,10 +865,10 @@ R07's hand-off has the following weaknesses:
   (section 6).
 - The M9 supply pins can be reached from above only (section 5.2).
 - The SRAMs have no layout in the GDS and typical-only timing views (section
-  11). The key SRAMs' inputs keep 5.8 ps of hold slack at FF, so a
+  11). The key SRAMs' inputs keep 5.5 ps of hold slack at FF, so a
   compiler's view with a hold time over 55 ps needs the block's repair
   again.
 - The hand-off SDC was resolved at SS. At FF its ``clk`` budgets count from
-  a register 3.2 ps later than sign-off's (section 7.3).
+  a register 2.1 ps earlier than sign-off's (section 7.3).
 - By the IR-drop limits the SoC's grid has no share of the 3%. The measured
-  figures leave 1.36% on ``VDD`` and 1.66% on ``VSS`` (section 5.4).
+  figures leave 1.47% on ``VDD`` and 1.49% on ``VSS`` (section 5.4).

@@ -653,6 +653,15 @@ wire replaces levels of the tree instead of adding to them. The chain's
 earlier leaves can then come before the bulk, and the balance on the routed
 top delays them (section 10.3).
 
+The chains are moved before the SRAM buffers load the tree, so once the
+SRAM feeds stand (section 10.5) each chain's feeds are tried again. The
+chain keeps the feed that no other betters over all the top's registers at
+SS in the latest register, the earliest register and the late spread, by
+more than 0.05 ps. A feed whose driver stands more than 60 um from the
+chain's head is passed over, because the tree's repair is not run again.
+A chain that moves changes the load on the SRAM buffers' feeds, so the SRAM
+feeds are then chosen again, for two rounds at most (design review K29).
+
 10.2 Matching the tiles
 -----------------------
 
@@ -717,23 +726,24 @@ the nets they reroute, keep 15 ps of margin. The own check counts the SRAM
 clock pins with the registers.
 
 The following table gives the late insertion delay of each part on run
-R07, the run of release 1.0, flat with each tile read as its netlist and
+R09, the run of release 1.1, flat with each tile read as its netlist and
 SPEF (own check ``check-clock-skew``). The top's row counts the SRAM clock
 pins, and the tile clock inputs are the loads of each tile's ``clk`` net.
 
 ====================  ==================  ==================
 Part                  SS, ps              FF, ps
 ====================  ==================  ==================
-top registers, SRAMs  682.9 to 775.9      358.3 to 424.9
-SRAM clock pins       682.9 to 775.9      365.6 to 424.9
-tile clock inputs     409.2 to 424.0      233.5 to 244.3
-tile flops            700.2 to 757.4      389.5 to 428.8
+top registers, SRAMs  675.8 to 742.0      354.4 to 404.9
+SRAM clock pins       675.8 to 701.4      374.2 to 383.8
+tile clock inputs     413.4 to 426.8      237.4 to 242.9
+tile flops            702.7 to 759.8      392.4 to 427.1
 ====================  ==================  ==================
 
-The skew over registers and SRAM pins at SS is 85.9 ps early and 93.0 ps
-late (61.1 and 70.4 ps at FF), a margin of 7.0 ps to the 100 ps target.
-Key macro 0's clock pin is the latest sink. Without the SRAM pins the skew
-at SS is 77.8 ps early and 80.1 ps late.
+The skew over registers and SRAM pins at SS is 72.5 ps early and 83.9 ps
+late (62.9 and 72.8 ps at FF), a margin of 16.1 ps to the 100 ps target.
+The latest sink is a register of ``g_tile[3]`` at 759.8 ps and the
+earliest a state macro's clock pin at 675.8 ps. Without the SRAM pins the
+skew at SS is 72.5 ps early and 83.8 ps late.
 
 10.5 SRAM clock feeds
 ---------------------
@@ -755,8 +765,9 @@ read paths have over 300 ps to spare, so the aim lies a little early. The
 nets are ranked by an estimate of the three nets that a move changes, and
 the best five and the first feed are judged again with the whole
 estimate, with the wire repeated as below, each with the SRAM buffer at
-two sizes (``BUFx12_ASAP7_75t_L`` and ``BUFx4_ASAP7_75t_L``, which has
-half the input capacitance and comes later). The buffers are first all
+three sizes (``BUFx12_ASAP7_75t_L``, ``BUFx4_ASAP7_75t_L``, which has
+half the input capacitance and comes later, and ``BUFx16f_ASAP7_75t_L``,
+which comes earlier). The buffers are first all
 taken off the tree and put back one at a time, and a feed that, with the
 feeds chosen before it, moves any register's late arrival by more than
 8 ps from its arrival with no SRAM buffer on the tree is taken only if no
@@ -891,22 +902,20 @@ fails it: at 310 ps two loads read 324.3 ps (``make
 check-view-limit-selftest``). Flat, ``check-flat-slew`` judges every pin of
 the top's and the tiles' cells against its own limit.
 
-The views' setup and hold arcs are scalars, which cannot follow the edge at
-the pin. The setup and recovery arcs are therefore written with every data
-input at the 290 ps limit, the slowest edge that the top may deliver, and
-the hold and removal arcs with ideal edges, the earliest data. The timing
-model carries no derate (its hold arcs are the same with and without the
-SDC's 5%), so the tile's own derates on these paths are seen only in flat
-timing.
+The views' setup, hold, recovery and removal arcs are tables over the
+clock edge and the data edge (flow/view_tables.py), so the top reads each
+check at the edges that its pins see. The timing model carries no derate
+(its hold arcs are the same with and without the SDC's 5%), so the tile's
+own derates on these paths are seen only in flat timing.
 
-On run R07, the run of release 1.0, sign-off reads the top's worst pin
-at ``g_tile[0].u_tile/scan_in[2]``, 256.0 ps against the tiles' input
-limit of 290 ps (34.0 ps of margin), and the tile's at ``clone3112/A``,
-276.2 ps at SS and 298.2 ps at FF against 320 ps (21.8 ps of margin at
-FF). Flat at SS, ``check-flat-slew`` reads no pin over its limit on R07:
-the top's worst is 292.9 ps and the tiles' 276.2 ps. The worst SRAM input
-is a key macro's ``wd_in[24]`` at 170.0 ps against 227 ps, and the SRAM
-clock pins read at most 88.6 ps.
+On run R09, the run of release 1.1, sign-off reads the top's worst pin at
+``u_broadcast.west_data[163]_reg/D``, 285.6 ps against 320 ps (34.4 ps of
+margin), with no tile input over its 290 ps, and the tile's at
+``clone3112/A``, 276.2 ps at SS and 298.2 ps at FF against 320 ps (21.8 ps
+of margin at FF). Flat at SS, ``check-flat-slew`` reads no pin over its
+limit on R09: the top's worst is 287.3 ps and the tiles' 276.2 ps. The
+worst SRAM input is a key macro's ``wd_in[109]`` at 137.4 ps against
+227 ps, and the SRAM clock pins read at most 85.8 ps.
 
 The tile's placement margin already left its worst pin at 276 ps (S09, 44
 ps of margin), so the tile keeps 15%. The capacitance limits hold by a wide
@@ -988,12 +997,16 @@ Release  Commit    Design and flow               Run    Sign-off
                    the sign-off runs in ``make          release bars S26 and S27
                    signoff`` from 131abaf               (``signoff run
                                                         --release``)
-1.1      a0fb11e+  RTL, constraints and flow of  R09    S32 and S33 (``make
-                   3c1f6e4, testbench of                signoff`` of 3c1f6e4),
-                   a0fb11e                              release bars S34 and S35
+1.1      a0fb11e+  RTL, constraints and flow of  R09    not signed off: S32 and
+                   3c1f6e4, testbench of                S33 (``make signoff`` of
+                   a0fb11e                              3c1f6e4) and the release
+                                                        bars S34 and S35 pass,
+                                                        two own cases fail
 =======  ========  ============================  =====  ==========================
 
-Run R09 gave SIGNOFF PASS at both levels and met the release bars, with
-every own check passing except two retap cases of ``check-review-sram``
-(runs/r09_release_run.rst). Run R07 gave SIGNOFF PASS at both levels with every own check passing and
-the release bars met (runs/r07_clean_signoff.rst).
+Run R09 gave SIGNOFF PASS at both levels and met the release bars, and
+every own check passed except two retap cases of ``check-review-sram``,
+which stand in signoff/pending (runs/r09_release_run.rst, design review
+K29). Release 1.1 is therefore not signed off. Run R07 gave SIGNOFF PASS
+at both levels with every own check passing and the release bars met
+(runs/r07_clean_signoff.rst), so release 1.0 is signed off.

@@ -151,6 +151,17 @@ R08   match_engine  eco        +9.7      0         +1.6      \-        0      n/
 S30   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        27228a7  r08_clean_run
 S31   match_engine  sign-off   +17.1     \-        +2.0      \-        pass   n/a          27228a7  r08_clean_run
 F1    match_engine  tree       +0.5      0         +6.0      \-        \-     n/a          scratch  r08_clean_run
+R09   both          make       \-        \-        \-        \-        \-     \-           3c1f6e4  r09_release_run
+R09   match_engine  tree       +0.6      0         +6.0      \-        \-     n/a          3c1f6e4  r09_release_run
+R09   match_engine  groute     +2.7      0         +6.0      0         \-     n/a          3c1f6e4  r09_release_run
+R09   match_engine  route      -30.6     -135.1    -12.4     \-        \-     n/a          3c1f6e4  r09_release_run
+R09   match_engine  eco        +6.1      0         +2.3      \-        0      n/a          3c1f6e4  r09_release_run
+S32   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        3c1f6e4  r09_release_run
+S33   match_engine  sign-off   +11.8     \-        +4.7      \-        pass   n/a          3c1f6e4  r09_release_run
+S34   match_tile    release    +18.5     \-        +1.3      \-        pass   3,192        a0fb11e  r09_release_run
+S35   match_engine  release    +11.8     \-        +4.7      \-        pass   n/a          a0fb11e  r09_release_run
+T27   match_engine  tree       +4.1      0         +5.7      \-        \-     n/a          ef869bd  t27_retap_again
+F03   match_engine  bench      pass      \-        \-        \-        \-     \-           3ead570  r09_release_run
 ====  ============  =========  ========  ========  ========  ========  =====  ===========  =======  ===============
 
 Area is the placed cell area (standard cells; at the top also the tiles and
@@ -162,38 +173,28 @@ S24 had emptied its folder (runs/r07_clean_signoff.rst, section 5).
 2. Current state
 ================
 
-Release 1.0, recorded at commit 160ca4d, is signed off on run R07
-(runs/r07_clean_signoff.rst). Its RTL, constraints and flow are those of
-commit 7190019, with the order of the sign-off runs in ``make signoff``
-from commit 131abaf. signoff/pending is empty.
+Release 1.1 is built by run R09 (runs/r09_release_run.rst), ``make
+signoff SIGNOFF_RUN_ARGS=--record`` from a clean clone of 3c1f6e4 with
+``build/`` linked to an empty folder and no step by hand. Both levels gave
+SIGNOFF PASS (S32, S33) and passed the release bars (S34, S35), and every
+own check passed except two retap cases of ``check-review-sram``, which
+stand in signoff/pending. Release 1.1 is therefore not signed off. Trial
+T27 (runs/t27_retap_again.rst) shows that judging the chains again meets
+the two cases but moves key macro 0's clock pin 15.6 ps after its aim.
+runs/signoff.csv holds R09's figures (renewed by S33). Release 1.0 (run
+R07, commit 160ca4d) is the signed-off state.
 
-- R07 was ``make signoff SIGNOFF_RUN_ARGS=--record`` from a clean clone of
-  7190019, with ``build/`` linked to an empty folder and no step by hand.
-  It built both levels and their hand-off views and gave SIGNOFF PASS at
-  both levels (S22, S23); the end of a session stopped its own checks.
-- ``make signoff`` again in that clone on the same build rebuilt no
-  stage; every own check passed and the tile passed (S24), but the top's
-  run failed its levels and record groups (S25), because it started while
-  the tile's run had emptied its folder. Commit 131abaf starts the top's
-  run after the tile's.
-- ``signoff run --release`` passed at both levels of R07's build (S26,
-  S27).
-- ``make signoff`` from a clean clone of 131abaf on R07's build rebuilt no
-  stage, gave SIGNOFF PASS at both levels (S28, S29), passed every own
-  check and ended with "every level passed and every own check passed".
-- runs/signoff.csv holds R07's figures (renewed by S23).
-
-Figures of R07:
+Figures of R09:
 
 - match_tile: die 53.4 x 104.8 um (5,594.8 um2), 3,192 um2 of cells,
   61.3% utilization after routing, sign-off setup +18.5 ps and hold
   +1.3 ps, worst pin 298.2 ps at FF, IR 0.31% on each rail, 10.4 mW, no
-  SLVT.
+  SLVT (R07's figures).
 - match_engine: die 453.6 x 226.8 um (102,876 um2), sign-off setup
-  +12.0 ps and hold +5.4 ps, worst pin 256.0 ps at a tile input (34.0 ps
-  inside its 290 ps), IR 1.33% on VDD and 1.03% on VSS, 140.2 mW, 0
-  router markers; flat setup +9.4 ps and hold +1.7 ps, flat skew of the
-  compute clock 85.9 ps early and 93.0 ps late at SS.
+  +11.8 ps and hold +4.7 ps, worst pin 285.6 ps (34.4 ps inside 320 ps),
+  IR 1.21% on each rail, 140.4 mW, 0 router markers; flat setup +18.5 ps
+  and hold +1.7 ps, flat skew of the compute clock 72.5 ps early and
+  83.9 ps late at SS.
 
 For the ECO runs the WNS and hold columns give the flow's own timing on its
 extraction with ``scan_en`` held at 0; S05 ran only slack, electrical and

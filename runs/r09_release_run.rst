@@ -68,3 +68,17 @@ After the run, a ``make -B pictures`` started in the run's clone by
 mistake was stopped within a minute; it had rewritten the tile's
 synthesis log only. The pictures were then drawn with flow/picture.py
 directly.
+
+4. Full frame (F03)
+===================
+
+The full-size frame ran on the RTL of 3c1f6e4 in a clone of 3ead570, by
+``make check-full-frame`` and ``make check-full-frame-backpressure`` at
+seeds 7 and 11, each with the bench's default traffic. Every run compares
+all 3,520 output beats with the model::
+
+  PASS  full_frame  full_160x88: 3520 output beats checked, cycles 24807401, pairs_per_cycle 7.99, 131 s
+  PASS  full_frame  full_160x88: 3520 output beats checked, cycles 25038575, pairs_per_cycle 7.92, 123 s, +seed=7 ...
+  PASS  full_frame  full_160x88: 3520 output beats checked, cycles 25044287, pairs_per_cycle 7.92, 118 s, +seed=11 ...
+
+The figures equal those of F02 on the RTL before the flush exit.
