@@ -530,3 +530,36 @@ N7    low       After ``presetn`` with a beat    Software writes FLUSH_DONE   no
 N8    low       The exit rule was stated in      Stated in specification      none (documents)          fixed
                 five places.                     2.6 alone.
 ====  ========  ===============================  ===========================  ========================  ================
+
+6.9 Retap judged after the SRAM feeds
+-------------------------------------
+
+Commit ef869bd (K29's fix) was read for faults by a reviewer with no part
+in it, with small Tcl models of the selection loop and of the check's
+rounding. None of the four faults below occurs on R09's placement, where
+the flow moves one chain once and every case passes. They stay open.
+
+====  ========  ===============================  ===========================  ========================  ================
+ID    Severity  Failing case                     Fix or reason for none       Test or run               Status
+====  ========  ===============================  ===========================  ========================  ================
+K30   medium    A chain moved A to B, then back  Keep a chain off a feed it   Tcl model of the loop     open; not met
+                to A under the new SRAM feeds:   has left, and judge the      (not in the repository)   on R09's
+                the last SRAM round restores     tree once more after the
+                the feeds that A lost to, and    last round, logging any
+                the tree is not judged again.    chain that another feed
+                                                 betters.
+K31   low       Feeds 0.04 ps apart are kept as  Tie of 0 in the flow, or     Tcl model of the          open
+                a tie, but after the trunk       the check printing 0.01 ps
+                shift they can print 0.1 ps      with the same 0.05 ps        rounding
+                apart and fail the case. The     rule.
+                check's spread also subtracts
+                rounded figures.
+K32   low       After a move the check compares  Skip the chain's present     trial T27's log           open; the
+                the chain with its own feed and  feed in the check, and       (``alternative`` lines)   verdicts hold
+                counts it as an alternative.     word the log line by move.
+K33   low       A feed passed over for being     One owner for the distance   none                      open; not met
+                over 60 um from the chain's      rule, the retap or the                                 on R09's
+                head is still judged by the      check.
+                check, and the flow can't meet
+                it.
+====  ========  ===============================  ===========================  ========================  ================

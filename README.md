@@ -139,6 +139,12 @@ other run. R09's tile gives the same figures as R07's.
   `BUFx16f_ASAP7_75t_L` as a third SRAM buffer size. On R09's placement
   its tree stage passes all 15 cases (trial T27, third form). No layout of
   that flow has been routed or signed off yet.
+- A review of commit ef869bd found four faults that do not occur on R09's
+  placement (design review 6.9, K30 to K33): a chain that moves back in
+  the second round leaves a tree that is not judged again, the 0.05 ps
+  tie can disagree with the check's 0.1 ps reading, the check counts a
+  moved chain's own feed as an alternative, and a feed that the flow
+  passes over for distance is still judged by the check.
 - The ECO retry's last resort (every signal net routed again from its
   guides) has been run only against a stand-in for OpenROAD
   (`make ci-eco-pass`) and up to the router's start, not through a
@@ -206,8 +212,9 @@ with their self-tests; the tests of the hand-off scripts on small inputs
 (`ci-handoff-tools`); and the self-test of the router marker report's
 reader on good and bad reports (`ci-drc-markers`); and the ECO pass's
 retry after DRT-1231 against a stand-in for OpenROAD (`ci-eco-pass`). A
-fresh clone with an empty HOME passed it at commit 33fdf96 in 13 minutes
-beside run R09, and at 0bf7d57 in 12 minutes alone on the machine.
+fresh clone with an empty HOME passed it at commit 4f21d47 in 13 minutes
+beside run R10, at 33fdf96 in 13 minutes beside run R09, and at 0bf7d57
+in 12 minutes alone on the machine.
 
 The full run, from a clean checkout:
 
