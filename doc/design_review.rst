@@ -482,18 +482,17 @@ ID    Severity  Failing case                     Fix or reason for none       Te
 K29   low       retap.latest_register and        The chains are judged again  ``check-review-sram`` on  T27's third form
                 retap.late_spread: on R09's      once the SRAM feeds stand,   R07's placement (fails    passes all 15
                 tree, chain ``wire10294`` fed    the SRAM feeds are chosen    by 0.6 ps), R08's         cases on R09's
-                from ``clknet_3_7_0_clk_regs``   again after a move, and      (passes), R09's (fails    placement; R09
-                would make the latest register   BUFx16f is a third SRAM      by 3.0 ps); trial T27     itself fails,
-                and the late spread 3.0 ps       buffer size (ef869bd).                                 listed in
-                better (725.5 against 722.5      Without BUFx16f, key macro                             signoff/pending
+                from ``clknet_3_7_0_clk_regs``   again after a move, and      (passes), R09's (fails    placement and
+                would make the latest register   BUFx16f is a third SRAM      by 3.0 ps); trial T27;    on R10's tree
+                and the late spread 3.0 ps       buffer size (ef869bd).       run R10
+                better (725.5 against 722.5      Without BUFx16f, key macro
                 ps, 117.6 against 114.6 ps).     0 then came 15.6 ps after
                                                  its aim.
 ====  ========  ===============================  ===========================  ========================  ================
 
-Trial T27 is recorded in runs/t27_retap_again.rst. Flat clock skew on
-R09's routed top is 83.9 ps late at SS against the limit of 100 ps, and
-both levels give SIGNOFF PASS. The miss is in the tree stage's estimate,
-which the routed balance changes afterwards.
+Trial T27 is recorded in runs/t27_retap_again.rst and run R10 in
+runs/r10_release_run.rst, where all 15 cases pass (latest register
+723.7 ps, late spread 115.8 ps, key macro 0 11.0 ps after its aim).
 
 6.8 Flush exit with an output beat offered
 ------------------------------------------

@@ -726,24 +726,24 @@ the nets they reroute, keep 15 ps of margin. The own check counts the SRAM
 clock pins with the registers.
 
 The following table gives the late insertion delay of each part on run
-R09, the run of release 1.1, flat with each tile read as its netlist and
+R10, the run of release 1.1, flat with each tile read as its netlist and
 SPEF (own check ``check-clock-skew``). The top's row counts the SRAM clock
 pins, and the tile clock inputs are the loads of each tile's ``clk`` net.
 
 ====================  ==================  ==================
 Part                  SS, ps              FF, ps
 ====================  ==================  ==================
-top registers, SRAMs  675.8 to 742.0      354.4 to 404.9
-SRAM clock pins       675.8 to 701.4      374.2 to 383.8
-tile clock inputs     413.4 to 426.8      237.4 to 242.9
-tile flops            702.7 to 759.8      392.4 to 427.1
+top registers, SRAMs  675.4 to 740.6      357.3 to 411.3
+SRAM clock pins       675.4 to 705.4      369.5 to 388.0
+tile clock inputs     411.0 to 428.9      235.0 to 246.5
+tile flops            700.4 to 761.8      390.0 to 430.6
 ====================  ==================  ==================
 
-The skew over registers and SRAM pins at SS is 72.5 ps early and 83.9 ps
-late (62.9 and 72.8 ps at FF), a margin of 16.1 ps to the 100 ps target.
-The latest sink is a register of ``g_tile[3]`` at 759.8 ps and the
-earliest a state macro's clock pin at 675.8 ps. Without the SRAM pins the
-skew at SS is 72.5 ps early and 83.8 ps late.
+The skew over registers and SRAM pins at SS is 70.8 ps early and 86.3 ps
+late (63.1 and 73.2 ps at FF), a margin of 13.7 ps to the 100 ps target
+and 1.3 ps over the aim. The latest sink is a register of ``g_tile[1]``
+at 761.8 ps and the earliest a key macro's clock pin at 675.4 ps. Without
+the SRAM pins the skew at SS is 70.8 ps early and 85.3 ps late.
 
 10.5 SRAM clock feeds
 ---------------------
@@ -908,14 +908,14 @@ check at the edges that its pins see. The timing model carries no derate
 (its hold arcs are the same with and without the SDC's 5%), so the tile's
 own derates on these paths are seen only in flat timing.
 
-On run R09, the run of release 1.1, sign-off reads the top's worst pin at
-``u_broadcast.west_data[163]_reg/D``, 285.6 ps against 320 ps (34.4 ps of
-margin), with no tile input over its 290 ps, and the tile's at
+On run R10, the run of release 1.1, sign-off reads the top's worst pin at
+``g_tile[3].u_tile/key_data[29]``, 259.4 ps against the tiles' input limit
+of 290 ps (30.6 ps of margin), and the tile's at
 ``clone3112/A``, 276.2 ps at SS and 298.2 ps at FF against 320 ps (21.8 ps
 of margin at FF). Flat at SS, ``check-flat-slew`` reads no pin over its
-limit on R09: the top's worst is 287.3 ps and the tiles' 276.2 ps. The
-worst SRAM input is a key macro's ``wd_in[109]`` at 137.4 ps against
-227 ps, and the SRAM clock pins read at most 85.8 ps.
+limit on R10: the top's worst is 285.4 ps and the tiles' 276.2 ps. The
+worst SRAM input is a key macro's ``wd_in[129]`` at 140.6 ps against
+227 ps, and the SRAM clock pins read at most 91.5 ps.
 
 The tile's placement margin already left its worst pin at 276 ps (S09, 44
 ps of margin), so the tile keeps 15%. The capacitance limits hold by a wide
@@ -997,16 +997,15 @@ Release  Commit    Design and flow               Run    Sign-off
                    the sign-off runs in ``make          release bars S26 and S27
                    signoff`` from 131abaf               (``signoff run
                                                         --release``)
-1.1      a0fb11e+  RTL, constraints and flow of  R09    not signed off: S32 and
-                   3c1f6e4, testbench of                S33 (``make signoff`` of
-                   a0fb11e                              3c1f6e4) and the release
-                                                        bars S34 and S35 pass,
-                                                        two own cases fail
+1.1      main      RTL of 3c1f6e4, constraints   R10    S36 and S37 (``make
+                   and flow of ef869bd,                 signoff`` of ef869bd),
+                   testbench of a0fb11e                 release bars S38 and S39
 =======  ========  ============================  =====  ==========================
 
-Run R09 gave SIGNOFF PASS at both levels and met the release bars, and
-every own check passed except two retap cases of ``check-review-sram``,
-which stand in signoff/pending (runs/r09_release_run.rst, design review
-K29). Release 1.1 is therefore not signed off. Run R07 gave SIGNOFF PASS
-at both levels with every own check passing and the release bars met
-(runs/r07_clean_signoff.rst), so release 1.0 is signed off.
+Run R10 gave SIGNOFF PASS at both levels and met the release bars, and
+every own check passed (runs/r10_release_run.rst). It rebuilt the top
+from its tree stage on R09's tile and placement. Run R09, from an empty
+folder at 3c1f6e4, failed two retap cases of ``check-review-sram``, which
+ef869bd meets (design review K29). Run R07 gave SIGNOFF PASS at both
+levels with every own check passing and the release bars met
+(runs/r07_clean_signoff.rst).

@@ -162,6 +162,15 @@ S34   match_tile    release    +18.5     \-        +1.3      \-        pass   3,
 S35   match_engine  release    +11.8     \-        +4.7      \-        pass   n/a          a0fb11e  r09_release_run
 T27   match_engine  tree       +4.1      0         +5.7      \-        \-     n/a          ef869bd  t27_retap_again
 F03   match_engine  bench      pass      \-        \-        \-        \-     \-           3ead570  r09_release_run
+R10   both          make       \-        \-        \-        \-        \-     \-           ef869bd  r10_release_run
+R10   match_engine  tree       +4.1      0         +5.7      \-        \-     n/a          ef869bd  r10_release_run
+R10   match_engine  groute     +0.2      0         +5.4      0         \-     n/a          ef869bd  r10_release_run
+R10   match_engine  route      -48.6     -111.8    -11.2     \-        \-     n/a          ef869bd  r10_release_run
+R10   match_engine  eco        +7.6      0         +2.7      \-        0      n/a          ef869bd  r10_release_run
+S36   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,192        ef869bd  r10_release_run
+S37   match_engine  sign-off   +14.4     \-        +5.1      \-        pass   n/a          ef869bd  r10_release_run
+S38   match_tile    release    +18.5     \-        +1.3      \-        pass   3,192        03ba14a  r10_release_run
+S39   match_engine  release    +14.4     \-        +5.1      \-        pass   n/a          03ba14a  r10_release_run
 ====  ============  =========  ========  ========  ========  ========  =====  ===========  =======  ===============
 
 Area is the placed cell area (standard cells; at the top also the tiles and
@@ -173,28 +182,27 @@ S24 had emptied its folder (runs/r07_clean_signoff.rst, section 5).
 2. Current state
 ================
 
-Release 1.1 is built by run R09 (runs/r09_release_run.rst), ``make
-signoff SIGNOFF_RUN_ARGS=--record`` from a clean clone of 3c1f6e4 with
-``build/`` linked to an empty folder and no step by hand. Both levels gave
-SIGNOFF PASS (S32, S33) and passed the release bars (S34, S35), and every
-own check passed except two retap cases of ``check-review-sram``, which
-stand in signoff/pending. Release 1.1 is therefore not signed off. Trial
-T27 (runs/t27_retap_again.rst) shows that judging the chains again meets
-the two cases but moves key macro 0's clock pin 15.6 ps after its aim.
-runs/signoff.csv holds R09's figures (renewed by S33). Release 1.0 (run
-R07, commit 160ca4d) is the signed-off state.
+Release 1.1 is signed off on run R10 (runs/r10_release_run.rst), ``make
+signoff SIGNOFF_RUN_ARGS=--record`` in a clone of ef869bd on a build
+folder that held R09's tile and the top's stages up to placement, so that
+make rebuilt the top from its tree stage. Both levels gave SIGNOFF PASS
+(S36, S37) and passed the release bars (S38, S39), every own check
+passed, and signoff/pending is empty. runs/signoff.csv holds R10's
+figures (renewed by S37). R09, from an empty folder at 3c1f6e4, failed
+two retap cases of ``check-review-sram`` (runs/r09_release_run.rst),
+which ef869bd meets (trial T27).
 
-Figures of R09:
+Figures of R10:
 
 - match_tile: die 53.4 x 104.8 um (5,594.8 um2), 3,192 um2 of cells,
   61.3% utilization after routing, sign-off setup +18.5 ps and hold
   +1.3 ps, worst pin 298.2 ps at FF, IR 0.31% on each rail, 10.4 mW, no
-  SLVT (R07's figures).
+  SLVT (R07's and R09's figures).
 - match_engine: die 453.6 x 226.8 um (102,876 um2), sign-off setup
-  +11.8 ps and hold +4.7 ps, worst pin 285.6 ps (34.4 ps inside 320 ps),
-  IR 1.21% on each rail, 140.4 mW, 0 router markers; flat setup +18.5 ps
-  and hold +1.7 ps, flat skew of the compute clock 72.5 ps early and
-  83.9 ps late at SS.
+  +14.4 ps and hold +5.1 ps, worst pin 259.4 ps at a tile input (30.6 ps
+  inside 290 ps), IR 1.22% on VDD and 1.07% on VSS, 140.4 mW, 0 router
+  markers; flat setup +18.5 ps and hold +1.7 ps, flat skew of the
+  compute clock 70.8 ps early and 86.3 ps late at SS.
 
 For the ECO runs the WNS and hold columns give the flow's own timing on its
 extraction with ``scan_en`` held at 0; S05 ran only slack, electrical and

@@ -1,19 +1,19 @@
 name,figure,value
 match_engine,bench_cycles,132493
 match_engine,bench_pairs_per_cycle,7.91
-match_engine,cell_area_um2,3875.25
+match_engine,cell_area_um2,3893.12
 match_engine,core_area_um2,99231.5
 match_engine,die_area_um2,102876
 match_engine,excepted_endpoints,956
 match_engine,exceptions,16
-match_engine,hold_slack_ns,0.004694
+match_engine,hold_slack_ns,0.005081
 match_engine,max_delays_ns,11.111
 match_engine,period_ns,1.111
-match_engine,power_mw,140.365
-match_engine,setup_slack_ns,0.0118
+match_engine,power_mw,140.382
+match_engine,setup_slack_ns,0.014395
 match_engine,synth_cells,23990
 match_engine,timed_endpoints,26221
-match_engine,wire_length_um,466972
+match_engine,wire_length_um,465969
 match_tile,bench_cycles,132493
 match_tile,bench_pairs_per_cycle,7.91
 match_tile,cell_area_um2,3192.01
