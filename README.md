@@ -150,9 +150,11 @@ of the requirements. The following items are open:
   (`make ci-eco-pass`) and up to the router's start, not through a
   routing. Why the router finds no access point at some scan-enable pins
   (trials T22, T25, runs R08 and R10) was not found.
-- At FF the LVT SRAM clock stages come after the register mean, as the
-  aim is set at SS (review K24). Hold at the SRAM inputs is repaired at
-  FF.
+- The SRAM feeds are aimed at SS, and their LVT stages track the
+  register tree less well at FF (review K24): flat on R10 the SRAM clock
+  pins lie 22.2 ps before to 7.8 ps after the registers' late mean at SS,
+  and 1.2 ps before to 17.3 ps after it at FF. Hold at the SRAM inputs is
+  repaired at FF.
 - The tile's views are up to 33 ps pessimistic at SS at their early
   figures behind the SDC's driver (doc/integration.rst section 8.3).
 - Mutant survivors (runs/m01_mutant_survivors.rst): of five at the top and
