@@ -50,7 +50,10 @@ made.
 - Every own check passes, with all 15 cases of `check-review-sram`, and
   `make signoff` ended "signoff: every level passed and every own check
   passed". signoff/pending is empty.
-- `signoff run --release` on R10's build: tile SIGNOFF PASS, 28 groups (S38); top SIGNOFF PASS, 30 groups (S39), run in a clone of 03ba14a with R10's runs/signoff.csv and an empty signoff/pending, as this commit holds them.
+- `signoff run --release` on R10's build, in a clone of 03ba14a with
+  R10's runs/signoff.csv and an empty signoff/pending as committed in
+  f5f5b7f: tile SIGNOFF PASS, 28 groups (S38); top SIGNOFF PASS, 30
+  groups (S39).
 
 Run R09 (runs/r09_release_run.rst), `make signoff` from an empty folder
 at 3c1f6e4, passed sign-off at both levels but failed two retap cases of
