@@ -218,9 +218,9 @@ with their self-tests; the tests of the hand-off scripts on small inputs
 (`ci-handoff-tools`); and the self-test of the router marker report's
 reader on good and bad reports (`ci-drc-markers`); and the ECO pass's
 retry after DRT-1231 against a stand-in for OpenROAD (`ci-eco-pass`). A
-fresh clone with an empty HOME passed it at commit 4f21d47 in 13 minutes
-beside run R10, at 33fdf96 in 13 minutes beside run R09, and at 0bf7d57
-in 12 minutes alone on the machine.
+fresh clone with an empty HOME passed it at commit f5f5b7f in 9 minutes
+beside the release bars of R10, at 4f21d47 in 13 minutes beside run R10,
+and at 0bf7d57 in 12 minutes alone on the machine.
 
 The full run, from a clean checkout:
 
