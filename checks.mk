@@ -154,3 +154,37 @@ check-make-stamps: tests/cases/make_remake/Makefile
 	@if grep -nE '\$$\(call src,[^)]*%' Makefile *.mk; then \
 	  echo "FAIL  make_stamps  a pattern rule names a checksum with %"; exit 1; fi; \
 	  echo "PASS  make_stamps  no pattern rule names a checksum with %"
+
+# ----------------------------------------------------------------------------
+# Weight table faults at the ports of match_engine
+# ----------------------------------------------------------------------------
+
+# Each entry and each step of rtl/weight_table.sv one higher and one lower,
+# each in a bench build of its own (about a CPU minute each at -O0): a fault
+# that changes a weight must fail a bench run, one that changes none must
+# pass every run (tests/faults/weight_faults.py). CI runs three of them.
+WEIGHT_FAULTS        ?= all
+WEIGHT_FAULTS_CI     := entry 2 -1,step 11 +1,step 5 +1
+WEIGHT_FAULT_RUNS    ?= +test=trunc
+WEIGHT_FAULTS_AT     ?= 4
+WEIGHT_FAULTS_DIR    := $(CHECKS_BUILD)/weight_faults
+weight_faults = $(PYTHON) tests/faults/weight_faults.py --work $(WEIGHT_FAULTS_DIR) \
+  --parallel $(WEIGHT_FAULTS_AT) --jobs 2 --faults "$(1)" --runs "$(2)"
+
+.PHONY: check-weight-faults check-weight-faults-selftest
+
+check-weight-faults:
+	$(call weight_faults,$(WEIGHT_FAULTS),$(WEIGHT_FAULT_RUNS))
+
+# The workload run alone does not show entry 2 one lower or step 11 one
+# higher, so on it the check must fail on those two faults and on nothing
+# else (the builds are those of the check, reused by their checksum)
+check-weight-faults-selftest:
+	@mkdir -p $(WEIGHT_FAULTS_DIR)
+	@if $(call weight_faults,$(WEIGHT_FAULTS_CI),+test=workload) > $(WEIGHT_FAULTS_DIR)/selftest.log 2>&1; then \
+	  cat $(WEIGHT_FAULTS_DIR)/selftest.log; echo "selftest: the workload run caught every weight fault"; exit 1; fi
+	@cat $(WEIGHT_FAULTS_DIR)/selftest.log
+	@test "$$(grep -E '^FAIL' $(WEIGHT_FAULTS_DIR)/selftest.log | xargs)" = \
+	  "FAIL entry 2 -1 not caught: every run passed FAIL step 11 +1 not caught: every run passed" || \
+	  { echo "selftest: the check did not fail on exactly the two faults"; exit 1; }
+	@echo "selftest: the two faults that the workload does not show were reported"

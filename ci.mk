@@ -5,7 +5,7 @@
 SIGNOFF ?= signoff
 PYTEST  ?= /usr/bin/python3 -m pytest
 
-.PHONY: ci ci-eco-pass ci-model ci-signoff-top ci-signoff-tile ci-early-tile ci-early-top \
+.PHONY: ci ci-eco-pass ci-weight-faults ci-model ci-signoff-top ci-signoff-tile ci-early-tile ci-early-top \
   ci-floorplan ci-reset-x ci-scan-shift ci-handoff-tools ci-drc-markers
 
 # The signoff runs and the tile flow are independent, so make -j runs them
@@ -14,11 +14,17 @@ ci:
 	$(MAKE) --no-print-directory -j 3 -O ci-signoff-top ci-signoff-tile ci-flow-all
 	@echo "ci: every check passed"
 
-ci-flow-all: ci-model ci-handoff-tools ci-drc-markers ci-eco-pass check-make-stamps ci-reset-x ci-flow ci-flow-selftest ci-floorplan ci-scan-shift \
+ci-flow-all: ci-model ci-weight-faults ci-handoff-tools ci-drc-markers ci-eco-pass check-make-stamps ci-reset-x ci-flow ci-flow-selftest ci-floorplan ci-scan-shift \
   ci-early-tile ci-early-top
 
 ci-model:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTEST) -q -p no:cacheprovider model
+
+# Two weight table faults that change weights and one that changes none, at
+# the ports of match_engine, then the self-test on the same builds
+ci-weight-faults:
+	$(MAKE) --no-print-directory check-weight-faults WEIGHT_FAULTS="$(WEIGHT_FAULTS_CI)"
+	$(MAKE) --no-print-directory check-weight-faults-selftest
 
 # The manifest, the keep-out cut of the abstract, the generated tables and the
 # read-back's parsing, on small inputs of their own

@@ -43,6 +43,7 @@ CASES = [
     ("trunc_256x2",     256,     2,  0x8000,           11,   16),
     ("held_16x8",        16,     8,  0x0800,           12,  128),
     ("held_8x4",          8,     4,  0x0800,           13,  128),
+    ("weights_256x2",   256,     2,  0x8000,           14,  128),
 ]
 
 # Full field of 14,080 positions, the 1/8 feature map of a 1280 x 704 frame.
@@ -73,6 +74,86 @@ def read_lanes():
     return lanes
 
 
+# Weight case: every weight w(f) of the table is seen at the ports. Query
+# (f, 0) shows w(f) one higher and query (f, 1) w(f) one lower, in its flow x.
+# Every key has zero features but three, so the others get L = 0 (k = 0) and,
+# 16 or more units below the maximum, add nothing. Key A at (255, 0) is read
+# through channels 0 and 1, key B at (0, 0) through channels 2 and 3 and key C
+# at (0, 1) through channels 4 and 5. At scale 0x8000, L = D / 2, and a query
+# gives a key the logit L with 2L = 127 a + b on its two channels a and b.
+# A has k = K and fraction f; B has k = K and C has k = K - s, each with a
+# fraction outside f's eighth of the table (f >> 3, one entry and its step).
+# With no other key rounding flow x, it depends on w(f) alone through A,
+# and B and C are drawn until flow x changes with w(f) by the query's sign.
+WEIGHTS_KEY_A  = 255
+WEIGHTS_KEY_B  = 0
+WEIGHTS_KEY_C  = 256
+WEIGHTS_TRIES  = 100000
+
+
+def weight_channels(value):
+    """Two channel values a, b with 127 a + b = 2 x value, |b| at most 63."""
+    a = (2 * value + 63) // 127
+    b = 2 * value - 127 * a
+    assert 0 < a <= 127 and -63 <= b <= 63, value
+    return [a, b]
+
+
+def weight_flow_x(u_a, u_b, u_c):
+    """ex of a query whose only weighted keys are A (x = 255), B and C (x = 0)."""
+    total = u_a + u_b + u_c
+    return (32 * 255 * u_a + total) // (2 * total)
+
+
+def weight_queries(generator):
+    """Queries of the weight case, in raster order, with their targets.
+
+    Returns the query features and, per query, (f, sign, K, fB, s, fC).
+    """
+    queries = []
+    targets = []
+    for sign in (+1, -1):
+        for f in range(256):
+            k = 16 + f % 15
+            weight = model.WEIGHTS[f]
+            for _ in range(WEIGHTS_TRIES):
+                f_b = generator.randrange(256)
+                s = generator.randrange(16)
+                f_c = generator.randrange(256)
+                if f_b >> 3 == f >> 3 or f_c >> 3 == f >> 3:
+                    continue
+                u_b = model.WEIGHTS[f_b]
+                u_c = model.WEIGHTS[f_c] >> s
+                if weight_flow_x(weight, u_b, u_c) != weight_flow_x(weight + sign, u_b, u_c):
+                    break
+            else:
+                raise RuntimeError(f"weight case: no keys B and C found for f = {f}, sign {sign}")
+            query = (weight_channels(256 * k + f) + weight_channels(256 * k + f_b)
+                     + weight_channels(256 * (k - s) + f_c))
+            queries.append(query + [0] * (model.CHANNELS - len(query)))
+            targets.append((f, sign, k, f_b, s, f_c))
+    return queries, targets
+
+
+def weight_keys(count):
+    """Keys of the weight case: A, B and C, every other key zero."""
+    keys = [[0] * model.CHANNELS for _ in range(count)]
+    for index, first in ((WEIGHTS_KEY_A, 0), (WEIGHTS_KEY_B, 2), (WEIGHTS_KEY_C, 4)):
+        keys[index][first:first + 2] = [127, 1]
+    return keys
+
+
+def check_weights(queries, keys, scale, targets):
+    """Confirm the logits that each query of the weight case needs."""
+    rows = model.logit_matrix(queries, keys, scale).tolist()
+    for row, (f, _, k, f_b, s, f_c) in zip(rows, targets):
+        assert row[WEIGHTS_KEY_A] == 256 * k + f
+        assert row[WEIGHTS_KEY_B] == 256 * k + f_b
+        assert row[WEIGHTS_KEY_C] == 256 * (k - s) + f_c
+        others = set(range(len(row))) - {WEIGHTS_KEY_A, WEIGHTS_KEY_B, WEIGHTS_KEY_C}
+        assert all(row[index] == 0 for index in others) and k >= 16
+
+
 def random_vectors(generator, count, amplitude):
     return [[generator.randint(-amplitude, amplitude - 1) for _ in range(model.CHANNELS)]
             for _ in range(count)]
@@ -95,6 +176,11 @@ def case_features(name, width, height, seed, amplitude):
         queries[0] = [TRUNC_QUERY] + [0] * (model.CHANNELS - 1)
         for index, key in enumerate(keys):
             key[0] = TRUNC_PEAK if index == TRUNC_PEAK_AT else TRUNC_OTHER
+
+    if name == "weights_256x2":
+        assert count == 512 and (width, height) == (256, 2)
+        queries, _ = weight_queries(random.Random(seed))
+        keys = weight_keys(count)
     return queries, keys
 
 
@@ -168,6 +254,8 @@ def main():
         queries, keys = case_features(name, width, height, seed, amplitude)
         if name == "trunc_256x2":
             check_trunc(queries, keys, scale)
+        if name == "weights_256x2":
+            check_weights(queries, keys, scale, weight_queries(random.Random(seed))[1])
         if name.startswith("workload"):
             share, effective = softmax_spread(queries, keys, scale)
             print(f"workload softmax: largest share {share:.3f}, "

@@ -98,12 +98,22 @@ def weight(fraction):
     return TABLE[i] + (((TABLE[i + 1] - TABLE[i]) * r) >> 3)
 
 
+def weights_of(entries, steps):
+    """Weights of all 256 fractions from a table held as 32 entries and the
+    32 steps to the next entry, the form in which the RTL holds it."""
+    assert len(entries) == 32 and len(steps) == 32
+    return [entries[f >> 3] + ((steps[f >> 3] * (f & 7)) >> 3) for f in range(256)]
+
+
 TABLE = table_entries()
 if tuple(TABLE[:32]) != PRINTED_TABLE:
     raise RuntimeError("weight table formula disagrees with the printed table")
 
+STEPS = [TABLE[i + 1] - TABLE[i] for i in range(32)]
 WEIGHTS = [weight(f) for f in range(256)]
 WEIGHT_ARRAY = np.array(WEIGHTS, dtype=np.int64)
+if weights_of(TABLE[:32], STEPS) != WEIGHTS:
+    raise RuntimeError("weights from entries and steps disagree with the interpolation")
 
 # ----------------------------------------------------------------------------
 # One-pass softmax
@@ -140,17 +150,20 @@ def accumulate(state, values, coordinates):
     return state
 
 
-def accumulate_rows(states, logits, key_x, key_y):
+def accumulate_rows(states, logits, key_x, key_y, weights=None):
     """States of many queries after the same run of keys, one query a row.
 
     Same arithmetic as update(), vectorized over the queries: states holds
     the arrays M, S, Sx and Sy, logits one row of key logits per query, and
-    key_x and key_y the key coordinates in issue order.
+    key_x and key_y the key coordinates in issue order. weights, if given,
+    replaces the 256 weights of the table (for faulty tables in the tests).
     """
     maximum, total, total_x, total_y = (np.array(part, dtype=np.int64) for part in states)
     logits = np.asarray(logits, dtype=np.int64)
     k_columns = np.ascontiguousarray((logits >> 8).T)
-    weight_columns = np.ascontiguousarray(WEIGHT_ARRAY[logits & 255].T)
+    table = WEIGHT_ARRAY if weights is None else np.asarray(weights, dtype=np.int64)
+    assert table.shape == (256,)
+    weight_columns = np.ascontiguousarray(table[logits & 255].T)
     peak_total = total.copy()
     peak_sums = total_x | total_y
 
@@ -303,7 +316,7 @@ class Frame:
 # ----------------------------------------------------------------------------
 
 
-def run_frame(frame, queries, keys, scale, keep_as_shadow=False):
+def run_frame(frame, queries, keys, scale, keep_as_shadow=False, weights=None):
     """Final state of every query, pass by pass.
 
     Every query of a block takes the same keys in each pass, whichever group
@@ -311,7 +324,8 @@ def run_frame(frame, queries, keys, scale, keep_as_shadow=False):
     passes the states move through the state buffer as packed state words at
     address G x g + l, the query's place in its block, exactly as the state
     commands direct. With keep_as_shadow, KEEP is replaced by a write to the
-    state buffer and a SHADOW read, which must not change any result.
+    state buffer and a SHADOW read, which must not change any result. weights
+    is passed to accumulate_rows.
     """
     query_array = np.asarray(queries, dtype=np.int64)
     key_array = np.asarray(keys, dtype=np.int64)
@@ -357,7 +371,7 @@ def run_frame(frame, queries, keys, scale, keep_as_shadow=False):
         logits = logit_matrix(query_array[first:first + count],
                               key_array[keys_first:keys_last], scale)
         states = accumulate_rows(states, logits, key_x[keys_first:keys_last],
-                                 key_y[keys_first:keys_last])
+                                 key_y[keys_first:keys_last], weights)
         held = (b, t, states)
 
     # Flush marker
@@ -365,9 +379,9 @@ def run_frame(frame, queries, keys, scale, keep_as_shadow=False):
     return finished
 
 
-def frame_results(frame, queries, keys, scale, keep_as_shadow=False):
-    """Result words of a frame in raster order."""
-    states = run_frame(frame, queries, keys, scale, keep_as_shadow)
+def frame_results(frame, queries, keys, scale, keep_as_shadow=False, weights=None):
+    """Result words of a frame in raster order; weights as in run_frame."""
+    states = run_frame(frame, queries, keys, scale, keep_as_shadow, weights)
     results = []
     for index, state in enumerate(states):
         xq, yq = frame.position(index)

@@ -264,6 +264,83 @@ def test_trunc_case_query0():
     assert model.finish(state, 0, 0) == (3992, 0)
 
 # ----------------------------------------------------------------------------
+# Weight case: a table one unit off at the ports
+# ----------------------------------------------------------------------------
+
+# Steps of the RTL's form whose change by one leaves every weight as it is:
+# ((step + 1) x r) >> 3 = (step x r) >> 3 for r = 0 to 7 when step is a
+# multiple of 8, and ((step - 1) x r) >> 3 = (step x r) >> 3 when step is one
+# more than a multiple of 8. No output can show these seven.
+UNSEEN_STEP_FAULTS = {(5, +1), (6, -1), (9, +1), (15, -1), (25, -1), (27, +1), (29, +1)}
+
+
+def case_frame(name):
+    _, width, height, scale, seed, amplitude = [
+        case for case in make_cases.CASES if case[0] == name][0]
+    queries, keys = make_cases.case_features(name, width, height, seed, amplitude)
+    return model.Frame(width, height, make_cases.read_lanes()), queries, keys, scale
+
+
+def table_faults():
+    """Every entry and every step of the RTL's table one higher and one lower,
+    as (name, weights)."""
+    faults = []
+    for kind in ("entry", "step"):
+        for i in range(32):
+            for sign in (+1, -1):
+                entries = list(model.TABLE[:32])
+                steps = list(model.STEPS)
+                (entries if kind == "entry" else steps)[i] += sign
+                faults.append((f"{kind} {i} {sign:+d}", model.weights_of(entries, steps)))
+    return faults
+
+
+def faults_unseen(name, faults):
+    """Names of the faults whose weights leave every result word of case name
+    as it is."""
+    frame, queries, keys, scale = case_frame(name)
+    expected = model.frame_results(frame, queries, keys, scale)
+    return [fault for fault, weights in faults
+            if model.frame_results(frame, queries, keys, scale, weights=weights) == expected]
+
+
+def test_table_faults_unseen_by_weight():
+    unseen = {fault for fault, weights in table_faults() if weights == model.WEIGHTS}
+    assert unseen == {f"step {i} {sign:+d}" for i, sign in UNSEEN_STEP_FAULTS}
+
+
+def test_weights_case_every_weight():
+    """Each weight one higher changes flow x of query (f, 0), one lower that
+    of query (f, 1), and nothing else moves the check."""
+    frame, queries, keys, scale = case_frame("weights_256x2")
+    expected = model.frame_results(frame, queries, keys, scale)
+    unseen = []
+    for sign, row in ((+1, 0), (-1, 1)):
+        for f in range(256):
+            weights = list(model.WEIGHTS)
+            weights[f] += sign
+            results = model.frame_results(frame, queries, keys, scale, weights=weights)
+            index = 256 * row + f
+            if (results[index] ^ expected[index]) & 0xFFFF == 0:
+                unseen.append((f, sign))
+    assert unseen == []
+
+
+def test_weights_case_table_faults():
+    faults = [(fault, weights) for fault, weights in table_faults() if weights != model.WEIGHTS]
+    assert len(faults) == 128 - len(UNSEEN_STEP_FAULTS)
+    assert faults_unseen("weights_256x2", faults) == []
+
+
+def test_workload_misses_table_faults():
+    """The check above on a case that does not show the table: entry 2 one
+    lower and step 11 one higher leave the workload's results as they are."""
+    faults = dict(table_faults())
+    names = ["entry 2 -1", "step 11 +1"]
+    assert faults_unseen("workload_32x32", [(name, faults[name]) for name in names]) == names
+
+
+# ----------------------------------------------------------------------------
 # Frame sizes and order
 # ----------------------------------------------------------------------------
 
@@ -403,7 +480,8 @@ def test_read_lanes(tmp_path, monkeypatch):
         make_cases.read_lanes()
 
 
-@pytest.mark.parametrize("name", ["tiny_1x1", "small_4x3", "group_8x1", "group1_9x1"])
+@pytest.mark.parametrize("name", ["tiny_1x1", "small_4x3", "group_8x1", "group1_9x1",
+                                  "weights_256x2"])
 def test_case_files_current(name):
     lanes = make_cases.read_lanes()
     _, width, height, scale, seed, amplitude = [

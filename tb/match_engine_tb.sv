@@ -1005,10 +1005,13 @@ module match_engine_tb;
     run_case("case1_43x24");
   endtask
 
+  // The truncated weight, then every weight of the table: a weight one off
+  // changes a flow x of weights_256x2 (model/make_cases.py)
   task automatic test_trunc();
     first_reset();
     set_traffic(0, 0, 0, 0);
     run_case("trunc_256x2");
+    run_case("weights_256x2");
   endtask
 
   // rst_n alone at a random input beat of the loaded case
