@@ -171,6 +171,7 @@ S36   match_tile    sign-off   +18.5     \-        +1.3      \-        pass   3,
 S37   match_engine  sign-off   +14.4     \-        +5.1      \-        pass   n/a          ef869bd  r10_release_run
 S38   match_tile    release    +18.5     \-        +1.3      \-        pass   3,192        03ba14a  r10_release_run
 S39   match_engine  release    +14.4     \-        +5.1      \-        pass   n/a          03ba14a  r10_release_run
+W01   match_engine  bench      pass      \-        \-        \-        \-     \-           6afb1eb  w01_weight_table_faults
 ====  ============  =========  ========  ========  ========  ========  =====  ===========  =======  ===============
 
 Area is the placed cell area (standard cells; at the top also the tiles and
@@ -260,6 +261,11 @@ own-checks list          a failing check and a missing        ``FAIL`` line for 
 router marker report     a marker without its bbox line, a    each refused with file and line
                          stray line, a source of no known     (``make ci-drc-markers``, cases in
                          kind, a missing file                 tests/cases/drc_markers)
+weight table faults      the bench's ``workload`` run alone   ``FAIL`` on exactly entry 2 one lower and
+                         for ``trunc``                        step 11 one higher, not caught (W01,
+                                                              ``make check-weight-faults-selftest``)
+model: weight case       the same check on the workload       both faults unseen, as the test asserts
+                         case                                 (``test_workload_misses_table_faults``)
 =======================  ===================================  ==============================================
 
 The ci-flow, scan shift and reset X self-tests run in every CI run; the
