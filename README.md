@@ -235,7 +235,8 @@ retry after DRT-1231 against a stand-in for OpenROAD (`ci-eco-pass`);
 and two faults of the weight table that change weights and one that
 changes none, each in a bench build of its own, with the check's
 self-test (`ci-weight-faults`). A
-fresh clone with an empty HOME passed it at commit f5f5b7f in 9 minutes
+fresh clone with an empty HOME passed it at commit 822893b in 7 minutes
+alone on the machine, at commit f5f5b7f in 9 minutes
 beside the release bars of R10, at 4f21d47 in 13 minutes beside run R10,
 and at 0bf7d57 in 12 minutes alone on the machine.
 
