@@ -997,7 +997,7 @@ Release  Commit    Design and flow               Run    Sign-off
                    the sign-off runs in ``make          release bars S26 and S27
                    signoff`` from 131abaf               (``signoff run
                                                         --release``)
-1.1      main      RTL of 3c1f6e4, constraints   R10    S36 and S37 (``make
+1.1      f5f5b7f   RTL of 3c1f6e4, constraints   R10    S36 and S37 (``make
                    and flow of ef869bd,                 signoff`` of ef869bd),
                    testbench of a0fb11e                 release bars S38 and S39
 =======  ========  ============================  =====  ==========================

@@ -27,7 +27,7 @@ section 15).
 
 | Release | Commit | Design and flow | Run | Sign-off |
 |---|---|---|---|---|
-| 1.1 | this commit or later on main | RTL of 3c1f6e4; constraints, flow and sign-off configurations of ef869bd; testbench and bench list of a0fb11e | R10 | signed off: S36, S37 (`make signoff` of ef869bd); release bars S38, S39 (`signoff run --release` at 03ba14a on R10's build) |
+| 1.1 | f5f5b7f | RTL of 3c1f6e4; constraints, flow and sign-off configurations of ef869bd; testbench and bench list of a0fb11e | R10 | signed off: S36, S37 (`make signoff` of ef869bd); release bars S38, S39 (`signoff run --release` at 03ba14a on R10's build) |
 | 1.0 | 160ca4d | RTL, constraints, flow and sign-off configurations of 7190019, with the order of the sign-off runs in `make signoff` from 131abaf | R07 | signed off: S28, S29 (`make signoff` at 131abaf); release bars S26, S27 (`signoff run --release`) |
 
 The RTL was frozen at commit bd4a0af and changed twice since: at commit
